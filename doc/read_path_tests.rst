@@ -147,7 +147,9 @@ Figures are from ``make -C tb/unit/playback test``.
    * - ``hard_reset``, seeds 1 and 2
      - external reset of idle port 1 and an extent after it, then external
        resets of port 0 aimed at the same windows as ``port_reset``
-     - fails on both seeds, see Known issues
+     - passes on both seeds, 809 and 804 checks, 10 and 14 external resets
+       of port 0 (2 and 7 of them after a page was taken whole) besides the
+       one of idle port 1
    * - ``device_reset``
      - external reset of the whole device during traffic on both ports, a
        STATUS read in the first cycle after it, counters, then new extents
@@ -162,7 +164,14 @@ Figures are from ``make -C tb/unit/playback test``.
        misaligned addresses, STATUS with extents queued and running
      - passes, 177 checks
 
-Of the 13 runs, 11 pass and the two ``hard_reset`` runs fail.
+All 13 runs pass. The two ``hard_reset`` runs failed on the engine as first
+written. At the restart after an external reset the engine took the port's
+count base afresh and, in the next cycle, released the oldest page on a
+release test still made against the old base, then read the returned slot
+again for the restart. The engine now also waits two cycles after a base is
+taken afresh, as the playback chapter (section Release) requires, and the
+other eleven runs, the planted faults and ``make -C tb/playback_smoke smoke``
+(669,417 checks) give the same results as before.
 
 The port resets met the traffic as follows, counted when each reset was
 asserted and summed over both ports. A reset "after a page" came when every
@@ -595,20 +604,6 @@ Known issues
 
    * - Item
      - Reason
-   * - ``hard_reset`` fails (playback)
-     - after an external reset of port 0 with pages not released, the engine
-       releases the oldest page not released at the end of the settle time
-       and then reads its slot again for the restart, after the slot was
-       given back. Seed 1: the reset came between two frames of superblock
-       63 page 2 (768 of 865 words taken); 519 cycles later the slot was
-       returned with 768 of 865 words taken, and the next cycle began reads
-       of the returned slot, whose words went out on port 0. Seed 2: the
-       reset came after superblock 61 page 5 (257 words) was taken whole;
-       the slot was returned 519 cycles later and read again in the next
-       cycle. Expected by the playback chapter, section External reset of
-       one port: releases blocked from ``hard_event`` on, and a restart at
-       the first word of the oldest page not released, whose slot is still
-       held
    * - Frames lost with the retry buffer
      - the data-link stand-in has no far end, so the loss of frames in a
        discarded retry buffer after an external reset is not modelled

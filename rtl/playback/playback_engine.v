@@ -386,7 +386,8 @@ module playback_engine (
     wire        release_port = entry_port[release_entry];
     wire [15:0] distance = release_distance[release_port];
     wire        release_blocked = rewind_pending[release_port] & hard_pending[release_port];
-    wire        release_go = ~ret_valid & release_settle == 2'b00 & release_pointer != issue_pointer
+    wire        base_moved = |(rewind_last & ~rewind_pending);
+    wire        release_go = ~ret_valid & release_settle == 2'b00 & ~base_moved & release_pointer != issue_pointer
                              & (entry_state[release_entry] == ENTRY_DROP
                                 | release_send & entry_pushed[release_entry] & release_passed
                                   & ~release_blocked);
@@ -395,7 +396,7 @@ module playback_engine (
         release_distance[0] <= taken[0] - release_base[0];
         release_distance[1] <= taken[1] - release_base[1];
         release_passed      <= distance[15:11] != 5'd0 | distance[10:0] >= entry_words[release_entry];
-        release_settle      <= {release_settle[0], rst | ret_valid | |(rewind_last & ~rewind_pending)};
+        release_settle      <= {release_settle[0], rst | ret_valid | base_moved};
         rewind_last         <= rewind_pending;
     end
 
