@@ -444,8 +444,8 @@ count (``count_cross``, a bus entry).
      - TRELLIS_DPR16X4
      - DP16KD
    * - ``playback_engine``
-     - 871
-     - 1,651
+     - 895
+     - 1,675
      - 581
      - 208
      - 43
@@ -458,11 +458,14 @@ count (``count_cross``, a bus entry).
      - 21
      - 1
 
-Engine and two senders place in 2,849 logic cells and 2 EBRs, against the
+Engine and two senders place in 2,873 logic cells and 2 EBRs, against the
 plan's estimate of 1,600 LUTs and 4 EBRs for playback.
 
 The engine is timed out of context at 133 MHz, and both clocks of the sender
-at 167 MHz. The figures are the routed ones, ``--placer static``.
+at 167 MHz. The figures are the routed ones, ``--placer static``. The engine's
+figures are those of the version with the release wait after a count base is
+taken afresh (Release). The sender did not change. Its seed 1 run gave the
+same figures as before, and seeds 2 and 3 were not run again.
 
 .. list-table:: Maximum frequency (MHz)
    :header-rows: 1
@@ -472,15 +475,15 @@ at 167 MHz. The figures are the routed ones, ``--placer static``.
      - sender ``word_clk``
      - sender ``sys_clk``
    * - 1
-     - 152.79
+     - 151.22
      - 184.20
      - 269.54
    * - 2
-     - 154.85
+     - 162.95
      - 183.49
      - 248.32
    * - 3
-     - 154.30
+     - 160.98
      - 187.90
      - 272.85
 
@@ -541,5 +544,14 @@ the decoders run at half rate (36.3 MB/s).
 
 The bench does not reset port 1 in mid traffic, does not reset ``sys_clk`` in
 mid traffic and does not apply an external reset of a port with pages not
-released. Hold time is not reported by the out-of-context runs and was not
-checked.
+released. The unit test ``hard_reset`` (Read path unit tests) applies that
+reset, and found a release made on a stale test right after the count base
+was taken afresh, which the two-cycle wait of section Release now covers.
+
+The smoke bench's 66.1 MB/s comes from reads answered after a fixed time. In
+the top level, with recording at 168 MB/s and scrub beside it, reads take 248
+to 345 us on average, and four pages in flight then give 40.5 MB/s with clean
+pages and 32.5 MB/s with every sector at the correction limit, against 40
+(Top-level testbench, section Read-path run on 46fd0d8).
+
+Hold time is not reported by the out-of-context runs and was not checked.
