@@ -32,7 +32,8 @@ const int first_replacement_block = 4032;
 const int page_words = 1024;
 const int correction_limit = 24;
 
-// bit errors of a page's sectors under the error plan, up to and past the correction limit
+// bit errors of a page's sectors under the error plan, up to and past the correction limit,
+// the last two past it
 const int plan_counts[8] = {0, 0, 1, 7, 16, 24, 25, 31};
 
 uint32_t splitmix32(uint64_t x)
@@ -233,7 +234,10 @@ struct Scoreboard {
         x ^= x >> 15;
         x *= 0x2C1B3C6Du;
         x ^= x >> 12;
-        return plan_counts[x % 8];
+        // Sector 3's codeword holds the page's metadata record, whose valid
+        // bytes and last-page flag decide what playback sends. A record past
+        // the limit comes out with random bits, so sector 3 stays within it.
+        return plan_counts[x % (sector == 3 ? 6 : 8)];
     }
 
     void plan_page(int channel, int target, int row)

@@ -1551,85 +1551,246 @@ module tb_recorder;
 
   // Scrub reads at the file engine's request port. PAGES_READ counts results,
   // which trail their requests by a read, so the pace is taken from the
-  // requests: the first and the last in a window and their number.
-  int scrub_requests = 0;
-  real scrub_first_request = -1.0;
-  real scrub_last_request = -1.0;
+  // requests inside the measuring window.
+  real scrub_request_times [$];
   always @(posedge dut.sys_clk)
-    if (dut.sc_rd_valid && dut.sc_rd_ready) begin
-      scrub_requests++;
-      if (scrub_first_request < 0.0)
-        scrub_first_request = $realtime;
-      scrub_last_request = $realtime;
-    end
+    if (dut.sc_rd_valid && dut.sc_rd_ready)
+      scrub_request_times.push_back($realtime);
 
-  // 160 MB/s of recording, 40 MB/s of playback and 16 MB/s of scrub at once
+  // Times of playback reads, of decoding and of slots held for sending,
+  // summed while the window of three_flows is open.
+  bit flow_window = 0;
+  real playback_requested [16];
+  real playback_done [64];
+  real decode_started [64];
+  real flow_read_sum = 0.0;
+  real flow_read_max = 0.0;
+  real flow_send_sum = 0.0;
+  real flow_decode_sum = 0.0;
+  real flow_decode_max = 0.0;
+  int flow_reads = 0;
+  int flow_sends = 0;
+  int flow_decodes = 0;
+  longint flow_cycles = 0;
+  longint flow_cycles_decoders_full = 0;
+  // The steps of a read by slot: slot taken, READ issued to the channel and
+  // accepted, read complete, decoder request and result.
+  real read_step [64][6];
+  real flow_step_sum [7] = '{default: 0.0};
+  int channel_read_slot [8][4];
+  bit issue_seen [64];
+  always @(posedge dut.sys_clk) begin
+    if (dut.alloc_valid && dut.alloc_ready)
+      read_step[dut.alloc_slot][0] = $realtime;
+    for (int channel = 0; channel < 8; channel++) begin
+      if (dut.cmd_valid[channel] && dut.cmd_op[3 * channel +: 3] == 3'd1
+          && !issue_seen[dut.cmd_slot[6 * channel +: 6]]) begin
+        read_step[dut.cmd_slot[6 * channel +: 6]][1] = $realtime;
+        issue_seen[dut.cmd_slot[6 * channel +: 6]] = 1;
+      end
+      if (dut.cmd_valid[channel] && dut.cmd_ready[channel] && dut.cmd_op[3 * channel +: 3] == 3'd1) begin
+        read_step[dut.cmd_slot[6 * channel +: 6]][2] = $realtime;
+        issue_seen[dut.cmd_slot[6 * channel +: 6]] = 0;
+        channel_read_slot[channel][dut.cmd_target[2 * channel +: 2]] = dut.cmd_slot[6 * channel +: 6];
+      end
+      if (dut.cpl_valid[channel] && dut.cpl_ready[channel]
+          && channel_read_slot[channel][dut.cpl_target[2 * channel +: 2]] >= 0) begin
+        read_step[channel_read_slot[channel][dut.cpl_target[2 * channel +: 2]]][3] = $realtime;
+        channel_read_slot[channel][dut.cpl_target[2 * channel +: 2]] = -1;
+      end
+    end
+    if (dut.dec_valid && dut.dec_ready)
+      read_step[dut.dec_slot][4] = $realtime;
+    if (dut.res_valid && dut.res_ready)
+      read_step[dut.res_slot][5] = $realtime;
+    if (dut.pb_done_valid && dut.pb_done_ready && flow_window) begin
+      flow_step_sum[0] += read_step[dut.pb_done_slot][0] - playback_requested[dut.pb_done_tag];
+      for (int step = 1; step < 6; step++)
+        flow_step_sum[step] += read_step[dut.pb_done_slot][step] - read_step[dut.pb_done_slot][step - 1];
+      flow_step_sum[6] += $realtime - read_step[dut.pb_done_slot][5];
+    end
+  end
+
+  initial
+    foreach (channel_read_slot[channel, target])
+      channel_read_slot[channel][target] = -1;
+
+  always @(posedge dut.sys_clk) begin
+    if (dut.pb_rd_valid && dut.pb_rd_ready)
+      playback_requested[dut.pb_rd_tag] = $realtime;
+    if (dut.pb_done_valid && dut.pb_done_ready) begin
+      playback_done[dut.pb_done_slot] = $realtime;
+      if (flow_window) begin
+        flow_reads++;
+        flow_read_sum += $realtime - playback_requested[dut.pb_done_tag];
+        if ($realtime - playback_requested[dut.pb_done_tag] > flow_read_max)
+          flow_read_max = $realtime - playback_requested[dut.pb_done_tag];
+      end
+    end
+    if (dut.pb_ret_valid && dut.pb_ret_ready && flow_window) begin
+      flow_sends++;
+      flow_send_sum += $realtime - playback_done[dut.pb_ret_slot];
+    end
+    if (dut.dec_valid && dut.dec_ready)
+      decode_started[dut.dec_slot] = $realtime;
+    if (dut.res_valid && dut.res_ready && flow_window) begin
+      flow_decodes++;
+      flow_decode_sum += $realtime - decode_started[dut.res_slot];
+      if ($realtime - decode_started[dut.res_slot] > flow_decode_max)
+        flow_decode_max = $realtime - decode_started[dut.res_slot];
+    end
+    if (flow_window) begin
+      flow_cycles++;
+      if (dut.dec_valid && !dut.dec_ready)
+        flow_cycles_decoders_full++;
+    end
+  end
+
+  // Recording, playback and scrub at once, each offered 5 % above its
+  // target, so that a rate at or above the target shows that the design
+  // keeps up. The rates are taken over one window, from 10 % to 90 % of the
+  // recorded words acknowledged. +words scales the recording, and the played
+  // file grows with it so that playback outlasts recording.
   task automatic test_three_flows();
     logic [31:0] peak;
     logic [31:0] scrub_pages;
+    logic [31:0] scrub_bits;
     logic [31:0] value;
-    real finished;
-    real first_word;
+    real window_start;
+    real window_end;
     real recording;
     real playback;
     real scrubbing;
-    longint delivered;
+    real first_request;
+    real last_request;
+    real divisor;
+    longint total;
+    longint acked;
+    longint acked_start;
+    longint acked_end;
+    longint delivered_start;
+    longint delivered_end;
     int loaded_pages;
     int source;
     int superblock;
     int requests;
+    int die;
+    int errors;
     source = 16;
     superblock = 3000;
-    loaded_pages = 48;
-    load_file(source, superblock, loaded_pages);
-    rate = 2.5;
+    errors = 24;
+    void'($value$plusargs("flow_errors=%d", errors));
+    rate = 2.625;
     words_per_stream = 8192;
     void'($value$plusargs("words=%d", words_per_stream));
+    loaded_pages = int'(words_per_stream * 3 / 512);
+    if (loaded_pages > 2048)
+      loaded_pages = 2048;
+    total = 16 * words_per_stream;
+
+    // the played and scrubbed file, every sector at the correction limit unless +flow_errors says otherwise
+    load_file(source, superblock, loaded_pages);
+    for (int page = 0; page < loaded_pages; page++) begin
+      die = page % 32;
+      for (int sector = 0; sector < 4; sector++)
+        sb_inject(die % 8, die / 8, superblock * 64 + page / 32, sector, errors);
+    end
     streams = 16'hFFFF;
     start_recording();
 
-    // playback drained at 10 words/us (40 MB/s) and scrub over the loaded superblock
-    partner_drain(partner0.handle, 0, 1, 10.0);
+    // playback drained at 10.5 words/us (42 MB/s), scrub paced for 16.8 MB/s
+    partner_drain(partner0.handle, 0, 1, 10.5);
     partner_check(partner0.handle, 0, 1, source, 0);
+    reg_write(SCRUB_INTERVAL, 24381);
+    reg_write(SCRUB_THRESHOLD, 255);
     if (start_time > $realtime)
       #(start_time - $realtime);
     reg_write(PLAYBACK_CONTROL, 1);
     queue_extent(superblock, 0, loaded_pages, 0, 0);
     start_scrub(superblock, superblock);
-    first_word = -1.0;
-    fork
-      begin
-        while (partner_vc_count(partner0.handle, 0, "words_delivered") == 0)
-          #100;
-        first_word = $realtime;
-      end
-    join_none
 
-    wait_sources(timeout_us);
-    finished = $realtime;
-    delivered = partner_vc_count(partner0.handle, 0, "words_delivered");
-    reg_read(SCRUB_PAGES_READ, scrub_pages);
+    // measuring window
+    window_start = -1.0;
+    window_end = -1.0;
+    while (window_end < 0.0 && !sources_done() && $realtime < start_time + timeout_us * 1000.0) begin
+      #1000;
+      acked = acknowledged_words(16'hFFFF);
+      if (window_start < 0.0 && acked * 10 >= total) begin
+        window_start = $realtime;
+        flow_window = 1;
+        acked_start = acked;
+        delivered_start = partner_vc_count(partner0.handle, 0, "words_delivered");
+      end else if (window_start >= 0.0 && acked * 10 >= total * 9) begin
+        window_end = $realtime;
+        flow_window = 0;
+        acked_end = acked;
+        delivered_end = partner_vc_count(partner0.handle, 0, "words_delivered");
+      end
+    end
+    check(window_end > window_start && window_start >= 0.0, "the window from 10 % to 90 % of the recording was seen");
     reg_read(SWITCH_PEAK_USED, peak);
-    recording = 16.0 * real'(words_per_stream) * 4.0 / ((finished - start_time) / 1000.0);
-    playback = first_word < 0.0 ? 0.0 : real'(delivered) * 4.0 / ((finished - first_word) / 1000.0);
-    requests = scrub_requests;
-    scrubbing = requests < 2 ? 0.0 : real'(requests - 1) * 4096.0 /
-                                     ((scrub_last_request - scrub_first_request) / 1000.0);
-    figure("sustained recording rate", $sformatf("%0.1f MB/s of 160.0", recording));
-    figure("sustained playback rate", $sformatf("%0.1f MB/s of 40.0 (%0d words from %0.1f us)", playback, delivered,
-                                                first_word / 1000.0));
-    figure("sustained scrub rate", $sformatf("%0.1f MB/s of 16.0 (%0d reads requested, PAGES_READ %0d)", scrubbing,
-                                             requests, scrub_pages));
+    wait_sources(timeout_us);
+
+    recording = 0.0;
+    playback = 0.0;
+    scrubbing = 0.0;
+    requests = 0;
+    first_request = -1.0;
+    last_request = -1.0;
+    if (window_end > window_start && window_start >= 0.0) begin
+      recording = real'(acked_end - acked_start) * 4.0 / ((window_end - window_start) / 1000.0);
+      playback = real'(delivered_end - delivered_start) * 4.0 / ((window_end - window_start) / 1000.0);
+      foreach (scrub_request_times[index])
+        if (scrub_request_times[index] >= window_start && scrub_request_times[index] <= window_end) begin
+          if (first_request < 0.0)
+            first_request = scrub_request_times[index];
+          last_request = scrub_request_times[index];
+          requests++;
+        end
+      if (requests >= 2)
+        scrubbing = real'(requests - 1) * 4096.0 / ((last_request - first_request) / 1000.0);
+    end
+    figure("measuring window", $sformatf("%0.1f to %0.1f us", window_start / 1000.0, window_end / 1000.0));
+    figure("sustained recording rate", $sformatf("%0.1f MB/s of 160.0 (offered 168.0)", recording));
+    figure("sustained playback rate", $sformatf("%0.1f MB/s of 40.0 (offered 42.0, %0d words)", playback,
+                                                delivered_end - delivered_start));
+    figure("sustained scrub rate", $sformatf("%0.1f MB/s of 16.0 (offered 16.8, %0d reads requested)", scrubbing,
+                                             requests));
     figure("peak pool occupancy", $sformatf("%0d of 48 slots", peak));
-    check(recording >= 0.95 * 160.0, "sustained recording within 5 % of 160 MB/s");
-    check(playback >= 0.95 * 40.0, "sustained playback within 5 % of 40 MB/s");
-    check(scrubbing >= 0.95 * 16.0, "sustained scrub within 5 % of 16 MB/s");
+    figure("playback read, mean and longest", $sformatf("%0.1f us, %0.1f us over %0d reads",
+           flow_reads > 0 ? flow_read_sum / flow_reads / 1000.0 : 0.0, flow_read_max / 1000.0, flow_reads));
+    divisor = flow_reads > 0 ? real'(flow_reads) * 1000.0 : 1.0;
+    figure("playback read steps, mean (us)",
+           $sformatf("slot %0.1f, queued %0.1f, issued %0.1f, read %0.1f, to the decoder %0.1f, decoded %0.1f, to the result %0.1f",
+                     flow_step_sum[0] / divisor, flow_step_sum[1] / divisor, flow_step_sum[2] / divisor,
+                     flow_step_sum[3] / divisor, flow_step_sum[4] / divisor, flow_step_sum[5] / divisor,
+                     flow_step_sum[6] / divisor));
+    figure("playback slot held from result to return, mean", $sformatf("%0.1f us over %0d pages",
+           flow_sends > 0 ? flow_send_sum / flow_sends / 1000.0 : 0.0, flow_sends));
+    figure("decoding, mean and longest", $sformatf("%0.1f us, %0.1f us over %0d pages, a request waiting on both decoders %0.1f %% of the time",
+           flow_decodes > 0 ? flow_decode_sum / flow_decodes / 1000.0 : 0.0, flow_decode_max / 1000.0, flow_decodes,
+           flow_cycles > 0 ? 100.0 * real'(flow_cycles_decoders_full) / real'(flow_cycles) : 0.0));
+    figure("programs and erases, slow ones", $sformatf("%0d programs, %0d slow, %0d erases, %0d slow",
+           flash_count(-1, "programs"), flash_count(-1, "slow_programs"), flash_count(-1, "erases"),
+           flash_count(-1, "slow_erases")));
+    check(recording >= 160.0, "sustained recording at least 160 MB/s");
+    check(playback >= 40.0, "sustained playback at least 40 MB/s");
+    check(scrubbing >= 16.0, "sustained scrub at least 16 MB/s");
     check(peak <= 48, "peak occupancy within the pool");
 
     close_and_drain(timeout_us);
     wait_played(source, 0, 0, longint'(loaded_pages) * 1024, timeout_us);
-    reg_read(SCRUB_BITS_CORRECTED, value);
-    check(value == 0, $sformatf("scrub corrected %0d bits in clean pages", value));
+
+    // scrub's figures, taken while no result arrives between the reads
+    reg_write(SCRUB_CONTROL, 0);
+    do begin
+      reg_read(SCRUB_PAGES_READ, scrub_pages);
+      reg_read(SCRUB_BITS_CORRECTED, scrub_bits);
+      reg_read(SCRUB_PAGES_READ, value);
+    end while (value != scrub_pages);
+    figure("scrub PAGES_READ, BITS_CORRECTED", $sformatf("%0d, %0d", scrub_pages, scrub_bits));
+    check(scrub_bits == 4 * errors * (scrub_pages < loaded_pages ? scrub_pages : loaded_pages),
+          $sformatf("scrub corrected %0d bits in %0d pages of %0d bits each", scrub_bits, scrub_pages, 4 * errors));
     reg_read(SCRUB_RELOCATIONS, value);
     check(value == 0, $sformatf("scrub relocated %0d blocks", value));
   endtask
