@@ -112,13 +112,16 @@ pack: synth
 	    $(NEXTPNR) --json $(TOP_BUILD)/recorder.json --pack-only --log $(TOP_BUILD)/pack.log
 
 # outside CI: the committed seed with the static placer. The summary is written
-# even when a clock misses, and the target then fails.
+# even when a clock misses, and the target then fails. A run still going after
+# PNR_TIME_LIMIT is stopped, and the target fails.
 PNR_DIR = $(TOP_BUILD)/seed$(SEED)
+PNR_TIME_LIMIT ?= 4h
 pnr: synth
 	@mkdir -p $(PNR_DIR)
 	-$(STAGE) pnr-seed$(SEED) --inputs $(TOP_BUILD)/recorder.json constraints/recorder.lpf \
 	    flow/floorplan.py --outputs $(PNR_DIR)/routed.json -- \
-	    $(NEXTPNR) --json $(TOP_BUILD)/recorder.json --placer static --seed $(SEED) \
+	    timeout $(PNR_TIME_LIMIT) $(NEXTPNR) --json $(TOP_BUILD)/recorder.json --placer static \
+	    --seed $(SEED) \
 	    --pre-place flow/floorplan.py --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/recorder.config \
 	    --report $(PNR_DIR)/report.json --detailed-timing-report \
 	    --log $(PNR_DIR)/pnr.log

@@ -190,6 +190,18 @@ was placed, routed and packed by nextpnr (seed 1) and ecppack. Both PLL
 outputs reached their edge clock and a global clock, and the counters ran at
 382 and 569 MHz.
 
+Timing
+------
+
+``constraints/recorder.lpf`` gives the frequency of ``ref_clk`` and of the
+forwarded receive clocks only. nextpnr derives the constraint of every PLL and
+CLKDIVF output from them and times each clock at the frequency of the table
+above (its report names them ``$glbnet$sys_clk``, ``$glbnet$word_clk[0]`` and so
+on). Each unit's chapter records its out-of-context timing, taken a third
+above its clock. The frequencies reached on the whole device are recorded in
+"Floorplan", section Timing results, and the routed delays of the crossings
+against their bounds in the run record of each place-and-route run.
+
 Crossings
 ---------
 

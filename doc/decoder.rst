@@ -505,24 +505,26 @@ these totals.
      - EBR
      - TRELLIS_COMB in nextpnr
    * - one decoder (``sector_decoder``)
-     - 5,598
-     - 564
-     - 142
-     - 2,316
+     - 5,563
+     - 576
+     - 163
+     - 2,322
      - 54
      - 2
-     - 6,370
+     - 6,405
    * - both decoders (``sector_decoders``)
-     - 11,446
-     - 1,216
-     - 388
-     - 4,997
+     - 11,357
+     - 1,173
+     - 430
+     - 5,009
      - 113
      - 4
-     - 13,262
+     - 13,313
 
-The pair is 22% above the LUT estimate and uses half of the EBRs, because
-corrections are written back by read-modify-write and no sector is buffered.
+The TRELLIS_COMB figures are from ``nextpnr-ecp5 --out-of-context
+--pack-only`` on the same netlists. The pair is 21% above the LUT estimate and
+uses half of the EBRs, because corrections are written back by
+read-modify-write and no sector is buffered.
 ``make -C rtl/ecc parts`` keeps the hierarchy, which costs about 600 LUT4 of
 optimization across modules and shows the share of each part.
 
@@ -667,6 +669,22 @@ every run met both clocks.
      - 161.3 to 165.0
      - 131.0 to 138.1
 
+In the whole device (place-and-route run 7) the decoders were placed among
+the other units, and the page side's count of written corrections missed
+``sys_clk`` at 10.9 ns, of which 9.8 ns was routing: some of the page side's
+cells lay 40 rows from the rest. The count read one of eight sector counters,
+added the bits of the correction and wrote the sum back in the cycle of the
+write. The count is now added one cycle after the write, in a counter of its
+own for each sector, selected by a one-hot register loaded with the
+correction. The page status reads the counters no earlier than three cycles
+after the last write (the sector end is taken from the FIFO only when the
+fixer is idle, then the page completes and the totals are formed), so the
+later addition is always in. The floorplan holds each decoder's page side and
+its sector pipeline in regions of their own (see "Floorplan"). The unit test
+passed 10 of 10 after the change, and ``make decoder-benches`` passed. The
+out-of-context runs above and the part figures of `Resources`_ were made
+before this change and were not repeated.
+
 Verification
 ------------
 
@@ -756,7 +774,7 @@ Known issues
 
    * - Item
      - Reason
-   * - 22% above the LUT estimate (11,446 LUT4 against 9,400)
+   * - 21% above the LUT estimate (11,357 LUT4 against 9,400)
      - the four-position sums of the search are half of each decoder, see
        `Resources`_
    * - ``dec_ready`` during ``ecc_rst``

@@ -2,13 +2,14 @@ Floorplan
 =========
 
 The floorplan fixes where every block RAM goes, keeps the logic of each
-flash channel beside its bus pins, and leaves the other logic to the placer.
-It is applied by ``flow/floorplan.py``, which nextpnr runs before placement
-(``--pre-place``) in ``make pnr`` and ``make pnr-seeds``. Two measures outside
-the placer belong with it: synthesis keeps the units that appear more than
-once apart, and every unit takes its own copy of its reset. The paths on
-which place-and-route run 2 missed its clocks were made long by the lack of
-these two.
+flash channel and of each sector decoder in a region of its own, and leaves the
+other logic to the placer. It is applied by ``flow/floorplan.py``, which
+nextpnr runs before placement (``--pre-place``) in ``make pnr`` and ``make
+pnr-seeds``. Three measures outside the placer belong with it: synthesis keeps
+the units that appear more than once apart, every unit takes its own copy of
+its reset, and the handshakes that cross the die are registered at both ends.
+The paths on which place-and-route run 2 missed its clocks were made long by
+the lack of the first two.
 
 Block RAM
 ---------
@@ -59,8 +60,8 @@ to 120, with a gap at the centre spine between columns 64 and 69).
      - 1 each
    * - 82
      - 6 to 45
-     - every other EBR (file engine, processor, and the decoders and
-       playback engine when they are added)
+     - every other EBR (file engine, processor, decoders and playback
+       engine)
      - up to 40
    * - 82
      - 46 to 51
@@ -109,75 +110,147 @@ Run against the channel's out-of-context netlist, which has no switch, the
 script stopped nextpnr with ``floorplan: expected 102 pool and spare-area
 EBRs, found 0`` and exit status 125.
 
-Channel logic
+Logic regions
 -------------
 
-The logic cells (TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW) of ``flash[c].*``
-are held in a rectangle beside the channel's bus pins (DQ, WE#, RE#, CLE,
-ALE). The I/O cells are placed by their pins.
+The logic cells (TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW) of each channel and of
+each decoder are held in a rectangle. The I/O cells are placed by their pins
+and the EBRs by the table above.
 
 .. list-table::
    :header-rows: 1
 
-   * - Channel
-     - Bus pins
-     - CE# and R/B# pins
-     - Region (columns, rows)
-   * - 0
-     - right, rows 56 to 74
-     - right, rows 77 to 83
-     - 76 to 124, 50 to 80
-   * - 1
-     - right, rows 83 to 92
-     - bottom, columns 107 to 116
-     - 76 to 124, 70 to 93
-   * - 2
-     - right, rows 47 to 53
-     - top, columns 112 to 121
-     - 76 to 124, 36 to 62
-   * - 3
-     - left, rows 77 to 83
-     - left, rows 86 to 92
-     - 2 to 50, 70 to 93
-   * - 4
-     - left, rows 47 to 53
-     - top, columns 4 to 13
-     - 2 to 50, 36 to 62
-   * - 5
-     - left, rows 56 to 74
-     - top, columns 13 to 49
-     - 2 to 50, 50 to 80
-   * - 6
-     - top, columns 54 to 65
-     - top, columns 69 to 78
-     - 36 to 90, 2 to 30
-   * - 7
-     - top, columns 78 to 101
-     - top, columns 101 to 110
-     - 66 to 120, 2 to 30
+   * - Region
+     - Instance path
+     - Columns
+     - Rows
+   * - ``channel0_logic``
+     - ``flash[0].controller.*``
+     - 64 to 124
+     - 44 to 86
+   * - ``channel1_logic``
+     - ``flash[1].controller.*``
+     - 64 to 124
+     - 60 to 93
+   * - ``channel2_logic``
+     - ``flash[2].controller.*``
+     - 64 to 124
+     - 30 to 68
+   * - ``channel3_logic``
+     - ``flash[3].controller.*``
+     - 2 to 62
+     - 60 to 93
+   * - ``channel4_logic``
+     - ``flash[4].controller.*``
+     - 2 to 62
+     - 30 to 68
+   * - ``channel5_logic``
+     - ``flash[5].controller.*``
+     - 2 to 62
+     - 44 to 86
+   * - ``channel6_logic``
+     - ``flash[6].controller.*``
+     - 20 to 100
+     - 2 to 44
+   * - ``channel7_logic``
+     - ``flash[7].controller.*``
+     - 50 to 124
+     - 2 to 44
+   * - ``decoder0_pages``
+     - ``decoders.decoder[0].unit.*`` outside ``core``
+     - 30 to 66
+     - 64 to 93
+   * - ``decoder1_pages``
+     - ``decoders.decoder[1].unit.*`` outside ``core``
+     - 24 to 60
+     - 64 to 93
+   * - ``decoder0_core``
+     - ``decoders.decoder[0].unit.core.*``
+     - 16 to 62
+     - 20 to 84
+   * - ``decoder1_core``
+     - ``decoders.decoder[1].unit.core.*``
+     - 2 to 48
+     - 8 to 64
 
-A channel has 3,975 logic cells, about 2,400 of them TRELLIS_COMB, which need
-at least 300 tiles at eight per tile. The rectangles span 1,100 to 1,600
-tiles, and neighbouring channels share parts of theirs, because they only
-keep a channel from spreading across the die. The CE# registers of channels
-2, 4 and 5 sit in I/O cells on the top side, up to 60 rows from their
-channel's bus. These paths are single routes from a plan register, so their
-length costs no logic level.
+The logic tiles span columns 2 to 124 and rows 2 to 93, less the EBR rows and
+rows 10, 34 and 58, which hold no logic. Each channel region reaches from the
+channel's bus pins (see "Pins and banks") to the middle of the die. The page
+side of a decoder, with its two FIFOs, sits beside the file engine and the
+decoder EBRs of row 82, and its sector pipeline above it. A channel has 3,975
+logic cells (2,450 TRELLIS_COMB), a decoder's page side 1,993 (1,138) and its
+pipeline 6,572 (5,051). The CE# registers of channels 2, 4 and 5 sit in I/O
+cells on the top side, up to 60 rows from their channel's bus. These paths
+are single routes from a plan register, so their length costs no logic level.
 
-The static placer of nextpnr 0.11.1 spreads cells without regard to regions
-and honours a region only when it legalizes the placement: it searches
-outward from each cell's spread position for a site inside the cell's region,
-and may rip up other cells to get one. With 65% of the TRELLIS_COMB sites
-used (place-and-route runs 3 to 5) this cost nothing noticeable. With the
-read path in the design (90%, run 7), two seeds of four were still legalizing
-when they were stopped after 53 minutes, at least 25 of them in legalization,
-while the same seeds without the regions were past legalization 16 minutes
-after the start. Run 6, on a slightly earlier netlist of the same size,
-completed seed 1 with the regions. Without the regions, though, the channel logic spread into
-the middle of the die, ``fio_clk`` missed (159.1 and 164.5 MHz) and
-``sys_clk`` fell to 68.2 and 74.6 MHz, against 91.7 and 95.0 MHz on the two
-seeds that completed with the regions. The regions are therefore kept, and
-the stalled legalization is a listed open item.
+The regions are large because of the way the static placer treats them. In
+the static placer's source in the nextpnr repository (its version against
+0.11.1 was not checked), cells are spread without regard to their regions,
+and a region is honoured only in the strict legalization. For each cell the
+legalizer draws random sites in a square around the cell's spread position,
+widens the square after every few draws, and takes a legal site inside the
+region, ripping up a placed cell once the square has grown past a limit. Each
+ripped-up cell is queued again. A region that leaves out many of the
+positions the spread gives its cells lengthens that search. The channel
+regions therefore reach from the pins to the middle of the die, and the
+decoder regions were drawn around the decoder cells of place-and-route run 7
+seed 3, of which they hold 94% to 100% for each part. They stop the stray
+cells, such as those of the page side that run 7 put 40 rows from the rest.
+
+At 90% of the logic sites the strict legalization is the weak point of the
+flow, and the regions are not its only cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Logic regions
+     - Seeds
+     - Strict legalization
+   * - run 7 (commit 9a36794)
+     - channels beside their pins (runs 3 to 7)
+     - 1, 2 / 3, 4
+     - not done after 25 minutes / completed
+   * - run 7
+     - none
+     - 1, 2
+     - completed, placement done 16 minutes after the start
+   * - run 7
+     - channels to the middle of the die (as in the table above)
+     - 1
+     - done in under 8 minutes
+   * - run 8 (commit 46fd0d8 with the changes of run 8)
+     - as in the table above
+     - 1, 2, 5, 6 / 3, 4
+     - not done after 94 to 156 minutes / after 27 minutes, all stopped
+   * - run 8
+     - channels only / channel pin logic only / no decoder pipelines
+     - 1
+     - not done after about 36, 24 and 42 minutes, stopped
+   * - commit 46fd0d8 alone
+     - channels to the middle of the die
+     - 1
+     - not done after 23 minutes, stopped
+
+The heap placer keeps cells inside their regions while it spreads them, but
+on the netlists of runs 7 and 8 it stopped in its first iterations, with and
+without logic regions and with ``--placer-heap-cell-placement-timeout 20000``,
+on an ``fio_clk`` register of the strobe logic (``Unable to find legal
+placement for cell 'flash[5].controller.pins.we_fio_TRELLIS_FF_Q_3'`` and
+``'flash[3].controller.pins.pair_late_TRELLIS_FF_Q_15'``), so the flow stays
+with the static placer.
+
+Without any channel region (run 7 B) a channel spread over up to 90 columns,
+``fio_clk`` missed, and the strobe toggle crossing exceeded its bound.
+
+The script fails, rather than place a design it does not describe, when a
+region holds no cell, and when the TRELLIS_COMB cells of one region, or of two
+regions together, take more than 60% of the TRELLIS_COMB sites they cover.
+The largest such share is 33% (the two decoder pipelines). With the limit set
+to 20% the script stopped nextpnr with ``decoder0_core and decoder1_core fill
+33% of their TRELLIS_COMB sites, limit 20%`` and exit status 125. The check
+guards the capacity of the regions only, and a floorplan that passes it can
+still legalize slowly.
 
 Kept hierarchy
 --------------
@@ -255,6 +328,41 @@ port reset copies to the far side of their data links took 2.5 to 3.0 ns.
 These routes start the worst word-clock path on three of the four seeds. A
 new unit takes a new copy by raising ``SYS_UNITS`` or ``WORD_UNITS``.
 
+Registered paths across the die
+-------------------------------
+
+Some units meet only through a handshake whose ends the floorplan puts far
+apart. These are registered at both ends, so that each crossing of the die is
+a single route from one register to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers
+     - Latency added
+   * - file engine to channel c, command (``cmd_*``)
+     - ``flash[c].command_slice``, a ``register_slice`` of 30 bits
+     - one ``sys_clk`` cycle
+   * - channel c to file engine, completion (``cpl_*``)
+     - ``flash[c].completion_slice``, a ``register_slice`` of 4 bits
+     - one ``sys_clk`` cycle
+   * - register crossing to the port registers (``reg_request``)
+     - the request is held in ``port_regs``, each group of four registers
+       picks its word into a register, then the group is picked
+     - two word-clock cycles (``reg_ready`` three cycles after ``reg_valid``)
+
+``register_slice`` (``rtl/common/register_slice.v``) is a two-entry skid
+buffer: ``in_ready`` comes from its own register, never from ``out_ready``,
+and it passes one word per cycle. Both slices of a channel are reset with the
+channel (``channel_unit_rst[c]``), so a command or a completion held in a slice
+is dropped with the channel's own, as the file engine's channel reset
+expects. The file engine already registered ``cpl_ready``, but ``cmd_ready``
+came from the channel's target state through a path from the file engine's
+command register and back. The register crossing waits for ``reg_ready``
+for up to 256 ``cpu_clk`` cycles (see "Register bus" and "Clock crossings"),
+so the two added cycles only lengthen an access to 0x0100 to 0x02FF by 16 ns.
+
 Timing results
 --------------
 
@@ -323,11 +431,17 @@ Timing results
      - 97.6, 113.5
      - 143.7, 139.6
      - ``fio_clk`` 164.5, 159.1
+   * - 8, seeds 1 to 6
+     - the committed floorplan, with the registered paths above
+     - no figure, no seed finished placement
+     - no figure
+     - no figure
+     - no figure
 
-The figures are in MHz and come from the run records of 2026-12-21. The
-committed floorplan is that of run 5. Runs 3 to 5 had no read path. Runs 6
-and 7 have the whole design, and no seed meets every clock (see their run
-records).
+The figures are in MHz and come from the run records of 2026-12-21 and
+2026-12-22. The committed floorplan is that of run 8, which has no timing
+figure yet. Runs 3 to 5 had no read path. Runs 6 and 7 have the whole design,
+and no seed meets every clock (see their run records).
 
 Without the read path the word clocks have the least margin. Their worst
 paths run from the lane's ALIGN counter through ``tx_ready`` into the
@@ -340,6 +454,10 @@ worst paths are mostly wire: ``sys_clk`` misses on the decoders' page logic,
 the completion handshake between a channel and the file engine, and reset
 copies (10.3 to 10.9 ns, of which 7.7 to 9.8 ns routing), and
 ``p0_word_clk`` on the read of the port registers and a reset copy (9.1 ns).
+The page count, the completion handshake and the port register read are
+registered since (see `Registered paths across the die`_ and "Sector
+decoders", section Timing closure), but no placement of that netlist has
+finished, so their effect on the whole device is not measured.
 
 What is checked
 ---------------
@@ -363,9 +481,10 @@ networks (the edge clocks of the lanes against their divided clocks, and
      - checked by nextpnr in every run
    * - every clock met on the committed seed and on one of three others
      - met without the read path: seeds 1 to 4 in run 4, and seeds 1 and 2
-       in run 5 with the committed floorplan, with 0.5% to spare on
-       ``p0_word_clk`` (run 5, seed 1). Not met with the whole design (run
-       6): ``sys_clk`` and ``p0_word_clk`` miss on every seed that completed
+       in run 5, with 0.5% to spare on ``p0_word_clk`` (run 5, seed 1). Not
+       met with the whole design: ``sys_clk`` and ``p0_word_clk`` miss on
+       every seed that completed (runs 6 and 7), and no seed of run 8
+       finished placement
    * - routed delay of each clock crossing against its bound
      - ``scripts/check_crossings.py`` with ``--routed``, run by hand and
        recorded in the run record: all 38 routed delays within their bounds

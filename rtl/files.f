@@ -4,6 +4,7 @@ rtl/channel/onfi_pins.v
 rtl/common/dcfifo.v
 rtl/common/fifo_reset_side.v
 rtl/common/handshake_cdc.v
+rtl/common/register_slice.v
 rtl/common/reset_sync.v
 rtl/common/soft_reset_sync.v
 rtl/common/sync_bit.v

@@ -2,10 +2,12 @@
 """Summarize a nextpnr-ecp5 run: utilization, clocks, worst paths, EBR rows.
 
 usage: pnr_report.py REPORT.json ROUTED.json OUT.md OUT.png [TARGETS]
+       pnr_report.py --montage OUT.png PLACEMENT.png...
 
 TARGETS is a comma-separated list of clock=MHz pairs. A clock in the report
 without a target, a target without a clock, or a missing report section makes
-the script fail.
+the script fail. The second form puts placement pictures written by the first
+side by side at half size, for a run record.
 """
 import json
 import re
@@ -36,6 +38,46 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def read_png(path):
+    data = open(path, "rb").read()
+    if data[:8] != b"\x89PNG\r\n\x1a\n":
+        fail(f"{path} is not a PNG")
+    offset, idat = 8, b""
+    while offset < len(data):
+        length, kind = struct.unpack(">I4s", data[offset:offset + 8])
+        body = data[offset + 8:offset + 8 + length]
+        if kind == b"IHDR":
+            width, height, depth, colour = struct.unpack(">IIBB", body[:10])
+            if (depth, colour) != (8, 2):
+                fail(f"{path} is not 8-bit RGB")
+        elif kind == b"IDAT":
+            idat += body
+        offset += 12 + length
+    raw = zlib.decompress(idat)
+    stride = width * 3 + 1
+    if any(raw[y * stride] != 0 for y in range(height)):
+        fail(f"{path} uses a PNG row filter this script does not write")
+    return width, height, b"".join(raw[y * stride + 1:(y + 1) * stride] for y in range(height))
+
+
+def montage(out_png, paths):
+    pictures = [read_png(path) for path in paths]
+    width, height = pictures[0][0] // 2, pictures[0][1] // 2
+    if any((w // 2, h // 2) != (width, height) for w, h, _ in pictures):
+        fail("pictures differ in size")
+    gap = 4
+    total = len(pictures) * width + (len(pictures) - 1) * gap
+    pixels = bytearray([255, 255, 255] * total * height)
+    for index, (full_width, _, source) in enumerate(pictures):
+        left = index * (width + gap)
+        for y in range(height):
+            for x in range(width):
+                at = ((2 * y) * full_width + 2 * x) * 3
+                to = (y * total + left + x) * 3
+                pixels[to:to + 3] = source[at:at + 3]
+    write_png(out_png, total, height, pixels)
+
+
 def cell_colour(cell_type):
     if cell_type == "DP16KD":
         return (40, 90, 230)
@@ -48,7 +90,26 @@ def cell_colour(cell_type):
     return None
 
 
+UNIT_COLOURS = (
+    (r"switch\.", (70, 110, 200)),
+    (r"(files|scrub|playback)\.", (230, 150, 40)),
+    (r"decoders\.", (190, 60, 170)),
+    (r"flash\[", (40, 160, 70)),
+    (r"link\[", (30, 170, 190)),
+)
+
+
+def unit_colour(name):
+    for pattern, colour in UNIT_COLOURS:
+        if re.match(pattern, name):
+            return colour
+    return (120, 120, 120)
+
+
 def main():
+    if len(sys.argv) > 3 and sys.argv[1] == "--montage":
+        montage(sys.argv[2], sys.argv[3:])
+        return
     if len(sys.argv) not in (5, 6):
         fail(__doc__)
     report_path, routed_path, out_md, out_png = sys.argv[1:5]
@@ -122,19 +183,25 @@ def main():
             ebr_units[unit][y] = ebr_units[unit].get(y, 0) + 1
         colour = cell_colour(cell["type"])
         if colour is None:
-            density[(x, y)] = density.get((x, y), 0) + 1
+            tile = density.setdefault((x, y), {})
+            unit = unit_colour(name)
+            tile[unit] = tile.get(unit, 0) + 1
             continue
         for dy in range(4):
             for dx in range(4):
                 offset = ((y * 4 + dy) * COLUMNS * 4 + x * 4 + dx) * 3
                 pixels[offset:offset + 3] = bytes(colour)
-    for (x, y), count in density.items():
-        shade = max(60, 230 - 12 * count)
+    # logic tiles take the colour of the unit with most cells there, paler
+    # where the tile is less full
+    for (x, y), units in density.items():
+        unit = max(units, key=units.get)
+        strength = min(1.0, sum(units.values()) / 16.0)
+        shade = bytes(int(250 - (250 - part) * (0.35 + 0.65 * strength)) for part in unit)
         for dy in range(4):
             for dx in range(4):
                 offset = ((y * 4 + dy) * COLUMNS * 4 + x * 4 + dx) * 3
                 if pixels[offset:offset + 3] == bytearray([250, 250, 250]):
-                    pixels[offset:offset + 3] = bytes((shade, shade, shade))
+                    pixels[offset:offset + 3] = shade
     write_png(out_png, COLUMNS * 4, ROWS * 4, pixels)
 
     lines += ["", "| EBR row | Used | Sites | " + " | ".join(sorted(ebr_units)) + " |",

@@ -50,53 +50,96 @@ module port_regs (
                 clock_losses <= clock_losses + 1'b1;
         end
 
-    // read mux
-    reg [31:0] rdata;
-    reg        error;
+    // A request is held here first, then each group of four registers picks
+    // its word, then the group is picked. The crossing that drives reg_valid
+    // sits with the register fabric across the die and waits for reg_ready,
+    // so the three cycles cost nothing.
+    reg       held_write = 1'b0;
+    reg [7:0] held_address = 8'd0;
+    reg       held_retrain = 1'b0;
 
-    always @(*) begin
-        rdata = 32'd0;
-        error = 1'b0;
-        case (addr[7:0])
-            8'h00: rdata = {20'd0, init_state, lane_trained, 1'b0, link_up, lanes_up, clock_present};
-            8'h04: rdata = 32'd0;
-            8'h08: rdata = {4'd0, lane_taps};
-            8'h10: rdata = {16'd0, code_errors[15:0]};
-            8'h14: rdata = {16'd0, code_errors[31:16]};
-            8'h18: rdata = {16'd0, code_errors[47:32]};
-            8'h1C: rdata = {16'd0, code_errors[63:48]};
-            8'h20: rdata = crc_errors;
-            8'h24: rdata = frames_rx;
-            8'h28: rdata = frames_tx;
-            8'h2C: rdata = nack_rx;
-            8'h30: rdata = nack_tx;
-            8'h34: rdata = resent;
-            8'h38: rdata = ack_timeouts;
-            8'h3C: rdata = protocol_errors;
-            8'h40: rdata = clock_losses;
-            8'h44: rdata = {24'd0, retrains};
-            default: error = 1'b1;
+    wire [5:0] word_index = held_address[7:2];
+
+    reg [31:0] group_word [0:4];
+    reg        error_seen = 1'b0;
+
+    always @(posedge clk) begin
+        case (word_index[1:0])
+            2'd0:    group_word[0] <= {20'd0, init_state, lane_trained, 1'b0, link_up, lanes_up, clock_present};
+            2'd2:    group_word[0] <= {4'd0, lane_taps};
+            default: group_word[0] <= 32'd0;
         endcase
+
+        group_word[1] <= {16'd0, code_errors[16 * word_index[1:0] +: 16]};
+
+        case (word_index[1:0])
+            2'd0:    group_word[2] <= crc_errors;
+            2'd1:    group_word[2] <= frames_rx;
+            2'd2:    group_word[2] <= frames_tx;
+            default: group_word[2] <= nack_rx;
+        endcase
+
+        case (word_index[1:0])
+            2'd0:    group_word[3] <= nack_tx;
+            2'd1:    group_word[3] <= resent;
+            2'd2:    group_word[3] <= ack_timeouts;
+            default: group_word[3] <= protocol_errors;
+        endcase
+
+        group_word[4] <= word_index[0] ? {24'd0, retrains} : clock_losses;
+
+        error_seen <= held_address[1:0] != 2'd0 || word_index == 6'd3 || word_index > 6'd17;
     end
 
     // access
-    reg answered = 1'b0;
+    localparam [1:0] IDLE = 2'd0, SELECT = 2'd1, PICK = 2'd2, ANSWERED = 2'd3;
+
+    reg [1:0]  step = IDLE;
+    reg [2:0]  group = 3'd0;
+    reg [31:0] picked;
+
+    always @(*)
+        case (group)
+            3'd0:    picked = group_word[0];
+            3'd1:    picked = group_word[1];
+            3'd2:    picked = group_word[2];
+            3'd3:    picked = group_word[3];
+            default: picked = group_word[4];
+        endcase
 
     always @(posedge clk) begin
         reg_ready <= 1'b0;
         retrain   <= 1'b0;
 
-        if (rst) begin
-            answered <= 1'b0;
-        end else if (reg_valid & ~answered) begin
-            answered     <= 1'b1;
-            reg_ready    <= 1'b1;
-            reg_response <= {error, rdata};
-            if (write & addr[7:0] == 8'h04)
-                retrain <= wdata_retrain;
-        end else if (~reg_valid) begin
-            answered <= 1'b0;
-        end
+        case (step)
+            IDLE:
+                if (reg_valid) begin
+                    held_write   <= write;
+                    held_address <= addr[7:0];
+                    held_retrain <= wdata_retrain;
+                    step         <= SELECT;
+                end
+
+            SELECT: begin
+                group <= word_index[4:2];
+                step  <= PICK;
+            end
+
+            PICK: begin
+                reg_ready    <= 1'b1;
+                reg_response <= {error_seen, error_seen ? 32'd0 : picked};
+                if (held_write & held_address == 8'h04)
+                    retrain <= held_retrain;
+                step <= ANSWERED;
+            end
+
+            default:
+                if (~reg_valid)
+                    step <= IDLE;
+        endcase
+
+        if (rst)
+            step <= IDLE;
     end
 
 endmodule

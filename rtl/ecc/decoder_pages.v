@@ -154,6 +154,7 @@ module decoder_pages #(
     reg [63:0] fix_mask;
     reg [63:0] fix_value;
     reg [2:0]  fix_bits;
+    reg [7:0]  fix_entry;
 
     wire reads_room   = reads_in_flight < READS_IN_FLIGHT;
     wire reader_wants = (reader == R_HEADER && header_issued != 2'd2) ||
@@ -251,6 +252,7 @@ module decoder_pages #(
                     fix_address    <= entry[16:8];
                     fix_mask       <= {60'd0, entry[3:0]} << {entry[7:5], entry[4], 2'b00};
                     fix_bits       <= ones(entry[3:0]);
+                    fix_entry      <= 8'd1 << entry[20:18];
                     fix_wants_read <= 1'b1;
                     fixer          <= M_READ;
                 end
@@ -289,6 +291,14 @@ module decoder_pages #(
 
     wire fix_written = fixer == M_WRITE && issue_fix;
     wire fix_refused = fixer == M_WAIT && rsp_fix && rsp_bad;
+
+    // The count of a written correction is added one cycle later, in the
+    // counter of its sector only. The page's status reads the counters no
+    // earlier than three cycles after the write.
+    reg fix_counted;
+
+    always @(posedge clk)
+        fix_counted <= fix_written && !rst;
 
     // reader control
     wire        pick_page    = needs_read[older] ? older : ~older;
@@ -429,8 +439,9 @@ module decoder_pages #(
             page_sent[reader_page] <= 1'b1;
 
         // corrections and sector ends
-        if (fix_written)
-            applied[{fix_page, fix_sector}] <= applied[{fix_page, fix_sector}] + {3'd0, fix_bits};
+        for (s = 0; s < 8; s = s + 1)
+            if (fix_counted && fix_entry[s])
+                applied[s] <= applied[s] + {3'd0, fix_bits};
         if (fix_refused)
             failed[fix_page][fix_sector] <= 1'b1;
         if (end_seen) begin

@@ -637,23 +637,56 @@ module recorder_top #(
     genvar channel;
     generate
         for (channel = 0; channel < 8; channel = channel + 1) begin : flash
+            // The file engine sits in the middle of the die and the
+            // channels at its edges, so both handshakes are registered.
+            wire        command_valid, command_ready, command_strength;
+            wire [2:0]  command_op;
+            wire [1:0]  command_target;
+            wire [17:0] command_row;
+            wire [5:0]  command_slot;
+            wire        completion_valid, completion_ready;
+            wire [1:0]  completion_target, completion_status;
+
+            register_slice #(.WIDTH(30)) command_slice (
+                .clk       (sys_clk),
+                .rst       (channel_unit_rst[channel]),
+                .in_valid  (cmd_valid[channel]),
+                .in_ready  (cmd_ready[channel]),
+                .in_data   ({cmd_op[3*channel +: 3], cmd_target[2*channel +: 2], cmd_row[18*channel +: 18],
+                             cmd_slot[6*channel +: 6], cmd_strength[channel]}),
+                .out_valid (command_valid),
+                .out_ready (command_ready),
+                .out_data  ({command_op, command_target, command_row, command_slot, command_strength})
+            );
+
+            register_slice #(.WIDTH(4)) completion_slice (
+                .clk       (sys_clk),
+                .rst       (channel_unit_rst[channel]),
+                .in_valid  (completion_valid),
+                .in_ready  (completion_ready),
+                .in_data   ({completion_target, completion_status}),
+                .out_valid (cpl_valid[channel]),
+                .out_ready (cpl_ready[channel]),
+                .out_data  ({cpl_target[2*channel +: 2], cpl_status[2*channel +: 2]})
+            );
+
             onfi_channel #(.T(24)) controller (
                 .sys_clk          (sys_clk),
                 .fio_clk          (fio_clk),
                 .rst              (channel_unit_rst[channel]),
                 .cfg_slow         (channel_slow[channel]),
                 .cfg_capture      (channel_capture[4*channel +: 4]),
-                .cmd_valid        (cmd_valid[channel]),
-                .cmd_ready        (cmd_ready[channel]),
-                .cmd_op           (cmd_op[3*channel +: 3]),
-                .cmd_target       (cmd_target[2*channel +: 2]),
-                .cmd_row          (cmd_row[18*channel +: 18]),
-                .cmd_slot         (cmd_slot[6*channel +: 6]),
-                .cmd_strength     (cmd_strength[channel]),
-                .cpl_valid        (cpl_valid[channel]),
-                .cpl_ready        (cpl_ready[channel]),
-                .cpl_target       (cpl_target[2*channel +: 2]),
-                .cpl_status       (cpl_status[2*channel +: 2]),
+                .cmd_valid        (command_valid),
+                .cmd_ready        (command_ready),
+                .cmd_op           (command_op),
+                .cmd_target       (command_target),
+                .cmd_row          (command_row),
+                .cmd_slot         (command_slot),
+                .cmd_strength     (command_strength),
+                .cpl_valid        (completion_valid),
+                .cpl_ready        (completion_ready),
+                .cpl_target       (completion_target),
+                .cpl_status       (completion_status),
                 .req_valid        (req_valid[channel]),
                 .req_ready        (req_ready[channel]),
                 .req_write        (req_write[channel]),
