@@ -4,7 +4,7 @@ Playback engine
 The playback engine reads the pages of a file in order, through the file
 engine, and sends their data words on a port's virtual channel while recording
 continues. It has two parts. ``playback_engine`` runs in ``sys_clk``. It holds
-the extent queue, requests up to four pages ahead, decides for each page
+the extent queue, requests up to six pages ahead, decides for each page
 whether and how much of it is sent, and reads the words out of the pool.
 ``playback_sender``, one per port, takes those words across into
 ``pN_word_clk``, gathers them into frames and offers the frames to the data
@@ -27,7 +27,8 @@ back in any order and are used in request order. For each page:
    valid bytes from bits 47:32 and the last-page flag from bit 48 (File engine,
    section Pages), and sends ceil(valid bytes / 4) link words from the start of
    the page. SECTORS_LOST adds the number of set bits in (result bits 7:4 OR
-   result bits 11:8).
+   result bits 11:8). When result bit 7 is set the record may be wrong, and
+   the rules of "Lost metadata record" apply instead.
 4. When the extent's stop bit (EXTENT_TARGET bit 8) is set, a sent page with
    the last-page flag ends the extent.
 
@@ -80,7 +81,7 @@ section Read requests (the top level connects them to the file engine's
      - out
      - 1, 12, 11, 4
      - read request, held until ``rd_ready``. The tag is the entry number
-       0 to 3, bits 3:2 are zero
+       0 to 7, bit 3 is zero
    * - ``rd_ready``
      - in
      - 1
@@ -204,12 +205,34 @@ push changes nothing.
 Requests and entries
 ~~~~~~~~~~~~~~~~~~~~
 
-Four entries hold the pages in flight in request order. An entry is taken
-when its request is raised and freed when its slot has been taken back, so
-STATUS bits 15:8 (0 to 4) count the pages from request to release. A new
-request is raised only while CONTROL bit 0 is set, an extent is queued and
-fewer than four entries are taken. The engine raises at most one request
-every second cycle.
+Eight entries hold the pages in flight in request order, and at most six of
+them are taken at once (see "Read-ahead"). The entry pointers count modulo
+eight, so two entries always stay free. An entry is taken when its request is
+raised and freed when its slot has been taken back, so STATUS bits 15:8 (0 to
+6) count the pages from request to release. A new request is raised only
+while CONTROL bit 0 is set, an extent is queued and fewer than six entries are
+taken. The engine raises at most one request every second cycle.
+
+Read-ahead
+~~~~~~~~~~
+
+A page's slot is held from its request until the sender's count has passed
+its last word. That is the read time r, from the request to the result, and
+then the time to send the page, about one page time p at the port's rate,
+because the frames of a page leave at that rate and pages leave in request
+order. With n pages in flight the engine sustains n pages per r + p, so it
+keeps up with the port while n is at least r / p + 1.
+
+The read time with every sector at the correction limit sets n. A page of
+4,096 bytes takes p = 97.5 us at 42 MB/s, the rate at which the top-level test
+``three_flows`` drains playback (5 % above the target of 40 MB/s). In that
+test, with recording at 168 MB/s and scrub beside playback, reads of pages
+with 24 errors in every sector took r = 345 us on average and up to 665 us, and
+a slot was held 142 to 157 us after its result, longer than p because a page
+waits for the pages before it (run record "Three flows at once, run 1"). The
+read-ahead must therefore be at least (345 + 157) / 97.5 = 5.1 pages, and the
+engine takes six. Six pages cover 585 us per page at 42 MB/s and 614 us at
+40 MB/s. Four covered 390 us, and the test measured 32.5 MB/s with them.
 
 Push stage
 ~~~~~~~~~~
@@ -224,14 +247,35 @@ starts a page only while CONTROL bit 0 is set. Dropping the pages of an
 abandoned queue, and sending again the pages decided before a port reset, go
 on while it is clear.
 
-Valid bytes outside 1 to 4,096 are taken as 4,096. The metadata record is part
-of sector 3's codeword, so a page whose sector 3 was past the correction limit
-may carry a wrong valid-bytes field or last-page flag, and the engine uses them
-as read.
+Valid bytes outside 1 to 4,096 are taken as 4,096.
 
 A page for the other port waits until every earlier page has been released.
 The pages not yet released therefore always belong to one port, which the
 restart after a port reset relies on.
+
+Lost metadata record
+~~~~~~~~~~~~~~~~~~~~
+
+The metadata record is part of sector 3's codeword. When result bit 7 is set,
+sector 3 was past the correction limit and was left as read, so the valid
+bytes and the last-page flag may hold flipped bits, and the engine cannot tell
+a wrong record from a right one. It then uses the record only where it cannot
+lead past the end of the file:
+
+1. The last page of an extent with the stop bit set is not sent, whatever its
+   record reads. PAGES_UNREADABLE counts it and EXTENTS_DONE counts the
+   extent. The processor sets the stop bit only on the last extent of a file
+   and pushes that extent with the file's page count, so the page is the
+   file's last, and its length is not known.
+2. Any other page whose flag reads clear is sent whole, 1,024 link words,
+   because every page of a file but its last is whole.
+3. A page whose flag reads set is used as read. Its valid bytes give the words
+   sent, and with the stop bit it ends the extent.
+
+SECTORS_LOST counts the sectors of a page sent under rule 2 or 3 as for any
+other page, and none of a page held back under rule 1. A file whose last page
+lost its record is therefore received one page short, and never with a word
+past its recorded length. Rule 3 and bit 11 leave gaps, which "Limits" lists.
 
 Release
 ~~~~~~~
@@ -370,8 +414,28 @@ Where requests meet
        sent and PAGES_UNREADABLE counts it, so the file has a gap
    * - result for an entry that waits for none
      - ignored, and its slot is not given back
+   * - page with result bit 7 set (sector 3 and its metadata record past the
+       limit)
+     - the last page of an extent with the stop bit is not sent and counts in
+       PAGES_UNREADABLE, another page is sent whole when its flag reads clear
+       and as read when it reads set
    * - ``rsp_error`` on a pool word
      - the word is sent as read, and the switch counts it in SECDED_DOUBLE
+
+Limits
+------
+
+A flag that reads set under rule 3 of "Lost metadata record" may itself be a
+flipped bit. The page is then sent by a length that may be short, and with
+the stop bit the rest of the file is not sent. A file's last page lies inside
+an extent when the processor could not find the file's page count and pushed
+the last extent with 2,048 pages (Register map, section Host commands). Its
+record is then used under rule 3, and a wrong valid-bytes field can send
+words past the file's end.
+
+A page whose sector 3 was marked lost by a relocation (result bit 11 with bit
+7 clear) carries a record that the relocation copied from a read past the
+limit. The engine uses that record as read.
 
 Registers
 ---------
@@ -396,7 +460,7 @@ end with an error.
      - STATUS
      - 0
      - bit 0 busy (an extent queued or a page in flight), bits 7:4 extents
-       queued (0 to 4), bits 15:8 pages in flight (0 to 4)
+       queued (0 to 4), bits 15:8 pages in flight (0 to 6)
    * - 0x08
      - EXTENT_SUPERBLOCK
      - 0
@@ -444,11 +508,11 @@ count (``count_cross``, a bus entry).
      - TRELLIS_DPR16X4
      - DP16KD
    * - ``playback_engine``
-     - 895
-     - 1,675
-     - 581
+     - 970
+     - 1,768
+     - 594
      - 208
-     - 43
+     - 46
      - 0
    * - ``playback_sender``, each
      - 371
@@ -458,14 +522,14 @@ count (``count_cross``, a bus entry).
      - 21
      - 1
 
-Engine and two senders place in 2,873 logic cells and 2 EBRs, against the
+Engine and two senders place in 2,966 logic cells and 2 EBRs, against the
 plan's estimate of 1,600 LUTs and 4 EBRs for playback.
 
 The engine is timed out of context at 133 MHz, and both clocks of the sender
 at 167 MHz. The figures are the routed ones, ``--placer static``. The engine's
-figures are those of the version with the release wait after a count base is
-taken afresh (Release). The sender did not change. Its seed 1 run gave the
-same figures as before, and seeds 2 and 3 were not run again.
+figures are those of the version with six pages in flight and the rule of
+"Lost metadata record". The sender's are from the version before, because the
+sender did not change.
 
 .. list-table:: Maximum frequency (MHz)
    :header-rows: 1
@@ -475,15 +539,15 @@ same figures as before, and seeds 2 and 3 were not run again.
      - sender ``word_clk``
      - sender ``sys_clk``
    * - 1
-     - 151.22
+     - 147.45
      - 184.20
      - 269.54
    * - 2
-     - 162.95
+     - 144.70
      - 183.49
      - 248.32
    * - 3
-     - 160.98
+     - 150.22
      - 187.90
      - 272.85
 
@@ -493,7 +557,13 @@ entry's port through the count select, the 16-bit difference and the compare
 with the page's words into the release. The sender's ran from the block RAM's
 output, whose clock-to-output time is about 4.5 ns, through the queue's
 insertion select. The release test is now registered in two stages, and a
-plain register follows the RAM.
+plain register follows the RAM. With eight entries the engine first reached
+132.5 MHz on seed 3, on a path from the extent queue's head through the LUT
+RAM of extent serial numbers and the compare with the ended extent into the
+entries' write enables. An extent's serial number equals its queue position
+modulo eight, so the head pointer now stands for it and the RAM is gone. The
+worst path of seed 2 runs from the release pointer through the oldest entry's
+state into the release.
 
 Verification
 ------------
@@ -517,7 +587,7 @@ pool read and return, and the registers.
    * - rate
      - one extent of 96 full pages, reads answered after 123 us and then by
        two decoders of 115 us per page each (about 70 MB/s)
-     - 66.1 MB/s against 40 MB/s
+     - 72.5 MB/s against 40 MB/s
    * - extent rules
      - stop on the last-page flag, erased end, pages of kind 2 and 3, the
        flag ignored without the stop bit, 1 and 251 words, valid bytes 0,
@@ -535,7 +605,7 @@ pool read and return, and the registers.
      - whole pages of the old extent, then every word of the new one
    * - total
      - 
-     - 669,417 checks pass
+     - 666,688 checks pass
 
 ``make -C tb/playback_smoke smoke-bad`` runs the bench three times with a
 planted fault and passes only if each run fails: the port reset also drives
@@ -548,10 +618,17 @@ released. The unit test ``hard_reset`` (Read path unit tests) applies that
 reset, and found a release made on a stale test right after the count base
 was taken afresh, which the two-cycle wait of section Release now covers.
 
-The smoke bench's 66.1 MB/s comes from reads answered after a fixed time. In
-the top level, with recording at 168 MB/s and scrub beside it, reads take 248
-to 345 us on average, and four pages in flight then give 40.5 MB/s with clean
-pages and 32.5 MB/s with every sector at the correction limit, against 40
-(Top-level testbench, section Read-path run on 46fd0d8).
+The top-level test ``metadata_lost`` plays a file of eight pages whose sector
+3 is past the limit on page 3 and on page 7, the last, with records stored as
+1,000 valid bytes for 4,096 and 1,912 for 1,904, as flips in the record would
+leave them. The far end must receive page 3 whole and no word of page 7, and
+PAGES_UNREADABLE, SECTORS_LOST and EXTENTS_DONE must read 1. Neither the smoke
+bench nor the unit test has a page under rule 1 or 2 of "Lost metadata
+record".
+
+The smoke bench's 72.5 MB/s comes from reads answered after a fixed time. The
+rate in the top level, with recording and scrub beside playback and the reads
+that they cause, is given by ``three_flows`` (section Read-ahead and run
+record "Three flows at once, run 2").
 
 Hold time is not reported by the out-of-context runs and was not checked.

@@ -96,8 +96,8 @@ The bench checks:
 * the source rules: the offer and its first word held until taken, a word in
   every cycle of the frame, ``src_last`` exactly at ``src_length``,
 * the read requests: pages of each extent in order, where only the tail after
-  a decided end may be left out, tags 0 to 3 never reused while held, at most
-  four pages from request to return, no request while CONTROL bit 0 is clear
+  a decided end may be left out, tags 0 to 7 never reused while held, at most
+  six pages from request to return, no request while CONTROL bit 0 is clear
   and never two in consecutive cycles,
 * pool reads only of slots that playback holds, and data reads only of pages
   that are to be sent,
@@ -123,17 +123,17 @@ Figures are from ``make -C tb/unit/playback test``.
        pages on both ports and all VCs, valid bytes 0, 1, 4, 5, 8, 1,024,
        1,028, 2,047, 2,049, 3,000, 4,000, 4,095, 4,096 and 5,000, pages 2,040
        to 2,047, long waits of the data link
-     - passes, 1,544 checks, 243 frames, 58,942 words
+     - passes, 1,519 checks, 243 frames, 58,942 words
    * - ``extent_end``
      - case ``extent_end``: stop on the last-page flag, the flag without the
        stop bit, an erased page ending an extent, pages of kind 2 and 3 with
        and without the flag, lost sectors from bits 7:4 and 11:8, an erased
        first page, page 2,047 as a one-page extent
-     - passes, 631 checks, 85 frames
+     - passes, 634 checks, 85 frames
    * - ``order``
      - results 20 to 6,000 cycles after the request, a slow client port, 2%
        of pool words with ``rsp_error``
-     - passes, 1,890 checks, 29 results out of order, 4 reads in flight at
+     - passes, 1,777 checks, 37 results out of order, 6 reads in flight at
        the peak
    * - ``port_reset``, seeds 1 to 5
      - 16 extents alternating between the ports every two extents, pages of
@@ -142,22 +142,21 @@ Figures are from ``make -C tb/unit/playback test``.
        at a frame's middle, at a frame offered and not taken, at the boundary
        between two frames of a page and after a page's last frame, and
        periods of 2,000 to 6,000 cycles with the link not up
-     - passes on every seed, 4,149 to 4,502 checks each, no gap and no
+     - passes on every seed, 4,093 to 4,459 checks each, no gap and no
        repeat, every slot held until its last frame was taken (table below)
    * - ``hard_reset``, seeds 1 and 2
      - external reset of idle port 1 and an extent after it, then external
        resets of port 0 aimed at the same windows as ``port_reset``
-     - passes on both seeds, 809 and 804 checks, 10 and 14 external resets
-       of port 0 (2 and 7 of them after a page was taken whole) besides the
-       one of idle port 1
+     - passes on both seeds, 948 and 764 checks, 17 and 12 external resets
+       of port 0 besides the one of idle port 1
    * - ``device_reset``
      - external reset of the whole device during traffic on both ports, a
        STATUS read in the first cycle after it, counters, then new extents
-     - passes, 343 checks
+     - passes, 345 checks
    * - ``abandon``
      - CONTROL bit 1 written six pages into a 40-page extent, two new
        extents, a pause of 20,000 cycles with CONTROL bit 0 clear
-     - passes, 352 checks, 7 whole pages of the abandoned extent sent
+     - passes, 354 checks, 7 whole pages of the abandoned extent sent
    * - ``registers``
      - reset values, the fields of the staging registers, CONTROL bit 1 not
        stored, writes to read-only registers, unlisted, outside and
@@ -172,6 +171,16 @@ again for the restart. The engine now also waits two cycles after a base is
 taken afresh, as the playback chapter (section Release) requires, and the
 other eleven runs, the planted faults and ``make -C tb/playback_smoke smoke``
 (669,417 checks) give the same results as before.
+
+The playback share then went from four pages to six (Playback engine,
+section Read-ahead), with tags 0 to 7. The bench changed with the interface
+only: its read-ahead limit is six, a tag uses bits 2:0, and the STATUS test
+of ``registers`` allows up to six pages in flight. The figures above are from
+that version, whose engine also holds back the last page of a stopping extent
+when its metadata record is lost. No case of ``extent_end`` meets that rule,
+because its one page with sector 3 past the limit carries the last-page flag
+and is not the last of its extent. ``make -C tb/playback_smoke smoke`` changed
+the same way (tags 0 to 7) and passes with 666,688 checks and 72.5 MB/s.
 
 The port resets met the traffic as follows, counted when each reset was
 asserted and summed over both ports. A reset "after a page" came when every
@@ -190,44 +199,44 @@ frame of a page had been taken whole and its slot was not yet released.
      - Restarts inside a page
    * - 1
      - 60
-     - 7
-     - 31
+     - 3
+     - 35
      - 13
-     - 50
-     - 1
+     - 48
+     - 0
      - 47
    * - 2
-     - 58
-     - 10
-     - 33
-     - 19
-     - 39
+     - 51
+     - 9
+     - 44
+     - 18
+     - 42
      - 0
-     - 52
+     - 62
    * - 3
-     - 56
-     - 13
-     - 20
-     - 14
+     - 51
+     - 9
+     - 36
+     - 15
      - 45
      - 0
-     - 48
+     - 45
    * - 4
-     - 58
-     - 13
-     - 30
-     - 18
-     - 46
+     - 57
+     - 12
+     - 29
+     - 16
+     - 49
      - 0
      - 52
    * - 5
-     - 55
-     - 11
-     - 28
-     - 18
-     - 52
+     - 64
+     - 8
+     - 23
+     - 14
+     - 41
      - 0
-     - 56
+     - 47
 
 The test fails unless at least three resets fell in the middle of a frame,
 three between frames of a page and three after a page, and each port was reset
@@ -289,8 +298,8 @@ or the next block page after the request before it. Because a dropped read can
 look like the next expected one, the bench follows every way of matching the
 requests to the expected reads and fails when none is left.
 
-The bench also checks the gap between every two reads raised against INTERVAL
-(at least two cycles), the tags 0 and 1 and at most two reads in flight,
+The bench also checks the gap between every two reads raised against the
+pace of the scrub chapter, the tags 0 and 1 and at most two reads in flight,
 ``done_ready`` out of reset, one relocation operation at a time, no read while
 CONTROL bit 0 is clear outside a relocation, and that every slot comes back or
 is programmed.
@@ -319,7 +328,7 @@ Figures are from ``make -C tb/unit/scrub test``.
      - case ``relocate``: a relocation over three block pages with a lost and
        a past sector, the same superblock walked again from the copy, a full
        block of 64 pages committed after page 63, a block of one page
-     - passes, 2,711 checks, 3 commits with every lost mask as expected
+     - passes, 2,712 checks, 3 commits with every lost mask as expected
    * - ``unknown``
      - case ``unknown``: a die marked by a page of unknown strength, a worn
        page on another die, unknown pages at block page 4, at block page 0 and
@@ -338,7 +347,7 @@ Figures are from ``make -C tb/unit/scrub test``.
    * - ``rate``
      - the reset INTERVAL with reads of 150 to 400 us, then reads of 550 to
        650 us
-     - passes, 16.000 MB/s (3,906.2 pages/s) against 16 MB/s; 13.447 MB/s
+     - passes, 16.000 MB/s (3,906.2 pages/s) against 16 MB/s; 14.028 MB/s
        with the slower reads, shown and not judged
    * - ``range_write``
      - RANGE written with two reads held in flight after 40 used results
@@ -357,9 +366,16 @@ Figures are from ``make -C tb/unit/scrub test``.
      - passes, 244 checks
    * - ``relocate``, ``unknown``, ``refusals``, seed 2
      - the same cases with other timing
-     - pass, 2,711, 998 and 700 checks
+     - pass, 2,711, 998 and 701 checks
 
 All 14 runs pass.
+
+The scrub pace changed after this bench was written, so that the time that a
+read waits behind the two in flight is made up by the next gap. The bench
+changed with the rule only: the gap check allows that make-up, and the
+``pacing`` test asks for a shortest gap of INTERVAL from INTERVAL 100 up. The
+pace check of ``make -C tb/scrub_smoke smoke`` changed the same way. The
+figures above are from that version.
 
 .. list-table:: ``pacing``, gaps between reads raised
    :header-rows: 1
@@ -382,20 +398,20 @@ All 14 runs pass.
      - 24.26
    * - 3
      - 152
-     - 3
-     - 23.97
+     - 2
+     - 22.95
    * - 5
      - 152
-     - 5
-     - 23.03
+     - 2
+     - 23.87
    * - 9
      - 152
-     - 9
-     - 25.11
+     - 2
+     - 23.41
    * - 30
      - 152
-     - 30
-     - 30.28
+     - 21
+     - 30.00
    * - 100
      - 151
      - 100
@@ -409,8 +425,13 @@ All 14 runs pass.
      - 1,000
      - 1,000.00
 
-Below INTERVAL 30 the two reads in flight set the pace. From 30 up the mean
-gap must be within three cycles of INTERVAL. The rate test measures from the
+Below INTERVAL 30 the two reads in flight set the pace. Every gap is checked
+against INTERVAL less the cycles by which the read before it came later than
+its own gap allowed, and never below two cycles, so a read that waited behind
+the two in flight lets the next one come sooner (Scrub engine, Walk). Below
+INTERVAL 100 the shortest gap must therefore only be two cycles, and from 100
+up it must be INTERVAL. From 30 up the mean gap must be within three cycles of
+INTERVAL. The rate test measures from the
 first to the last read raised. Two reads in flight keep 16 MB/s only while a
 read takes at most 2 x 25,600 cycles (512 us).
 
@@ -472,7 +493,7 @@ recording, so the reads do not depend on the placement rules.
        "Page, code and flash layout"), correct the bit errors in the pool and
        give the page result
    * - Read clients, playback and scrub
-     - raise requests with tags 0 to 3 and 0 to 1, take results in 70% of
+     - raise requests with tags 0 to 7 and 0 to 1, take results in 70% of
        cycles and return each slot 20 to 400 cycles later
    * - Relocation
      - the tests drive ``rl_*`` themselves
@@ -504,9 +525,9 @@ Figures are from ``make -C tb/unit/file_read test``.
      - passes, 1,579 checks each, one read cut by the reset and read again,
        READS and READ_FAILURES as counted by the stand-ins
    * - ``shares``
-     - six playback and three scrub requests with no slot returned, a return
+     - eight playback and three scrub requests with no slot returned, a return
        of scrub's slot by playback
-     - passes, 89 checks, 4 and 2 taken, READ_SLOTS 0x24, the foreign return
+     - passes, 97 checks, 6 and 2 taken, READ_SLOTS 0x26, the foreign return
        ignored
    * - ``decoder``
      - decoders of 2,000 to 5,000 cycles, strength 0x20 and an undecided
@@ -558,6 +579,13 @@ Figures are from ``make -C tb/unit/file_read test``.
      - passes, 69 checks
 
 All 14 runs pass.
+
+The playback share went from four slots to six after this bench was written.
+The bench changed with the interface only: playback's share is six, its tags
+are 0 to 7, and ``shares`` raises eight playback requests. The figures above
+are from that version. ``make -C tb/file_smoke smoke`` changed the same way,
+with eight playback requests of which six are taken before a slot comes back,
+and passes with 5,337 and 5,344 checks (without and with erase suspend).
 
 Planted faults
 ~~~~~~~~~~~~~~

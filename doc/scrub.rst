@@ -20,12 +20,16 @@ of RANGE the range is done, STATUS bit 1 is set and the walk stops until RANGE
 is written again. When the last superblock is below the first, only the first
 is walked.
 
-Reads are raised INTERVAL cycles apart at the most often, and at least two
-cycles apart. At most two reads are in flight. Results can come back in either
-order and are used in request order. The reset value of INTERVAL, 25,600
-cycles, gives 3,906 pages/s, which is 16 MB/s of page data beside recording
-and playback (Rates and budgets, section Flash channels). A read takes a few
-hundred microseconds, so two reads in flight keep that rate.
+Reads are due INTERVAL cycles apart. A read that is due while two reads are
+in flight waits, and the cycles that it waits, up to one INTERVAL, are taken
+off the gap to the next read, so a late read does not put off the later ones.
+Two reads are never raised less than two cycles apart. At most two reads are in flight.
+Results can come back in either order and are used in request order. The
+reset value of INTERVAL, 25,600 cycles, gives 3,906 pages/s, which is 16 MB/s
+of page data beside recording and playback (Rates and budgets, section Flash
+channels). A read takes a few hundred microseconds, so two reads in flight
+keep that rate, and the time lost behind a read that is slower than two
+intervals is made up by the next.
 
 For each result that is used:
 
@@ -272,10 +276,10 @@ drops it is marked dropped by the result logic in the same cycle.
      - CCU2C
      - TRELLIS_DPR16X4
      - DP16KD
-   * - 972
-     - 1,494
-     - 641
-     - 181
+   * - 997
+     - 1,627
+     - 673
+     - 229
      - 13
      - 0
 
@@ -287,26 +291,33 @@ The engine is timed out of context at 133 MHz with ``--placer static``.
    * - Seed
      - First build
      - Second build
+     - Result latched
      - Present
    * - 1
      - 125.53
      - 138.16
      - 157.04
+     - 144.13
    * - 2
      - 124.22
      - 135.50
      - 155.59
+     - 145.18
    * - 3
      - 119.77
      - 131.08
      - 159.31
+     - 159.95
 
 The first build ran from the oldest entry's corrected bits through the
 THRESHOLD compare into every decision. The second made that compare and the
 last-page tests when a result or request is stored, and stopped waiting for
 the result logic before raising a read. Its worst path then ran from the
 oldest entry's die through the 32-to-1 select of the die marks into the
-position update. The present build latches the result first.
+position update. The third build latches the result first. The present one
+adds the pace's count of cycles waited (section Walk), and its worst path on
+seeds 1 and 2 runs from the 32-bit pause through the decision to raise a read
+into the walk position.
 
 Verification
 ------------
@@ -343,9 +354,10 @@ gives the counters.
      - every counter as the reference, 2 reads raised in the cycle that
        dropped them
    * - pacing, tags, slots
-     - every request against INTERVAL, tags in flight, every slot given
-       back or programmed
-     - 18,241 checks pass
+     - every request against the pace of section Walk, tags in flight, every
+       slot given back or programmed
+     - 18,240 checks pass, 4 reads in all raised in the cycle that dropped
+       them
 
 ``make -C tb/scrub_smoke smoke-bad`` runs the bench three times with a
 planted fault and passes only if each run fails: pages of unknown strength

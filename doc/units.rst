@@ -378,7 +378,7 @@ decoders and returns the slot with the result. The client reads what it needs
 through its own switch client port and gives the slot back. Results of one
 client can come back in any order, so each request carries a tag that the
 result repeats. A client limits its requests in flight to its share of the
-pool's read-ahead (playback 4, scrub 2).
+pool's read-ahead (playback 6, scrub 2).
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,7 @@ pool's read-ahead (playback 4, scrub 2).
    * - ``rd_tag``
      - in
      - 4
-     - returned with the result
+     - returned with the result. Playback uses tags 0 to 7 and scrub 0 and 1
    * - ``done_valid``
      - out
      - 1

@@ -124,7 +124,7 @@ module file_engine #(
     localparam [8:0]  FACTORY_MARK_WORD = 9'd491;
 
     // slots that reads may hold at once, beside the access slot
-    localparam [2:0] PLAYBACK_SLOTS = 3'd4;
+    localparam [2:0] PLAYBACK_SLOTS = 3'd6;
     localparam [2:0] SCRUB_SLOTS    = 3'd2;
 
     // resets answered with status 2 before a die is given up
@@ -810,7 +810,7 @@ module file_engine #(
     end
 
     // results to the read clients
-    file_queue #(.WIDTH(53), .DEPTH_LOG2(2)) pb_results (
+    file_queue #(.WIDTH(53), .DEPTH_LOG2(3)) pb_results (
         .clk       (clk),
         .rst       (rst),
         .push      (pb_push),

@@ -270,7 +270,11 @@ module scrub_engine (
     wire        operation_done = rl_done_valid & (state == STATE_RL_WAIT | state == STATE_RL_OP & rl_ready);
 
     // read pacing
+    // A read that is due while two reads are in flight counts the cycles it
+    // waits, up to one INTERVAL, and the pause after it is shortened by as
+    // much, so a late read does not put off the later ones.
     reg  [31:0] pause = 32'd0;
+    reg  [31:0] late = 32'd0;
     wire        paced = pause == 32'd0;
     wire        slot_free = in_flight != 2'd2 & ~rd_valid;
     wire        copy_go = copying & copy_next != 7'd64 & state == STATE_IDLE;
@@ -279,6 +283,7 @@ module scrub_engine (
     wire        issue_walk = paced & slot_free & ~copy_go & walk_go;
     wire        issue = issue_copy | issue_walk;
     wire        issue_entry = issue_pointer[0];
+    wire        due_blocked = paced & ~rd_valid & ~slot_free & (copy_go | walk_go);
 
     // successor of the walk position
     wire        position_last_page = position_page == 11'd2047;
@@ -294,6 +299,7 @@ module scrub_engine (
             issue_pointer       <= 2'd0;
             head_pointer        <= 2'd0;
             pause               <= 32'd0;
+            late                <= 32'd0;
             position_superblock <= 12'd4;
             position_page       <= 11'd0;
             range_end           <= 1'b0;
@@ -318,6 +324,10 @@ module scrub_engine (
                 ret_valid <= 1'b0;
             if (~paced)
                 pause <= pause - 32'd1;
+            if (~copy_go & ~walk_go)
+                late <= 32'd0;
+            else if (due_blocked & late < interval)
+                late <= late + 32'd1;
 
             // issue
             // The entry is taken when the request is raised, so a drop also
@@ -327,7 +337,9 @@ module scrub_engine (
             if (issue) begin
                 rd_valid                      <= 1'b1;
                 rd_tag                        <= {3'd0, issue_entry};
-                pause                         <= interval == 32'd0 ? 32'd0 : interval - 32'd1;
+                pause                         <= interval == 32'd0 | late >= interval - 32'd1 ? 32'd0
+                                                 : interval - 32'd1 - late;
+                late                          <= 32'd0;
                 issue_pointer                 <= issue_pointer + 2'd1;
                 entry_state[issue_entry]      <= ENTRY_WAIT;
                 entry_drop[issue_entry]       <= 1'b0;

@@ -67,7 +67,7 @@ module playback_engine (
     assign req_wdata = 64'd0;
     assign done_ready = ~rst;
 
-    wire unused_done = &{1'b0, done_tag[3:2], done_die, done_block_page, done_status[31:12],
+    wire unused_done = &{1'b0, done_tag[3], done_die, done_block_page, done_status[31:12],
                          done_status[3:2], rsp_error};
 
     // register staging and control
@@ -93,10 +93,8 @@ module playback_engine (
     reg        extent_port [0:3];
     reg [2:0]  extent_vc [0:3];
     reg        extent_stop [0:3];
-    reg [2:0]  extent_serial [0:3];
     reg [2:0]  extent_head = 3'd0;
     reg [2:0]  extent_tail = 3'd0;
-    reg [2:0]  next_serial = 3'd0;
     integer    index;
 
     initial
@@ -107,29 +105,29 @@ module playback_engine (
             extent_port[index]       = 1'b0;
             extent_vc[index]         = 3'd0;
             extent_stop[index]       = 1'b0;
-            extent_serial[index]     = 3'd0;
         end
 
     wire [2:0] extents_queued = extent_tail - extent_head;
     wire [1:0] head_extent = extent_head[1:0];
 
     // page entries, in request order
-    reg [2:0]  entry_state [0:3];
-    reg [5:0]  entry_slot [0:3];
-    reg [1:0]  entry_kind [0:3];
-    reg [2:0]  entry_lost [0:3];
-    reg        entry_port [0:3];
-    reg [2:0]  entry_vc [0:3];
-    reg        entry_stop [0:3];
-    reg        entry_first [0:3];
-    reg        entry_final [0:3];
-    reg [2:0]  entry_serial [0:3];
-    reg        entry_abandoned [0:3];
-    reg        entry_pushed [0:3];
-    reg [10:0] entry_words [0:3];
+    reg [2:0]  entry_state [0:7];
+    reg [5:0]  entry_slot [0:7];
+    reg [1:0]  entry_kind [0:7];
+    reg [2:0]  entry_lost [0:7];
+    reg        entry_port [0:7];
+    reg [2:0]  entry_vc [0:7];
+    reg        entry_stop [0:7];
+    reg        entry_first [0:7];
+    reg        entry_final [0:7];
+    reg [2:0]  entry_serial [0:7];
+    reg        entry_abandoned [0:7];
+    reg        entry_pushed [0:7];
+    reg [10:0] entry_words [0:7];
+    reg        entry_record_lost [0:7];
 
     initial
-        for (index = 0; index < 4; index = index + 1) begin
+        for (index = 0; index < 8; index = index + 1) begin
             entry_state[index]     = ENTRY_FREE;
             entry_slot[index]      = 6'd0;
             entry_kind[index]      = 2'd0;
@@ -143,12 +141,13 @@ module playback_engine (
             entry_abandoned[index] = 1'b0;
             entry_pushed[index]    = 1'b0;
             entry_words[index]     = 11'd0;
+            entry_record_lost[index] = 1'b0;
         end
 
-    reg  [2:0] issue_pointer = 3'd0;
-    reg  [2:0] push_pointer = 3'd0;
-    reg  [2:0] release_pointer = 3'd0;
-    wire [2:0] in_flight = issue_pointer - release_pointer;
+    reg  [3:0] issue_pointer = 4'd0;
+    reg  [3:0] push_pointer = 4'd0;
+    reg  [3:0] release_pointer = 4'd0;
+    wire [3:0] in_flight = issue_pointer - release_pointer;
 
     // sectors past the limit or marked lost, counted in the done cycle
     wire [3:0] lost_mask = done_status[7:4] | done_status[11:8];
@@ -194,7 +193,7 @@ module playback_engine (
 
     wire unused_data = &{1'b0, reg_data[31:28], reg_data[15:12]};
 
-    wire        busy = extents_queued != 3'd0 | in_flight != 3'd0;
+    wire        busy = extents_queued != 3'd0 | in_flight != 4'd0;
 
     reg [31:0] read_data;
     reg        read_error;
@@ -204,7 +203,7 @@ module playback_engine (
         read_error = 1'b0;
         case (reg_offset)
             6'h00: read_data = {31'd0, enabled};
-            6'h01: read_data = {16'd0, 5'd0, in_flight, 1'b0, extents_queued, 3'd0, busy};
+            6'h01: read_data = {16'd0, 4'd0, in_flight, 1'b0, extents_queued, 3'd0, busy};
             6'h02: read_data = {20'd0, stage_superblock};
             6'h03: read_data = {4'd0, stage_pages, 5'd0, stage_first};
             6'h04: read_data = {23'd0, stage_stop, 1'b0, stage_vc, 3'd0, stage_port};
@@ -258,17 +257,18 @@ module playback_engine (
     reg  [11:0] issue_count = 12'd0;
     reg         ended_valid = 1'b0;
     reg  [2:0]  ended_serial = 3'd0;
-    wire [1:0]  issue_entry = issue_pointer[1:0];
-    wire        head_ended = ended_valid & ended_serial == extent_serial[head_extent];
+    wire [2:0]  issue_entry = issue_pointer[2:0];
+    // An extent's serial is its queue position modulo eight, which is the
+    // head pointer itself while it is the head.
+    wire        head_ended = ended_valid & ended_serial == extent_head;
     wire        issue_last = issue_count + 12'd1 == extent_pages[head_extent];
     wire        issue_go = enabled & ~rd_valid & extents_queued != 3'd0 & ~head_ended
-                           & in_flight != 3'd4 & ~abandon;
+                           & in_flight != 4'd6 & ~abandon;
 
     always @(posedge clk)
         if (rst) begin
             extent_head <= 3'd0;
             extent_tail <= 3'd0;
-            next_serial <= 3'd0;
             issue_count <= 12'd0;
             rd_valid    <= 1'b0;
         end else begin
@@ -282,9 +282,7 @@ module playback_engine (
                 extent_port[extent_tail[1:0]]       <= stage_port;
                 extent_vc[extent_tail[1:0]]         <= stage_vc;
                 extent_stop[extent_tail[1:0]]       <= stage_stop;
-                extent_serial[extent_tail[1:0]]     <= next_serial;
                 extent_tail                         <= extent_tail + 3'd1;
-                next_serial                         <= next_serial + 3'd1;
             end
 
             if (abandon) begin
@@ -297,7 +295,7 @@ module playback_engine (
                 rd_valid      <= 1'b1;
                 rd_superblock <= extent_superblock[head_extent];
                 rd_page       <= extent_first[head_extent] + issue_count[10:0];
-                rd_tag        <= {2'b00, issue_entry};
+                rd_tag        <= {1'b0, issue_entry};
                 issue_count   <= issue_last ? 12'd0 : issue_count + 12'd1;
                 if (issue_last)
                     extent_head <= extent_head + 3'd1;
@@ -320,8 +318,8 @@ module playback_engine (
     reg         rewind_apply = 1'b0;
     reg  [15:0] meta_bytes = 16'd0;
     reg         meta_last = 1'b0;
-    wire [1:0]  push_entry = push_pointer[1:0];
-    wire [1:0]  release_entry = release_pointer[1:0];
+    wire [2:0]  push_entry = push_pointer[2:0];
+    wire [2:0]  release_entry = release_pointer[2:0];
 
     // ring of pool words between the client port and the senders
     // A ring place is taken when its read is raised, so the ring never holds
@@ -369,10 +367,18 @@ module playback_engine (
     wire        unused_start = &{1'b0, start_word[10], start_word[0]};
     wire [10:0] redo_words = entry_words[push_entry];
 
+    // The metadata record lies in sector 3's codeword, so with that sector
+    // past the limit the valid bytes and the flag may hold flipped bits. The
+    // last page of a stopping extent then has no length to trust and is
+    // withheld, and a page whose flag reads clear is sent whole.
+    wire        entry_withheld = entry_record_lost[push_entry] & entry_final[push_entry] & entry_stop[push_entry];
+    wire        send_whole = entry_record_lost[push_entry] & ~meta_last;
+    wire [10:0] send_words = send_whole ? 11'd1024 : meta_words;
+
     // last pool word of a page of w link words: ceil(w / 2) - 1
     wire [9:0]  redo_last = redo_words[10:1] - {9'd0, ~redo_words[0]};
-    wire [9:0]  meta_last_word = meta_words[10:1] - {9'd0, ~meta_words[0]};
-    wire        unused_last = &{1'b0, redo_last[9], meta_last_word[9]};
+    wire [9:0]  send_last_word = send_words[10:1] - {9'd0, ~send_words[0]};
+    wire        unused_last = &{1'b0, redo_last[9], send_last_word[9]};
 
     // release of the oldest entry
     // The test of the count against the page is made over two registered
@@ -413,9 +419,9 @@ module playback_engine (
     always @(posedge clk) begin
         if (rst) begin
             push_state         <= PUSH_IDLE;
-            push_pointer       <= 3'd0;
-            release_pointer    <= 3'd0;
-            issue_pointer      <= 3'd0;
+            push_pointer       <= 4'd0;
+            release_pointer    <= 4'd0;
+            issue_pointer      <= 4'd0;
             current_ended      <= 1'b0;
             ended_valid        <= 1'b0;
             req_valid          <= 1'b0;
@@ -433,7 +439,7 @@ module playback_engine (
             pages_unreadable     <= 32'd0;
             extents_ended_erased <= 32'd0;
             extents_done         <= 32'd0;
-            for (entry = 0; entry < 4; entry = entry + 1)
+            for (entry = 0; entry < 8; entry = entry + 1)
                 entry_state[entry] <= ENTRY_FREE;
             for (port = 0; port < 2; port = port + 1)
                 settle_timer[port] <= 10'd0;
@@ -448,22 +454,23 @@ module playback_engine (
                 entry_stop[issue_entry]      <= extent_stop[head_extent];
                 entry_first[issue_entry]     <= issue_count == 12'd0;
                 entry_final[issue_entry]     <= issue_last;
-                entry_serial[issue_entry]    <= extent_serial[head_extent];
+                entry_serial[issue_entry]    <= extent_head;
                 entry_abandoned[issue_entry] <= 1'b0;
                 entry_pushed[issue_entry]    <= 1'b0;
-                issue_pointer                <= issue_pointer + 3'd1;
+                issue_pointer                <= issue_pointer + 4'd1;
             end
 
             // result
-            if (done_valid & entry_state[done_tag[1:0]] == ENTRY_WAIT) begin
-                entry_state[done_tag[1:0]] <= ENTRY_READY;
-                entry_slot[done_tag[1:0]]  <= done_slot;
-                entry_kind[done_tag[1:0]]  <= done_status[1:0];
-                entry_lost[done_tag[1:0]]  <= lost_count;
+            if (done_valid & entry_state[done_tag[2:0]] == ENTRY_WAIT) begin
+                entry_state[done_tag[2:0]] <= ENTRY_READY;
+                entry_slot[done_tag[2:0]]  <= done_slot;
+                entry_kind[done_tag[2:0]]  <= done_status[1:0];
+                entry_lost[done_tag[2:0]]  <= lost_count;
+                entry_record_lost[done_tag[2:0]] <= done_status[7];
             end
 
             if (abandon)
-                for (entry = 0; entry < 4; entry = entry + 1)
+                for (entry = 0; entry < 8; entry = entry + 1)
                     entry_abandoned[entry] <= 1'b1;
 
             // client port and ring
@@ -495,7 +502,7 @@ module playback_engine (
                         if (restart_ready)
                             push_state <= PUSH_REWIND;
                     end else if (entry_skip) begin
-                        push_pointer <= push_pointer + 3'd1;
+                        push_pointer <= push_pointer + 4'd1;
                     end else if (entry_redo) begin
                         if (port_free) begin
                             active_port  <= entry_port[push_entry];
@@ -511,17 +518,17 @@ module playback_engine (
                             current_ended <= 1'b0;
                         if (entry_dropped) begin
                             entry_state[push_entry] <= ENTRY_DROP;
-                            push_pointer            <= push_pointer + 3'd1;
+                            push_pointer            <= push_pointer + 4'd1;
                         end else if (entry_kind[push_entry] == 2'd1) begin
                             entry_state[push_entry] <= ENTRY_DROP;
-                            push_pointer            <= push_pointer + 3'd1;
+                            push_pointer            <= push_pointer + 4'd1;
                             extents_ended_erased    <= extents_ended_erased + 32'd1;
                             current_ended           <= 1'b1;
                             ended_serial            <= entry_serial[push_entry];
                             ended_valid             <= 1'b1;
-                        end else if (entry_kind[push_entry][1]) begin
+                        end else if (entry_kind[push_entry][1] | entry_withheld) begin
                             entry_state[push_entry] <= ENTRY_DROP;
-                            push_pointer            <= push_pointer + 3'd1;
+                            push_pointer            <= push_pointer + 4'd1;
                             pages_unreadable        <= pages_unreadable + 32'd1;
                             if (entry_final[push_entry])
                                 extents_done <= extents_done + 32'd1;
@@ -544,11 +551,11 @@ module playback_engine (
                         push_state <= PUSH_IDLE;
                     else if (entry_abandoned[push_entry]) begin
                         entry_state[push_entry] <= ENTRY_DROP;
-                        push_pointer            <= push_pointer + 3'd1;
+                        push_pointer            <= push_pointer + 4'd1;
                         push_state              <= PUSH_IDLE;
                     end else if (port_free) begin
                         entry_state[push_entry] <= ENTRY_SEND;
-                        entry_words[push_entry] <= meta_words;
+                        entry_words[push_entry] <= send_words;
                         sectors_lost            <= sectors_lost + {29'd0, entry_lost[push_entry]};
                         if (meta_last & entry_stop[push_entry]) begin
                             current_ended <= 1'b1;
@@ -560,8 +567,8 @@ module playback_engine (
                         active_port  <= entry_port[push_entry];
                         push_state   <= PUSH_DATA;
                         pool_word    <= 9'd0;
-                        pool_last    <= meta_last_word[8:0];
-                        words_odd    <= meta_words[0];
+                        pool_last    <= send_last_word[8:0];
+                        words_odd    <= send_words[0];
                         raise_more   <= 1'b1;
                         rewind_apply <= 1'b0;
                     end
@@ -572,7 +579,7 @@ module playback_engine (
                             push_state <= PUSH_IDLE;
                     end else if (~raise_more & request_free) begin
                         entry_pushed[push_entry] <= 1'b1;
-                        push_pointer             <= push_pointer + 3'd1;
+                        push_pointer             <= push_pointer + 4'd1;
                         push_state               <= PUSH_IDLE;
                     end
 
@@ -593,7 +600,7 @@ module playback_engine (
             // release
             if (ret_valid & ret_ready) begin
                 ret_valid                  <= 1'b0;
-                release_pointer            <= release_pointer + 3'd1;
+                release_pointer            <= release_pointer + 4'd1;
                 entry_state[release_entry] <= ENTRY_FREE;
             end else if (release_go) begin
                 ret_valid <= 1'b1;

@@ -916,21 +916,21 @@ module file_smoke #(
         table_expect('h2000 + 2, 3, "replacement count of die 2");
 
         // playback: the remapped page of die 2, the factory-marked block of die
-        // 12, and the share of four slots while none is returned
-        for (int n = 0; n < 6; n++)
+        // 12, and the share of six slots while none is returned
+        for (int n = 0; n < 8; n++)
             pb_request(4, n, n);
         repeat (3000) @(posedge clk);
-        check(pb_taken == 4, $sformatf("playback had %0d requests taken with no slot returned, its share is 4", pb_taken));
-        reg_expect(BASE + 'hC8, 32'd4, "READ_SLOTS with playback at its share");
-        for (int n = 0; n < 6; n++) begin
+        check(pb_taken == 6, $sformatf("playback had %0d requests taken with no slot returned, its share is 6", pb_taken));
+        reg_expect(BASE + 'hC8, 32'd6, "READ_SLOTS with playback at its share");
+        for (int n = 0; n < 8; n++) begin
             wait_result(1'b0, n);
             check_played(n, 4, n, resolve((n + 1) % 32, 4, n / 32) * 64 + n / 32, 0);
             pb_return(pb_result[n].slot);
         end
-        pb_request(5, 9, 6);
-        wait_result(1'b0, 6);
-        check_played(6, 5, 9, 4032 * 64, 0);
-        pb_return(pb_result[6].slot);
+        pb_request(5, 9, 8);
+        wait_result(1'b0, 8);
+        check_played(8, 5, 9, 4032 * 64, 0);
+        pb_return(pb_result[8].slot);
 
         // relocation: refused while the superblock is open, then die 3 of
         // superblock 5 with a lost sector, and die 4 abandoned
@@ -1000,8 +1000,8 @@ module file_smoke #(
 
         // totals
         // five scanned blocks on 32 dies, page 1 only where page 0 is not
-        // marked, three access reads, ten playback and two scrub reads
-        played = 11;
+        // marked, three access reads, thirteen playback and two scrub reads
+        played = 13;
         reg_expect(BASE + 'hB8, 32'(reads), "READS");
         check(reads == 5 * 32 * 2 - 3 + 3 + played + 2, $sformatf("%0d reads seen, expected %0d", reads, 5 * 32 * 2 - 3 + 3 + played + 2));
         reg_expect(BASE + 'hBC, 32'd0, "READ_FAILURES");

@@ -313,7 +313,7 @@ module playback_smoke;
     int     decode_time = 11500;
     int     fast_latency_min = 100;
     int     fast_latency_span = 1500;
-    bit     tag_busy[4];
+    bit     tag_busy[8];
 
     always @(posedge clk) begin
         rd_ready <= ($urandom % 4) != 0 && !rst;
@@ -321,9 +321,9 @@ module playback_smoke;
         if (rd_valid && rd_ready) begin
             pending_read_t read;
             longint ready_at;
-            check(!tag_busy[rd_tag[1:0]] && rd_tag[3:2] == 2'd0,
+            check(!tag_busy[rd_tag[2:0]] && rd_tag[3] == 1'b0,
                   $sformatf("request with tag %0d still in flight", rd_tag));
-            tag_busy[rd_tag[1:0]] = 1;
+            tag_busy[rd_tag[2:0]] = 1;
             read.tag        = rd_tag;
             read.superblock = rd_superblock;
             read.n          = rd_page;

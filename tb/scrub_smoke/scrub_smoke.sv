@@ -253,6 +253,8 @@ module scrub_smoke;
     int  slots_owned = 0;
     int  reads_accepted = 0;
     int  last_raise = -1000000;
+    int  raise_late = 0;
+    int  raise_least;
     int  interval_now = 25600;
     bit  hold_results = 0;
     bit  tag_busy[2];
@@ -265,9 +267,15 @@ module scrub_smoke;
         rd_ready <= ($urandom % 3) != 0 && !rst;
 
         // pacing and reads in flight
+        // A read raised later than its pace allowed lets the next one come
+        // as much sooner, up to INTERVAL, but never within two cycles.
         if (rd_valid && !rd_valid_last) begin
-            check(cycle - last_raise >= interval_now,
-                  $sformatf("read raised %0d cycles after the last, INTERVAL %0d", cycle - last_raise, interval_now));
+            raise_least = interval_now - (raise_late < interval_now ? raise_late : interval_now);
+            if (raise_least < 2) raise_least = 2;
+            check(cycle - last_raise >= raise_least,
+                  $sformatf("read raised %0d cycles after the last, INTERVAL %0d, %0d allowed", cycle - last_raise,
+                            interval_now, raise_least));
+            raise_late = cycle - last_raise > raise_least ? cycle - last_raise - raise_least : 0;
             last_raise = cycle;
         end
         rd_valid_last = rd_valid;

@@ -657,7 +657,7 @@ module tb_file_read;
   read_t in_flight[2][16];
   bit tag_busy[2][16];
   int held[2];
-  int share[2] = '{4, 2};
+  int share[2] = '{6, 2};
   int peak_held[2];
   int results[2];
   int failed_results[2];
@@ -1165,7 +1165,7 @@ module tb_file_read;
     read_t q;
     q.sb = sb;
     q.page = page;
-    q.tag = k == 0 ? tag_next[0] % 4 : tag_next[1] % 2;
+    q.tag = k == 0 ? tag_next[0] % 8 : tag_next[1] % 2;
     tag_next[k]++;
     client_queue[k].push_back(q);
   endfunction

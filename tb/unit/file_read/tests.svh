@@ -93,25 +93,25 @@
     check_no_slots();
   endtask
 
-  // shares of four and two slots while no slot is returned
+  // shares of six and two slots while no slot is returned
   task automatic test_shares();
     bit [31:0] data;
     setup_reads();
     keep_slots = '{1, 1};
-    for (int n = 0; n < 6; n++) request(0, 100, n);
+    for (int n = 0; n < 8; n++) request(0, 100, n);
     for (int n = 0; n < 3; n++) request(1, 101, n);
     repeat (20000) @(posedge clk);
-    check(results[0] == 4 && results[1] == 2, $sformatf("results %0d and %0d while no slot comes back, shares are 4 and 2", results[0], results[1]));
+    check(results[0] == 6 && results[1] == 2, $sformatf("results %0d and %0d while no slot comes back, shares are 6 and 2", results[0], results[1]));
     check(client_queue[0].size() == 2 && client_queue[1].size() == 1,
           $sformatf("requests left %0d and %0d, expected 2 and 1", client_queue[0].size(), client_queue[1].size()));
-    reg_expect(READ_SLOTS, 'h24, '1, "READ_SLOTS with every share used");
+    reg_expect(READ_SLOTS, 'h26, '1, "READ_SLOTS with every share used");
 
     // a slot given back that the client does not hold is ignored
     @(negedge clk);
     returns[0].push_back('{kept_slots[1][0], cycle});
     repeat (2000) @(posedge clk);
     check(owner[kept_slots[1][0]] == SCRUB, "slot of scrub taken back by playback's return");
-    reg_expect(READ_SLOTS, 'h24, '1, "READ_SLOTS after the foreign return");
+    reg_expect(READ_SLOTS, 'h26, '1, "READ_SLOTS after the foreign return");
 
     keep_slots = '{0, 0};
     for (int k = 0; k < 2; k++) begin
@@ -119,8 +119,8 @@
       kept_slots[k].delete();
     end
     wait_clients(2000000);
-    check(results[0] == 6 && results[1] == 3, $sformatf("results %0d and %0d at the end", results[0], results[1]));
-    check(peak_held[0] == 4 && peak_held[1] == 2, $sformatf("peak slots %0d and %0d", peak_held[0], peak_held[1]));
+    check(results[0] == 8 && results[1] == 3, $sformatf("results %0d and %0d at the end", results[0], results[1]));
+    check(peak_held[0] == 6 && peak_held[1] == 2, $sformatf("peak slots %0d and %0d", peak_held[0], peak_held[1]));
     check_no_slots();
   endtask
 

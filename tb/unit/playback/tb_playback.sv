@@ -18,7 +18,7 @@ module tb_playback;
 
   localparam int SLOTS = 48;
   localparam int SERIALS = 16384;
-  localparam int READ_AHEAD = 4;
+  localparam int READ_AHEAD = 6;
 
   // what a port reset met when it was asserted
   localparam int HIT_MID_FRAME = 0;
@@ -315,7 +315,7 @@ module tb_playback;
   longint d_due[SERIALS];
   int waiting[$];
   int slot_owner[SLOTS];
-  int tag_owner[4] = '{-1, -1, -1, -1};
+  int tag_owner[8] = '{default: -1};
   int in_flight, peak_in_flight;
   int out_of_order;
   int last_delivered = -1;
@@ -464,7 +464,7 @@ module tb_playback;
     waiting.delete();
     responses.delete();
     for (int s = 0; s < SLOTS; s++) slot_owner[s] = -1;
-    for (int t = 0; t < 4; t++) tag_owner[t] = -1;
+    for (int t = 0; t < 8; t++) tag_owner[t] = -1;
     for (int s = 0; s < serial_count; s++) d_returned[s] = 1;
     in_flight = 0;
     last_due = 0;
@@ -537,11 +537,11 @@ module tb_playback;
       if (rd_valid && rd_ready) begin
         int serial = serial_count++;
         if (serial >= SERIALS) $fatal(1, "more reads than the bench can follow");
-        check(rd_tag[3:2] == 0, $sformatf("read tag %0d has bits 3:2 set", rd_tag));
-        if (tag_owner[rd_tag[1:0]] >= 0)
+        check(rd_tag[3] == 0, $sformatf("read tag %0d has bit 3 set", rd_tag));
+        if (tag_owner[rd_tag[2:0]] >= 0)
           error($sformatf("tag %0d reused while superblock %0d page %0d still holds it",
-                          rd_tag, d_sb[tag_owner[rd_tag[1:0]]], d_page[tag_owner[rd_tag[1:0]]]));
-        tag_owner[rd_tag[1:0]] = serial;
+                          rd_tag, d_sb[tag_owner[rd_tag[2:0]]], d_page[tag_owner[rd_tag[2:0]]]));
+        tag_owner[rd_tag[2:0]] = serial;
         d_sb[serial] = rd_superblock;
         d_page[serial] = rd_page;
         d_tag[serial] = rd_tag;
@@ -604,7 +604,7 @@ module tb_playback;
           d_returned[serial] = 1;
           if (verbose) $display("%0d return %0d from slot %0d, %0d of %0d words taken", cycle, serial, ret_slot, d_taken[serial], d_words[serial]);
           slot_owner[ret_slot] = -1;
-          tag_owner[d_tag[serial] % 4] = -1;
+          tag_owner[d_tag[serial] % 8] = -1;
           in_flight--;
         end
       end

@@ -242,7 +242,7 @@
     reg_write(CONTROL, 1);
     repeat (300) @(posedge sys_clk);
     reg_read(STATUS, data);
-    check(data[0] == 1 && data[15:8] >= 1 && data[15:8] <= 4 && data[7:4] <= 2,
+    check(data[0] == 1 && data[15:8] >= 1 && data[15:8] <= READ_AHEAD && data[7:4] <= 2,
           $sformatf("STATUS 0x%08h while running", data));
     drain(2000000);
     check_end();

@@ -335,6 +335,7 @@ module tb_scrub;
   int interval_value = 25600;
   longint interval_written_at = -100;
   int gap_interval;
+  longint rise_late;
   longint rises;
   longint first_rise, latest_rise;
   longint gap_sum;
@@ -587,11 +588,16 @@ module tb_scrub;
     else if (reg_ready) error("reg_ready without a request");
 
     // pacing of read requests
+    // A read raised later than its pace allowed lets the next one come as
+    // much sooner, up to INTERVAL, but never within two cycles.
     if (rd_valid && !rd_pending) begin
       longint gap = cycle - last_rise;
-      int least = gap_interval < 2 ? 2 : gap_interval;
+      longint least = gap_interval - (rise_late < gap_interval ? rise_late : gap_interval);
+      if (least < 2) least = 2;
       if (rises > 0 && gap < least && !(interval_written_at >= last_rise - 2 && interval_written_at <= last_rise + 2))
-        error($sformatf("read raised %0d cycles after the previous one, INTERVAL is %0d", gap, gap_interval));
+        error($sformatf("read raised %0d cycles after the previous one, INTERVAL is %0d, %0d allowed", gap, gap_interval,
+                        least));
+      rise_late = rises > 0 && gap > least ? gap - least : 0;
       if (rises > 0) begin
         gap_sum += gap;
         if (gap < gap_min) gap_min = gap;
