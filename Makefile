@@ -87,7 +87,17 @@ planted-faults:
 model:
 	$(MAKE) -C murphi model
 
-results: model test
+# every result of the records, from committed files; run with make -k so
+# that one miss does not stop the rest
+OOC_UNITS := ecc cpu file playback channel lane switch dlink
+results: model test pnr-seeds images xcheck netlist-smoke coverage long-runs unit-timing
+
+.PHONY: long-runs unit-timing
+long-runs:
+	$(MAKE) -C tb/top long long-assumed long-allmax
+
+unit-timing:
+	for unit in $(OOC_UNITS); do $(MAKE) -C rtl/$$unit ooc || exit 1; done
 
 # whole design
 TOP_BUILD := $(BUILD)/top
@@ -138,3 +148,16 @@ pnr-seed-%:
 
 # golden and primary images and the configuration-flash layout, outside CI
 include flow/images.mk
+
+# release checks, outside CI: the four-state run with its planted fault, the
+# smoke test on the netlist of make synth, and line coverage of rtl/ by the
+# short tests against 90%
+.PHONY: xcheck netlist-smoke coverage
+xcheck:
+	$(MAKE) -C tests/xcheck -j2 test
+
+netlist-smoke: synth
+	$(MAKE) -C tests/netlist smoke ebr-fault NETLIST=$(abspath $(TOP_BUILD))/recorder.json
+
+coverage:
+	$(MAKE) -C tests/coverage test

@@ -26,10 +26,18 @@ Method
 
 The check reads the flattened Yosys JSON netlist, either after
 ``synth_ecp5`` (TRELLIS_FF, DP16KD, TRELLIS_DPR16X4 and the I/O registers) or
-a generic one (``$_DFF_*`` and ``$dff`` cells). MULT18X18D is taken as logic
-and refused if any of its registers is used. A block RAM port that synthesis
-ties off (a constant clock, constant inputs and no loads on its outputs) is
-left out. The clock of every clocked cell
+a generic one (``$_DFF_*`` and ``$dff`` cells). A MULT18X18D without
+registers is logic. With registers it is one clocked cell on the input (CLK0
+to CLK3) that its ``REG_*_CLK`` parameters name, and every data input counts
+as captured, which can only add crossings. Registers on two clocks, and input
+registers on one operand while the product passes the cell unregistered, are
+refused. The pin and parameter names are those of the installed Yosys ECP5
+library (``ecp5/cells_bb.v``). A DP16KD in its 36-bit mode is one write port
+on CLKA, with the data on DIA and DIB, and one read port on CLKB, with the
+data on DOA and DOB. At the other widths each pin belongs to the port of its
+letter. A block RAM port that synthesis ties off (a constant clock, constant
+inputs and no loads on its outputs) is left out. The clock of every clocked
+cell
 is traced to the cell that makes it (EHXPLLL, CLKDIVF, ECLKSYNCB, DCCA or a
 pin) and named by that net, mapped to the names of the clock plan by
 ``tests/crossings/clocks.csv``. A clock made by logic or by a flop, or a clock
@@ -166,14 +174,13 @@ Crossing list
 -------------
 
 The list comes from the netlist that ``flow/synth.tcl`` (Yosys 0.69,
-``synth_ecp5 -nowidelut``) made of the files of commit 1de5666 in
-``rtl/files.f`` with ``rtl/lane/lane_port.v`` as described in Link lanes
-(start-up sequence and receive reset). The decoders and playback are not
-built in it. The check gave 168 passed and 0 failed: 120 crossing groups,
-of which 8 are clock controls, and 48 related-clock groups. N stands for
-port 0 and 1, C for channels 0 to 7. Register names are those of the
-flattened netlist. The bound is that of the pair in
-``tests/crossings/bounds.csv``, which only the routed check uses.
+``synth_ecp5 -nowidelut``) made of the files of commit 46fd0d8 in
+``rtl/files.f``, the top level with every unit, on 2026-12-21. The check gave
+239 passed and 0 failed: 191 crossing groups, of which 8 are clock controls,
+and 48 related-clock groups. N stands for port 0 and 1, C for channels 0 to
+7 and D for decoders 0 and 1. Register names are those of the flattened
+netlist. The bound is that of the pair in ``tests/crossings/bounds.csv``,
+which only the routed check uses.
 
 .. list-table::
    :header-rows: 1
@@ -185,13 +192,19 @@ flattened netlist. The bound is that of the pair in
      - Bound (ns)
      - Result
    * - ``cpu_clk``
-     - ``pN_word_clk``, ``sys_clk``
-     - held word, 8/48 bits
-     - ``fabric.crossing[0..3].cdc.dst_request``
-     - 8.0, 10.0
+     - ``ecc_clk``
+     - held word
+     - ``decoders.write``
+     - 13.3
      - pass
    * - ``cpu_clk``
-     - ``pN_word_clk``, ``sys_clk``, ``ecc_clk``
+     - ``ecc_clk``, ``pN_word_clk``, ``sys_clk``
+     - held word, 8/48 bits
+     - ``fabric.crossing[0..3].cdc.dst_request``
+     - 8.0, 10.0, 13.3
+     - pass
+   * - ``cpu_clk``
+     - ``ecc_clk``, ``pN_word_clk``, ``sys_clk``
      - two-flop synchronizer
      - ``fabric.crossing[0..3].cdc.request_cross.d_meta``
      - 8.0, 10.0, 13.3
@@ -222,14 +235,104 @@ flattened netlist. The bound is that of the pair in
      - pass
    * - ``cpu_clk``
      - ``sys_clk``
-     - two-flop synchronizer
-     - ``resets.channel[C].channel_soft.request_cross.d_meta``
+     - held word
+     - ``playback.reg_write_access``
      - 10.0
      - pass
    * - ``cpu_clk``
      - ``sys_clk``
+     - two-flop synchronizer
+     - ``resets.channel[C].channel_soft.request_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``, ``pN_word_clk``, ``sys_clk``
+     - ``cpu_clk``
+     - two-flop synchronizer
+     - ``fabric.crossing[0..3].cdc.acknowledge_cross.d_meta``
+     - 8.0, 10.0, 13.3
+     - pass
+   * - ``ecc_clk``, ``pN_word_clk``, ``sys_clk``
+     - ``cpu_clk``
      - held word
-     - ``system_registers.write``
+     - ``fabric.crossing[0..3].cdc.src_error``
+     - 8.0, 10.0, 13.3
+     - pass
+   * - ``ecc_clk``, ``pN_word_clk``, ``sys_clk``
+     - ``cpu_clk``
+     - held word, 33 bits
+     - ``fabric.crossing[0..3].cdc.src_response``
+     - 8.0, 10.0, 13.3
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer per bit, 5 bits
+     - ``decoders.counts.rd_pointer_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``decoders.counts.wr_side.ack_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``decoders.counts.wr_side.req_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - dual-clock memory read, 22 bits
+     - ``decoders.decoder[D].unit.fixes.rd_data``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.fixes.rd_side.ack_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.fixes.rd_side.req_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer per bit, 6 bits
+     - ``decoders.decoder[D].unit.fixes.wr_pointer_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.sys_link.ack_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.sys_link.req_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer per bit, 10 bits
+     - ``decoders.decoder[D].unit.words.rd_pointer_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.words.wr_side.ack_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.words.wr_side.req_cross.d_meta``
      - 10.0
      - pass
    * - ``pN_rx_clk``
@@ -394,11 +497,47 @@ flattened netlist. The bound is that of the pair in
      - ``link[N].link_layer.buffers.sys_side.req_cross.d_meta``
      - 8.0
      - pass
-   * - ``pin``
-     - ``pN_word_clk``, ``sys_clk``, ``ecc_clk``, ``fio_clk``, ``cpu_clk``
-     - reset synchronizer, 3 bits
-     - ``resets.{cpu,sys,fio,ecc}_reset``, ``resets.port[N].word_reset``
-     - none
+   * - ``pN_word_clk``
+     - ``sys_clk``
+     - two-flop synchronizer per bit, 16 bits
+     - ``link[N].sender.count_cross.d_meta``
+     - 8.0
+     - pass
+   * - ``pN_word_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``link[N].sender.hard_reset_cross.toggle_cross.d_meta``
+     - 8.0
+     - pass
+   * - ``pN_word_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``link[N].sender.port_reset_cross.toggle_cross.d_meta``
+     - 8.0
+     - pass
+   * - ``pN_word_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``link[N].sender.reset_level_cross.d_meta``
+     - 8.0
+     - pass
+   * - ``pN_word_clk``
+     - ``sys_clk``
+     - two-flop synchronizer per bit, 5 bits
+     - ``link[N].sender.transmit_fifo.rd_pointer_cross.d_meta``
+     - 8.0
+     - pass
+   * - ``pN_word_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``link[N].sender.transmit_fifo.wr_side.ack_cross.d_meta``
+     - 8.0
+     - pass
+   * - ``pN_word_clk``
+     - ``sys_clk``
+     - two-flop synchronizer
+     - ``link[N].sender.transmit_fifo.wr_side.req_cross.d_meta``
+     - 8.0
      - pass
    * - ``pin``
      - ``cpu_clk``
@@ -424,16 +563,40 @@ flattened netlist. The bound is that of the pair in
      - ``processor.cfg_spi.received``
      - none
      - pass
+   * - ``pin``, ``pll lock``
+     - ``cpu_clk``
+     - reset synchronizer, 3 bits
+     - ``resets.cpu_reset.reset_meta``
+     - none
+     - pass
+   * - ``pin``, ``pll lock``
+     - ``ecc_clk``
+     - reset synchronizer, 3 bits
+     - ``resets.ecc_reset.reset_meta``
+     - none
+     - pass
+   * - ``pin``, ``pll lock``
+     - ``fio_clk``
+     - reset synchronizer, 3 bits
+     - ``resets.fio_reset.reset_meta``
+     - none
+     - pass
+   * - ``pin``, ``pll lock``
+     - ``pN_word_clk``
+     - reset synchronizer, 3 bits
+     - ``resets.port[N].word_reset.reset_meta``
+     - none
+     - pass
    * - ``pin``
      - ``sys_clk``
      - two-flop synchronizer per bit, 4 bits
      - ``flash[C].controller.pins.rb_meta``
      - none
      - pass
-   * - ``pll lock``
-     - ``pN_word_clk``, ``sys_clk``, ``ecc_clk``, ``fio_clk``, ``cpu_clk``
+   * - ``pin``, ``pll lock``
+     - ``sys_clk``
      - reset synchronizer, 3 bits
-     - ``resets.{cpu,sys,fio,ecc}_reset``, ``resets.port[N].word_reset``
+     - ``resets.sys_reset.reset_meta``
      - none
      - pass
    * - ``pll lock``
@@ -441,6 +604,90 @@ flattened netlist. The bound is that of the pair in
      - two-flop synchronizer per bit, 3 bits
      - ``fabric.status_cross.d_meta``
      - none
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.busy_0_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.busy_1_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - dual-clock memory read, 19 bits
+     - ``decoders.counts.rd_data``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.counts.rd_side.ack_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.counts.rd_side.req_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer per bit, 5 bits
+     - ``decoders.counts.wr_pointer_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.ecc_link.ack_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.ecc_link.req_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer per bit, 6 bits
+     - ``decoders.decoder[D].unit.fixes.rd_pointer_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.fixes.wr_side.ack_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.fixes.wr_side.req_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.words.rd_side.ack_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer
+     - ``decoders.decoder[D].unit.words.rd_side.req_cross.d_meta``
+     - 10.0
+     - pass
+   * - ``sys_clk``
+     - ``ecc_clk``
+     - two-flop synchronizer per bit, 10 bits
+     - ``decoders.decoder[D].unit.words.wr_pointer_cross.d_meta``
+     - 10.0
      - pass
    * - ``sys_clk``
      - ``pN_word_clk``
@@ -460,24 +707,79 @@ flattened netlist. The bound is that of the pair in
      - ``link[N].link_layer.buffers.word_side.req_cross.d_meta``
      - 8.0
      - pass
-   * - ``pN_word_clk``, ``sys_clk``, ``ecc_clk``
-     - ``cpu_clk``
+   * - ``sys_clk``
+     - ``pN_word_clk``
+     - dual-clock memory read
+     - ``link[N].sender.entry_end``
+     - 8.0
+     - pass
+   * - ``sys_clk``
+     - ``pN_word_clk``
+     - dual-clock memory read
+     - ``link[N].sender.entry_single``
+     - 8.0
+     - pass
+   * - ``sys_clk``
+     - ``pN_word_clk``
+     - dual-clock memory read, 67 bits
+     - ``link[N].sender.transmit_fifo.rd_data``
+     - 8.0
+     - pass
+   * - ``sys_clk``
+     - ``pN_word_clk``
      - two-flop synchronizer
-     - ``fabric.crossing[0..3].cdc.acknowledge_cross.d_meta``
-     - 8.0, 10.0, 13.3
+     - ``link[N].sender.transmit_fifo.rd_side.ack_cross.d_meta``
+     - 8.0
      - pass
-   * - ``pN_word_clk``, ``sys_clk``, ``ecc_clk``
-     - ``cpu_clk``
-     - held word
-     - ``fabric.crossing[0..3].cdc.src_error``
-     - 8.0, 10.0, 13.3
+   * - ``sys_clk``
+     - ``pN_word_clk``
+     - two-flop synchronizer
+     - ``link[N].sender.transmit_fifo.rd_side.req_cross.d_meta``
+     - 8.0
      - pass
-   * - ``pN_word_clk``, ``sys_clk``, ``ecc_clk``
-     - ``cpu_clk``
-     - held word, 1/33 bits
-     - ``fabric.crossing[0..3].cdc.src_response``
-     - 8.0, 10.0, 13.3
+   * - ``sys_clk``
+     - ``pN_word_clk``
+     - two-flop synchronizer per bit, 5 bits
+     - ``link[N].sender.transmit_fifo.wr_pointer_cross.d_meta``
+     - 8.0
      - pass
+
+The read path brought four kinds of crossing, each a ``dcfifo``, a
+``sync_bit`` or a Gray count of the kinds above. The LUT RAM reads of the
+playback FIFO (``link[N].sender.transmit_fifo``), the correction FIFO of each
+decoder (``decoders.decoder[D].unit.fixes``) and the result-count FIFO
+(``decoders.counts``) have ``memory`` entries, and the count of words taken
+(``link[N].sender.count_cross``, Playback, section Count of words taken) has
+a ``bus`` entry. The pool-word FIFO of each decoder is a DP16KD pair in the
+36-bit mode, so its memory is not a crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Result
+   * - check of commit 9a36794
+     - 9a36794
+     - stops at the first MULT18X18D (unknown cell type)
+   * - check of commit 46fd0d8
+     - 9a36794
+     - 208 passed, 17 failed
+   * - check of commit 46fd0d8
+     - 46fd0d8
+     - 228 passed, 11 failed
+   * - with the 36-bit mode and the new entries
+     - 9a36794
+     - 219 passed, 0 failed
+   * - with the 36-bit mode and the new entries
+     - 46fd0d8
+     - 239 passed, 0 failed
+
+The 11 failures were the four missing entries, on both ports and both
+decoders. The 6 more on the netlist of 9a36794 were the pool-word FIFOs,
+whose DP16KD pins were split by letter, so the write data on DIB seemed to
+reach the read port from ``sys_clk`` and the read data on DOA seemed to leave
+from it. No crossing of the design was found at fault.
 
 The related-clock paths, 48 groups in all, are the same in every channel.
 
@@ -504,150 +806,211 @@ The related-clock paths, 48 groups in all, are the same in every channel.
 Routed results
 ~~~~~~~~~~~~~~
 
-The routed check was not run on the netlist above, which has not been
-placed and routed, so the pairs of ``pN_tx_pll_clk`` have no routed figure
-yet. The figures below come from ``nextpnr-ecp5 --85k --package CABGA554
---speed 8 --lpf constraints/recorder.lpf --placer static --seed 1`` on an
-earlier netlist, before the processor, CR-1 to CR-5 and the start-up
-sequence, with ``--report`` and ``--detailed-timing-report``. That run did
-not meet timing (``sys_clk`` reached 68.6 MHz, ``p0_word_clk`` 82.0 MHz,
-``p1_word_clk`` 90.0 MHz and ``p0_rx_clk`` 117.8 MHz), so the figures will
-move when the design closes and must be taken again from the release run.
-Every cross-clock figure was within its bound, 38 checks in all, and the
-whole check gave 178 passed and 7 failed, the failures being those of that
-netlist. The worst net is not always on the reported worst path, which is
-why both are taken.
+The netlist of the list above has not been placed and routed. The routed
+figures come from place and route run 7, the netlist of commit 9a36794 with
+every unit (A with the floorplan of run 5 on seeds 3 and 4, B with only its
+EBR part on seeds 1 and 2), checked on 2026-12-21 with the check as described here
+against that run's reports. A seeds 3 and 4 gave 261 passed and 0 failed
+each, B seeds 1 and 2 gave 259 passed and 2 failed each. The table gives the
+larger of the worst path and the worst net of each pair.
 
 .. list-table::
    :header-rows: 1
 
    * - From
      - To
-     - Worst path (ns)
-     - Worst net (ns)
+     - A seed 3 (ns)
+     - A seed 4 (ns)
+     - B seed 1 (ns)
+     - B seed 2 (ns)
      - Bound (ns)
      - Result
    * - ``cpu_clk``
      - ``ecc_clk``
-     - 0.92
-     - 0.92
+     - 1.72
+     - 1.68
+     - 1.89
+     - 2.21
      - 13.3
      - pass
    * - ``cpu_clk``
      - ``p0_word_clk``
-     - 1.41
-     - 1.41
+     - 1.64
+     - 1.74
+     - 2.58
+     - 2.18
      - 8.0
      - pass
    * - ``cpu_clk``
      - ``p1_word_clk``
-     - 1.40
-     - 1.40
+     - 2.11
+     - 1.52
+     - 1.92
+     - 1.92
      - 8.0
      - pass
    * - ``cpu_clk``
      - ``sys_clk``
-     - 1.40
-     - 1.40
+     - 2.09
+     - 2.36
+     - 1.91
+     - 2.89
      - 10.0
      - pass
    * - ``ecc_clk``
      - ``cpu_clk``
-     - 1.11
-     - 4.45
+     - 1.94
+     - 1.61
+     - 1.54
+     - 2.63
      - 13.3
+     - pass
+   * - ``ecc_clk``
+     - ``sys_clk``
+     - 1.93
+     - 2.78
+     - 1.92
+     - 2.03
+     - 10.0
      - pass
    * - ``fio_clk``
      - ``sys_clk``
-     - 1.20
-     - 1.20
+     - 1.97
+     - 2.14
+     - 2.35
+     - 2.89
      - 4.0
      - pass
    * - ``p0_rx_clk``
      - ``p0_word_clk``
-     - 1.45
-     - 1.45
+     - 1.65
+     - 1.42
+     - 1.39
+     - 1.35
      - 8.0
      - pass
    * - ``p0_word_clk``
      - ``cpu_clk``
-     - 5.79
-     - 1.63
+     - 5.05
+     - 5.93
+     - 5.37
+     - 5.76
      - 8.0
      - pass
    * - ``p0_word_clk``
      - ``p0_rx_clk``
+     - 1.42
      - 1.15
-     - 0.99
+     - 1.15
+     - 1.20
      - 8.0
      - pass
    * - ``p0_word_clk``
      - ``sys_clk``
-     - 2.52
-     - 2.52
+     - 1.38
+     - 1.27
+     - 1.13
+     - 1.13
      - 8.0
      - pass
    * - ``p1_rx_clk``
      - ``p1_word_clk``
-     - 1.37
-     - 1.37
+     - 1.90
+     - 1.88
+     - 1.45
+     - 1.36
      - 8.0
      - pass
    * - ``p1_word_clk``
      - ``cpu_clk``
-     - 3.77
-     - 4.29
+     - 2.56
+     - 2.06
+     - 2.19
+     - 2.41
      - 8.0
      - pass
    * - ``p1_word_clk``
      - ``p1_rx_clk``
-     - 1.34
-     - 1.06
+     - 1.20
+     - 2.33
+     - 1.40
+     - 1.20
      - 8.0
      - pass
    * - ``p1_word_clk``
      - ``sys_clk``
-     - 1.12
-     - 1.12
+     - 1.38
+     - 1.39
+     - 1.21
+     - 1.45
      - 8.0
      - pass
    * - ``sys_clk``
-     - ``fio_clk`` falling
-     - 0.94
-     - 0.94
-     - 1.9
+     - ``cpu_clk``
+     - 1.97
+     - 1.75
+     - 1.40
+     - 1.95
+     - 10.0
      - pass
    * - ``sys_clk``
-     - ``cpu_clk``
-     - 1.37
-     - 4.57
+     - ``ecc_clk``
+     - 2.12
+     - 1.91
+     - 3.33
+     - 2.18
      - 10.0
      - pass
    * - ``sys_clk``
      - ``fio_clk``
-     - 1.49
-     - 1.49
+     - 1.91
+     - 2.19
+     - 2.43
+     - 2.39
      - 4.0
      - pass
    * - ``sys_clk``
+     - ``fio_clk`` falling
+     - 1.47
+     - 1.85
+     - 2.70
+     - 2.72
+     - 1.9
+     - FAIL in B
+   * - ``sys_clk``
      - ``p0_word_clk``
-     - 1.13
-     - 1.13
+     - 1.17
+     - 1.15
+     - 1.15
+     - 1.32
      - 8.0
      - pass
    * - ``sys_clk``
      - ``p1_word_clk``
-     - 1.17
-     - 1.17
+     - 1.15
+     - 1.38
+     - 1.25
+     - 1.31
      - 8.0
      - pass
 
-The 5.79 ns path from ``p0_word_clk`` to ``cpu_clk`` runs from the data-link
-state to ``fabric.reg_rdata`` through the STATUS register read, which is
-finding CR-4. Paths between pins and clocks (``<async>`` in the report) have
-no bound in the clock plan and are listed by the check without a result. The
-largest were 5.51 ns from ``cpu_clk`` to a pin and 5.26 ns from a pin to
-``p0_word_clk``.
+Both failures of B are the phase toggle of channel 1
+(``flash[1].controller.pins.sys_toggle`` to ``toggle_fall``), 2.70 and
+2.72 ns against 1.9 ns, in the runs without the channel regions, where the
+channels spread across the die. A seed 4 leaves 0.05 ns. The largest figure
+against its bound elsewhere is 5.93 ns of 8.0 from ``p0_word_clk`` to
+``cpu_clk``, the net into ``fabric.crossing[0].cdc.src_error``. Paths
+between pins and clocks (``<async>`` in the report) have no bound in the
+clock plan and are listed by the check without a result. The largest were
+8.17 ns from ``cpu_clk`` to a pin and 7.62 ns from a pin to ``p0_word_clk``.
+
+The netlist of 9a36794 has no crossing between ``pN_tx_pll_clk`` and
+``pN_word_clk``, which the start-up sequence added later, so those pairs have
+no routed figure. ``make pnr`` does not run the routed check.
+``scripts/pnr_report.py`` writes the worst path of every clock pair into
+``summary.md`` and fails only on a missed clock target, so a crossing over
+its bound is found only by ``make -C tests/crossings design-routed`` on the
+same netlist and report.
 
 Self-test
 ---------
@@ -658,10 +1021,14 @@ generic ``synth -flatten``, runs the check on each and compares the exit code
 and the message with ``tests/crossings/cases.csv``. It then places and routes
 the held-word case out of context with both clocks constrained and runs the
 routed check against good, tight and incomplete bounds. The cases with ECP5
-cells (the clock controls, the PLL lock, the multiplier and the single-port
-RAM) are built with ``synth_ecp5`` only. Last, it runs ``lane-reset`` and
-``lane-reset-fault`` (section Findings, CR-5). The last run of the cases gave
-33 passed, 0 failed.
+cells (the clock controls, the PLL lock, the multipliers and the block RAMs)
+are built with ``synth_ecp5`` only. Last, it runs ``lane-reset`` and
+``lane-reset-fault`` (section Findings, CR-5). The run of 2026-12-21 on the
+tree of commit 46fd0d8 with the changes of this section gave 39 passed and
+0 failed for the cases, and 26 passed and 0 failed for ``lane-reset``, and
+``lane-reset-fault`` failed on its edge check, in 3 minutes. The check of
+commit 46fd0d8 fails ``ram_wide`` with two crossings that are not there, and
+refuses every registered multiplier case, ``dsp_same_clock`` among them.
 
 .. list-table::
    :header-rows: 1
@@ -706,12 +1073,31 @@ RAM) are built with ``synth_ecp5`` only. Last, it runs ``lane-reset`` and
      - the lock ANDed with a flop before ``sync_bit``
      - fail
    * - ``dsp_registered``
-     - MULT18X18D with its output register
+     - MULT18X18D with its output register on one clock, sampled on the other
+     - fail
+   * - ``dsp_same_clock``
+     - MULT18X18D with input and output registers, operands and product on
+       its own clock
+     - pass
+   * - ``dsp_input_crossing``
+     - operands from flops of the other clock into the input registers
+     - fail
+   * - ``dsp_two_clocks``
+     - input registers on CLK0 and the output register on CLK1
+     - fail
+   * - ``dsp_input_only``
+     - one input register, the product unregistered
      - fail
    * - ``ram_single``
      - a single-port memory, which synthesis maps to a DP16KD with its second
        port tied off
      - pass
+   * - ``ram_wide``
+     - a 512 x 36 memory in two clocks, one DP16KD in the 36-bit mode
+     - pass
+   * - ``ram_wide_address``
+     - the same with its read address from the write clock
+     - fail
    * - ``truncated.json``, a hierarchical netlist, an unnamed clock
      - netlists the check must refuse
      - fail
@@ -874,6 +1260,10 @@ Limits of the check
   strength of the data link's smoke bench, and the gearing resets as
   ``held`` on the strength of the start-up sequence checks in
   ``tb/prims`` and ``tests/crossings``.
+  The playback count is listed as ``bus`` on the strength of its RTL, which
+  publishes it one step per cycle. Its clear by the external reset changes
+  many bits at once and rests on the order of events that Playback, section
+  Count of words taken, describes.
 * An allowed entry covers every input of its destination register, so the
   ``held`` entries of the ODDRX2F and IDDRX2F cells would also hide a data
   input from the other clock.
@@ -887,3 +1277,11 @@ Limits of the check
   in practice.
 * Word-level memories (``$mem_v2``) and latches are refused, so a generic
   netlist must have its memories mapped.
+* A registered MULT18X18D is one flop for the check. Registers on
+  different clocks would hide a crossing inside the cell, so they are
+  refused. Only the ECP5 cells named in
+  the script are known; ALU54B and the other cells of the library stop the
+  check.
+* The routed check runs on the netlist and report given to it. The release
+  netlist with every unit has not been routed, and ``make pnr`` does not
+  run the check.

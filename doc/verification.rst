@@ -89,3 +89,307 @@ self-tests of the flash model and the link partner, the unit tests, the short
 top-level testbench, synthesis of the whole top level and packing for the
 device. Full-length runs, the Murphi models and place and route are make
 targets outside CI (README.md).
+
+Release checks
+--------------
+
+The release checks run on the whole top level outside CI, because each
+takes from minutes to hours. The runs below were made on 2026-12-21 on the
+files of commit 46fd0d8 together with the check files of this section,
+except the routed crossing check, which needs a routed netlist and used
+that of place and route run 7 (commit 9a36794).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+     - Run
+   * - Crossing check of the synthesized top level
+     - ``make synth``, then ``make -C tests/crossings design``
+     - 239 passed, 0 failed
+     - 46fd0d8
+   * - Crossing check with routed delays
+     - ``make -C tests/crossings design-routed``
+     - 261 passed, 0 failed on A seeds 3 and 4; 259 passed, 2 failed on B
+       seeds 1 and 2 (phase toggle 2.70 and 2.72 ns against 1.9 ns)
+     - run 7, 9a36794
+   * - Four-state run
+     - ``make xcheck``
+     - 29 passed, 0 failed; the planted fault fails
+     - 46fd0d8
+   * - Smoke test on the synthesized netlist
+     - ``make netlist-smoke``
+     - passes, 34 checks and 524 scoreboard checks, as on the RTL
+     - 46fd0d8
+   * - Line coverage of ``rtl/`` by the short tests
+     - ``make coverage``
+     - 81.9% against 90%, missed
+     - 46fd0d8
+
+Crossing check
+~~~~~~~~~~~~~~
+
+The check and its figures are in Clock crossings, sections Crossing list and
+Routed results. It now knows the registered MULT18X18D and the 36-bit mode
+of DP16KD, and the read path added four allowed entries. The routed check
+has run only on the netlist of run 7, which is older than the one checked
+above, and both B runs exceed the bound of the phase toggle.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus Verilog 13 (``-g2012``) runs the top level with the cell models of
+``tb/prims`` for 20 us. ``ref_clk`` runs at 50 MHz and ``reset_n`` is
+released at 1 us. Both ports' receive pins are held low, every R/B# is high,
+the SPI host port is deselected and ``cfg_miso`` is high. The bench pulls
+every DQ pin down and ``spi_miso`` and ``cfg_reload_n`` up, as the board
+does, so that a released pin reads as a level and a pin driven unknown still
+reads X.
+
+The bench watches 29 groups: the control pins of each channel (CE#, CLE,
+ALE, WE#, RE#, WP#), the DQ pins of each channel, the transmit pins of each
+port (four lanes and the forwarded clock), ``spi_miso``, ``cfg_cs_n``,
+``cfg_mosi``, MCLK at the USRMCLK cell, ``cfg_reload_n``, and the PLL locks
+and the cpu, sys, port and channel resets. From 2 us, after the PLL models
+lock (1 us after start) and every reset synchronizer has released, to the
+end of the run, each group must be 0 or 1 whenever it changes and when the
+window opens. A group that is X or Z then is a failure, and the bench ends
+with ``$fatal``.
+
+Icarus refuses a name used before its declaration, which Verilator and Yosys
+accept. ``tests/xcheck/icarus_copies.py`` therefore copies the files of
+``rtl/files.f`` and moves five declarations (in ``dlink_rx.v``,
+``switch_link_port.v`` and ``recorder_top.v``) to the end of their module's
+port list, and replaces the ``LOAD`` state in the port list of
+``lane_train.v`` by its value. Each edit must apply exactly once, so a
+changed source stops the run. The logic is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Known from
+     - Changes in the window
+   * - ``make -C tests/xcheck good``
+     - 29 passed, 0 failed
+     - flash control pins 90 ns, every other group 0 ns
+     - 84 on each channel's control pins, 26 or 27 on each channel's DQ,
+       13,626 on each port's transmit pins, none on the configuration pins
+   * - ``make -C tests/xcheck bad``, ``XCHECK_PLANT``
+     - 28 passed, 1 failed, exit 1
+     - ``cfg_cs_n`` never
+     - the same, none on ``cfg_cs_n``
+
+The planted fault gives the configuration chip select register
+(``cfg_select`` in ``cpu_subsystem.v``) neither reset nor initial value, so
+``cfg_cs_n`` stays unknown. ``make -C tests/xcheck -j2 test`` ran both in
+7 min 49 s, so the check stays outside CI. The run covers 20 us after reset
+with idle links and the processor on its idle program. The RTL in a
+four-state simulator is optimistic where a condition is unknown (an ``if``
+takes its ``else`` branch), so the run shows that no unknown reaches these
+pins in this sequence, not that none can.
+
+Smoke test on the synthesized netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` turns the netlist of ``make synth``
+(``build/top/recorder.json``) into Verilog with Yosys (``write_verilog
+-noattr``) and runs the test ``smoke`` of the top-level testbench on it with
+the short arguments. The cells are simulated with the models of the
+installed Yosys (``ecp5/common_sim.vh`` and the files it includes,
+``ecp5/ccu2c_sim.vh``, and ``simcells.v`` for the tristate buffers), the
+project's own models in ``tb/prims`` for the clock, I/O register and block
+RAM cells, and three more in ``tests/netlist``:
+
+* ``MULT18X18D``, without registers, for which Yosys has only a black box. It
+  stops the simulation if a register is configured. Its ports and defaults
+  equal the library's (``tb/prims/check_cell_ports.py``, 5 passed).
+* ``DP16KD_WIDE`` for the 36-bit mode, which ``tb/prims/DP16KD.v`` does not
+  model and 116 of the netlist's 170 block RAMs use. It is two cells of the
+  project's model in the 18-bit mode, one on the even and one on the odd
+  18-bit words, with the same initial values.
+* ``DP16KD_PORT_A`` for the two cells of the program memory, which read 4
+  bits on port A and leave an 18-bit port B unused, a pair of widths that
+  the project's model refuses.
+
+The conversion gives those cells the new names (``tests/netlist/retype.ys``).
+``make -C tests/netlist ebr`` compares three memories as written and as Yosys
+maps them, over 2,000 cycles: a 512 x 36 memory with four byte lanes on two
+clocks, the decoders' 69-bit pool-word FIFO, and the processor's program
+memory. It gave 6 passed and 0 failed (1,018 reads of the wide memory, 1,424
+FIFO words, 1,034 fetches of the idle loop). ``ebr-fault`` keeps the upper
+half of each 36-bit word on the even words and fails on the first case.
+
+The testbench of 46fd0d8 reaches 31 signals inside its dut.
+``tests/netlist/make_shim.py`` writes a module ``recorder_top`` around the
+netlist with a scope for each, driven from the netlist net of that name or
+another name of the same net. Synthesis kept no name for 3 of them
+(``dec_valid``, ``dec_ready``, ``res_valid``), which are tied low, so the
+decoder counts of ``ecc_reset_decoding`` read zero. A force on a shim wire
+does not reach the netlist, so the register-driven resets of the reset tests
+are not applied. The netlist is built with ``PRIMARY`` = 1 and no firmware,
+while the testbench sets ``PRIMARY`` = 0, so the BOOT register reads as the
+primary image. The flags of
+``tb/top/Makefile`` are copied into ``tests/netlist/Makefile`` with the
+include folder of the Yosys models and the compiler levels of
+``tests/netlist/optimize.mk``.
+
+The netlist is one class of about 280 MB of C++. gcc spends about two
+minutes reading that class's declaration in each file it compiles (measured
+with ``-ftime-report`` on one file), so with every file compiled alone the
+build would have taken some four hours. The build therefore joins the files
+into three per kind, as Verilator does by default for three build jobs, and
+compiles them at ``-O1``, the start-up code at ``-O0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Build
+     - Run time
+     - Result
+   * - ``smoke`` on the netlist of 46fd0d8
+     - 70 min 10 s (Verilator 16 min, then 54 min for the file that holds
+       the testbench's own code)
+     - 16 min 46 s for 3,685 us
+     - PASS, 34 passed and 0 failed, 32 pages programmed and compared, 524
+       scoreboard checks and 0 failed, 12,000 words acknowledged per port
+   * - ``smoke`` on the RTL of 46fd0d8, for comparison (coverage build)
+     - 5 min
+     - 1 min 56 s for 3,685 us
+     - PASS, 34 passed and 0 failed, 524 scoreboard checks
+
+The netlist run gives the figures of the RTL run (links up at 2,670 us, 32
+pages, no protocol or CRC error). Only the smoke test has run on the
+netlist, so the reset tests, whose forces do not reach it, and the read-path
+tests have not. The check takes about 90 minutes, so it stays outside CI.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` builds the top-level testbench with Verilator's
+``--coverage-line`` into its own folder, with ``tests/coverage/coverage.vlt``
+turning coverage off for everything under ``tb/``, runs the short tests four
+at a time with one data file each, merges them with ``verilator_coverage``
+and counts the lines of ``rtl/`` in its lcov output. The target is 90%, and
+the report fails below it or when a test leaves no data. The testbench ends
+through ``std::exit`` in its scoreboard, which skips the write of the
+generated main, so ``tests/coverage/write_at_exit.cpp`` writes the data at
+exit. The flags of ``tb/top/Makefile`` are copied into
+``tests/coverage/Makefile`` and must follow any change there.
+
+The run on 46fd0d8 passed 17 of 17 short tests in 16 min 21 s (21 min with
+the build) and reached 81.9%, 5,050 of 6,165 lines, which misses the target.
+``make -C tests/coverage report-fault`` feeds the report the data of
+``smoke`` alone and a test without data, and fails on both (67.9% for
+``smoke``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Lines hit
+     - Lines
+     - Coverage
+   * - ``rtl/channel``
+     - 725
+     - 752
+     - 96.4%
+   * - ``rtl/common``
+     - 125
+     - 131
+     - 95.4%
+   * - ``rtl/cpu``
+     - 224
+     - 396
+     - 56.6%
+   * - ``rtl/ctrl``
+     - 274
+     - 325
+     - 84.3%
+   * - ``rtl/dlink``
+     - 661
+     - 755
+     - 87.5%
+   * - ``rtl/ecc``
+     - 602
+     - 624
+     - 96.5%
+   * - ``rtl/file``
+     - 947
+     - 1,622
+     - 58.4%
+   * - ``rtl/lane``
+     - 622
+     - 640
+     - 97.2%
+   * - ``rtl/playback``
+     - 448
+     - 482
+     - 92.9%
+   * - ``rtl/switch``
+     - 409
+     - 425
+     - 96.2%
+   * - ``rtl/top``
+     - 13
+     - 13
+     - 100.0%
+   * - all
+     - 5,050
+     - 6,165
+     - 81.9%
+
+The least covered files, and what the short tests leave out in them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines hit
+     - Coverage
+     - Not reached
+   * - ``rtl/dlink/dlink_crc.vh``
+     - 0 of 64
+     - 0.0%
+     - functions that only compute constants at elaboration, which the
+       count takes as lines never run
+   * - ``rtl/ecc/bch_encoder.v``
+     - 7 of 17
+     - 41.2%
+     - the same, for the division by the generator
+   * - ``rtl/cpu/cfg_spi_master.v``
+     - 14 of 32
+     - 43.8%
+     - every transfer, since the idle program uses no flash
+   * - ``rtl/file/scrub_engine.v``
+     - 165 of 341
+     - 48.4%
+     - its registers and every walk, since no short test enables scrub
+   * - ``rtl/cpu/cpu_core.v``
+     - 173 of 316
+     - 54.7%
+     - every instruction but the idle loop's jump, traps and CSRs
+   * - ``rtl/file/file_engine.v``
+     - 768 of 1,267
+     - 60.6%
+     - table access, relocation, the factory scan, scrub returns and most
+       register reads
+   * - ``rtl/cpu/cpu_subsystem.v``
+     - 17 of 25
+     - 68.0%
+     - the processor's own register writes
+   * - ``rtl/switch/secded72.vh``
+     - 20 of 29
+     - 69.0%
+     - the table function, which only computes constants
+
+Without the constant functions of ``dlink_crc.vh`` the figure is 82.8%. The
+processor runs its idle program in every short test, and the read-path tests
+that would reach the file engine's relocation and scrub (``relocate_lost``,
+``bad_blocks``, ``unknown_strength``, ``three_flows``) are pending and not in
+the short suite, so the target cannot be met by the short tests as they
+stand.

@@ -15,6 +15,7 @@ class NetlistError(Exception):
 
 # cell library
 
+# MULT18X18D without registers is logic, and with them a clocked cell
 COMBINATIONAL = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_IO", "BB", "IB", "OB",
                  "DELAYF", "DELAYG", "MULT18X18D"}
 IGNORED = {"$scopeinfo", "GSR", "SGSR", "PUR", "USRMCLK"}
@@ -58,10 +59,20 @@ def ram_endpoints(name, cell, loaded):
     connections = cell["connections"]
     groups = defaultdict(lambda: ([], []))
     if cell["type"] == "DP16KD":
+        widths = [parameter_value(cell, f"DATA_WIDTH_{side}", 18) for side in "AB"]
+        # At 36 bits the cell is one write port on CLKA with data on DIA and
+        # DIB, and one read port on CLKB with data on DOA and DOB.
+        wide = widths[0] == 36
+        if widths[1] == 36 and not wide:
+            raise NetlistError(f"{name}: DP16KD with a 36-bit port B alone is not supported")
         for port in connections:
             match = re.match(r"^(DI|AD|DO|CS|CE|OCE|WE|RST)([AB])\d*$", port)
             if match:
                 side = match.group(2)
+                if wide and match.group(1) == "DI":
+                    side = "A"
+                elif wide and match.group(1) == "DO":
+                    side = "B"
                 target = groups[side][1] if match.group(1) == "DO" else groups[side][0]
                 target.append(port)
         clocks = {"A": "CLKA", "B": "CLKB"}
@@ -121,12 +132,55 @@ def endpoints_of(name, cell, loaded=lambda bit: True):
         data = [p for p in inputs if p not in ("SCLK", "ECLK")]
         return [Endpoint(name, bits_of(cell, "SCLK")[0], False, data, outputs, "io")]
     if kind == "MULT18X18D":
-        # the library default of every register is NONE, which leaves the
-        # multiplier combinational
-        registers = [p for p in params if p.startswith("REG_") and p.endswith("_CLK")]
-        if any(str(params[p]).strip() != "NONE" for p in registers):
-            raise NetlistError(f"{name}: MULT18X18D with input, pipeline or output registers is not supported")
+        return multiplier_endpoints(name, cell, params, inputs, outputs)
     return None
+
+
+def parameter_value(cell, parameter, default):
+    value = str(cell.get("parameters", {}).get(parameter, default)).strip()
+    if value and set(value) <= {"0", "1"} and len(value) > 1:
+        return int(value, 2)
+    try:
+        return int(value)
+    except ValueError:
+        return value.strip('"')
+
+
+# MULT18X18D registers of the ECP5 library: input A, input B, input C,
+# pipeline and output, each on NONE or CLK0 to CLK3
+MULTIPLIER_REGISTERS = ("INPUTA", "INPUTB", "INPUTC", "PIPELINE", "OUTPUT")
+
+
+def multiplier_endpoints(name, cell, params, inputs, outputs):
+    used = {}
+    for register in MULTIPLIER_REGISTERS:
+        clock = str(params.get(f"REG_{register}_CLK", "NONE")).strip()
+        if clock != "NONE":
+            used[register] = clock
+    if not used:
+        return None
+    clocks = set(used.values())
+    if len(clocks) != 1 or not re.fullmatch(r"CLK[0-3]", next(iter(clocks))):
+        raise NetlistError(f"{name}: MULT18X18D with registers on {', '.join(sorted(clocks))} "
+                           "is not supported")
+    if not ({"PIPELINE", "OUTPUT"} & set(used) or {"INPUTA", "INPUTB"} <= set(used)):
+        # part of the product would pass the cell without a register
+        raise NetlistError(f"{name}: MULT18X18D with the registers {', '.join(sorted(used))} "
+                           "alone is not supported")
+    clock = bits_of(cell, next(iter(clocks)))
+    if not clock or not isinstance(clock[0], int):
+        raise NetlistError(f"{name}: MULT18X18D registers on an unconnected {next(iter(clocks))}")
+
+    # every data input is taken as captured, which can only add crossings
+    controls = set()
+    for register in used:
+        for kind in ("CE", "RST"):
+            controls.add(str(params.get(f"REG_{register}_{kind}", f"{kind}0")).strip())
+    data = [p for p in inputs if not re.fullmatch(r"(CLK|CE|RST)[0-3]", p)] + \
+        [p for p in inputs if p in controls]
+    asynchronous = str(params.get("RESETMODE", "SYNC")).strip() == "ASYNC"
+    resets = [p for p in data if p.startswith("RST")] if asynchronous else []
+    return [Endpoint(name, clock[0], False, data, outputs, "ff", resets)]
 
 
 class Netlist:

@@ -1,0 +1,2 @@
+print-short:
+	@echo $(SHORT_TESTS)
