@@ -96,9 +96,9 @@ The bench checks:
 * the source rules: the offer and its first word held until taken, a word in
   every cycle of the frame, ``src_last`` exactly at ``src_length``,
 * the read requests: pages of each extent in order, where only the tail after
-  a decided end may be left out, tags 0 to 7 never reused while held, at most
-  six pages from request to return, no request while CONTROL bit 0 is clear
-  and never two in consecutive cycles,
+  a decided end may be left out, tags 0 to 7 taken in turn and never reused
+  while held, at most six pages from request to return, no request while
+  CONTROL bit 0 is clear and never two in consecutive cycles,
 * pool reads only of slots that playback holds, and data reads only of pages
   that are to be sent,
 * the return of a sent page's slot only after all of its words are in frames
@@ -123,17 +123,17 @@ Figures are from ``make -C tb/unit/playback test``.
        pages on both ports and all VCs, valid bytes 0, 1, 4, 5, 8, 1,024,
        1,028, 2,047, 2,049, 3,000, 4,000, 4,095, 4,096 and 5,000, pages 2,040
        to 2,047, long waits of the data link
-     - passes, 1,519 checks, 243 frames, 58,942 words
+     - passes, 1,591 checks, 243 frames, 58,942 words
    * - ``extent_end``
      - case ``extent_end``: stop on the last-page flag, the flag without the
        stop bit, an erased page ending an extent, pages of kind 2 and 3 with
        and without the flag, lost sectors from bits 7:4 and 11:8, an erased
        first page, page 2,047 as a one-page extent
-     - passes, 634 checks, 85 frames
+     - passes, 683 checks, 85 frames
    * - ``order``
      - results 20 to 6,000 cycles after the request, a slow client port, 2%
        of pool words with ``rsp_error``
-     - passes, 1,777 checks, 37 results out of order, 6 reads in flight at
+     - passes, 1,872 checks, 37 results out of order, 6 reads in flight at
        the peak
    * - ``port_reset``, seeds 1 to 5
      - 16 extents alternating between the ports every two extents, pages of
@@ -142,26 +142,26 @@ Figures are from ``make -C tb/unit/playback test``.
        at a frame's middle, at a frame offered and not taken, at the boundary
        between two frames of a page and after a page's last frame, and
        periods of 2,000 to 6,000 cycles with the link not up
-     - passes on every seed, 4,093 to 4,459 checks each, no gap and no
+     - passes on every seed, 4,284 to 4,650 checks each, no gap and no
        repeat, every slot held until its last frame was taken (table below)
    * - ``hard_reset``, seeds 1 and 2
      - external reset of idle port 1 and an extent after it, then external
        resets of port 0 aimed at the same windows as ``port_reset``
-     - passes on both seeds, 948 and 764 checks, 17 and 12 external resets
+     - passes on both seeds, 992 and 808 checks, 17 and 12 external resets
        of port 0 besides the one of idle port 1
    * - ``device_reset``
      - external reset of the whole device during traffic on both ports, a
        STATUS read in the first cycle after it, counters, then new extents
-     - passes, 345 checks
+     - passes, 367 checks
    * - ``abandon``
      - CONTROL bit 1 written six pages into a 40-page extent, two new
        extents, a pause of 20,000 cycles with CONTROL bit 0 clear
-     - passes, 354 checks, 7 whole pages of the abandoned extent sent
+     - passes, 379 checks, 7 whole pages of the abandoned extent sent
    * - ``registers``
      - reset values, the fields of the staging registers, CONTROL bit 1 not
        stored, writes to read-only registers, unlisted, outside and
        misaligned addresses, STATUS with extents queued and running
-     - passes, 177 checks
+     - passes, 182 checks
 
 All 13 runs pass. The two ``hard_reset`` runs failed on the engine as first
 written. At the restart after an external reset the engine took the port's
@@ -173,14 +173,30 @@ other eleven runs, the planted faults and ``make -C tb/playback_smoke smoke``
 (669,417 checks) give the same results as before.
 
 The playback share then went from four pages to six (Playback engine,
-section Read-ahead), with tags 0 to 7. The bench changed with the interface
-only: its read-ahead limit is six, a tag uses bits 2:0, and the STATUS test
-of ``registers`` allows up to six pages in flight. The figures above are from
-that version, whose engine also holds back the last page of a stopping extent
-when its metadata record is lost. No case of ``extent_end`` meets that rule,
-because its one page with sector 3 past the limit carries the last-page flag
-and is not the last of its extent. ``make -C tb/playback_smoke smoke`` changed
-the same way (tags 0 to 7) and passes with 666,688 checks and 72.5 MB/s.
+sections Requests and entries, and Read-ahead), with tags 0 to 7. The bench
+followed with a read-ahead limit of six, tags in bits 2:0 with bit 3 zero, and
+a STATUS test in ``registers`` that allows up to six pages in flight. Each of
+these was compared with the playback chapter and checks exactly what it
+states. The limit counts a page from its request until its slot has been
+taken back, as an entry is held, and ``order`` still requires the peak to
+reach six. The tag check was looser than the chapter, which makes the tag the
+entry number and takes the entries in turn modulo eight, because it only
+caught a tag reused while held. The bench now also fails a tag that does not
+follow the one before it. An engine whose tags were the entry number with its
+three bits reversed failed that check at the second request of ``extents``.
+
+The figures above are from that version, whose engine also holds back the
+last page of a stopping extent when its metadata record is lost. No case of
+``extent_end`` meets that rule, because its one page with sector 3 past the
+limit carries the last-page flag and is not the last of its extent.
+
+``make -C tb/playback_smoke smoke`` had only its tag check changed (tags 0 to
+7). It had no check of the pages held, so it now counts each page from its
+request to the return of its slot and fails above six, fails a peak other than
+six, and fails a tag out of turn as the unit bench does. It passes with
+667,031 checks, 72.5 MB/s and a peak of six pages held, and ``smoke-bad``
+still fails on each of its three faults. The reversed-tag engine fails it at
+its second request.
 
 The port resets met the traffic as follows, counted when each reset was
 asserted and summed over both ports. A reset "after a page" came when every
@@ -299,7 +315,8 @@ look like the next expected one, the bench follows every way of matching the
 requests to the expected reads and fails when none is left.
 
 The bench also checks the gap between every two reads raised against the
-pace of the scrub chapter, the tags 0 and 1 and at most two reads in flight,
+pace of the scrub chapter (see the pace check below), the tags 0 and 1 and at
+most two reads in flight,
 ``done_ready`` out of reset, one relocation operation at a time, no read while
 CONTROL bit 0 is clear outside a relocation, and that every slot comes back or
 is programmed.
@@ -370,12 +387,44 @@ Figures are from ``make -C tb/unit/scrub test``.
 
 All 14 runs pass.
 
+Pace check
+~~~~~~~~~~
+
 The scrub pace changed after this bench was written, so that the time that a
-read waits behind the two in flight is made up by the next gap. The bench
-changed with the rule only: the gap check allows that make-up, and the
-``pacing`` test asks for a shortest gap of INTERVAL from INTERVAL 100 up. The
-pace check of ``make -C tb/scrub_smoke smoke`` changed the same way. The
-figures above are from that version.
+read waits behind the two in flight is made up by the next gap (Scrub engine,
+section Walk). The bench first followed the rule with a gap check that took
+any lateness of a read, whatever its cause, off the next gap. That bounded the
+make-up from above only, and loosely: a read held back by a relocation or by
+CONTROL bit 0 could earn a short gap, and an engine that never made up a wait
+passed. A copy of the engine with the make-up removed passed all 14 runs of
+that version.
+
+The bench now follows the chapter's rule. A read is counted in flight from the
+cycle it is raised until its result is used, and results are used in request
+order, so a result that overtakes an older one frees nothing until the older
+one has arrived. For each read the bench counts the cycles from its earliest
+due time during which two reads were in flight, and the cycles during which
+the read before it was still held for ``rd_ready``. The gap after a read must
+then lie between two bounds:
+
+* at least INTERVAL less the cycles waited (at most INTERVAL) and never below
+  two cycles, which is checked on every gap,
+* at most INTERVAL less the cycles waited, plus the wait and the hold of the
+  read itself, which is checked where neither gap met a register write, a
+  relocation operation or CONTROL bit 0 clear.
+
+The chapter gives no time from a result's handshake to its use, so each bound
+allows five cycles for it (``PACE_SKEW``). In ``pacing`` the largest excess
+was four cycles, at INTERVAL 2, and the other tests do not report theirs. The
+``pacing`` test asks for a shortest gap of INTERVAL wherever two reads in
+flight cover a read of the test's longest latency (60 cycles) with room to
+spare, which holds from INTERVAL 100 up in its list.
+
+With this check the engine without make-up fails all 14 runs, and a copy of
+the engine that gives a whole INTERVAL back after any wait fails ``pacing``.
+``make -C tb/scrub_smoke smoke`` has the same two bounds and passes with
+18,332 checks, and the engine without make-up fails it. ``smoke-bad`` still
+fails on each of its three faults.
 
 .. list-table:: ``pacing``, gaps between reads raised
    :header-rows: 1
@@ -384,56 +433,64 @@ figures above are from that version.
      - Reads
      - Shortest gap
      - Mean gap
+     - Largest excess (cycles)
    * - 0
      - 152
      - 2
      - 23.57
+     - 3
    * - 1
      - 152
      - 2
      - 23.62
+     - 3
    * - 2
      - 152
      - 2
      - 24.26
+     - 4
    * - 3
      - 152
      - 2
      - 22.95
+     - 3
    * - 5
      - 152
      - 2
      - 23.87
+     - 3
    * - 9
      - 152
      - 2
      - 23.41
+     - 3
    * - 30
      - 152
      - 21
      - 30.00
+     - 3
    * - 100
      - 151
      - 100
      - 100.00
+     - 0
    * - 257
      - 61
      - 257
      - 257.00
+     - 0
    * - 1,000
      - 61
      - 1,000
      - 1,000.00
+     - 0
 
-Below INTERVAL 30 the two reads in flight set the pace. Every gap is checked
-against INTERVAL less the cycles by which the read before it came later than
-its own gap allowed, and never below two cycles, so a read that waited behind
-the two in flight lets the next one come sooner (Scrub engine, Walk). Below
-INTERVAL 100 the shortest gap must therefore only be two cycles, and from 100
-up it must be INTERVAL. From 30 up the mean gap must be within three cycles of
-INTERVAL. The rate test measures from the
-first to the last read raised. Two reads in flight keep 16 MB/s only while a
-read takes at most 2 x 25,600 cycles (512 us).
+Below INTERVAL 30 the two reads in flight set the pace. From 30 up the mean
+gap must be within three cycles of INTERVAL. The last column gives the
+largest number of cycles by which a gap ended after INTERVAL less the
+shortest make-up plus its own wait, against the five allowed. The rate test
+measures from the first to the last read raised. Two reads in flight keep
+16 MB/s only while a read takes at most 2 x 25,600 cycles (512 us).
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -457,6 +514,11 @@ Planted faults
    * - INTERVAL taken as five cycles more than written
      - ``pacing``
      - read raised 2 cycles after the previous one, INTERVAL is 5
+   * - INTERVAL taken as 20 cycles less than written, from 41 up
+       (``+fault=interval_short``, run by hand and not in ``fault``)
+     - ``pacing``
+     - read raised 100 cycles after the previous one, INTERVAL is 80, due
+       after 80
 
 File engine, read part
 ----------------------
@@ -581,11 +643,17 @@ Figures are from ``make -C tb/unit/file_read test``.
 All 14 runs pass.
 
 The playback share went from four slots to six after this bench was written.
-The bench changed with the interface only: playback's share is six, its tags
-are 0 to 7, and ``shares`` raises eight playback requests. The figures above
-are from that version. ``make -C tb/file_smoke smoke`` changed the same way,
-with eight playback requests of which six are taken before a slot comes back,
-and passes with 5,337 and 5,344 checks (without and with erase suspend).
+The bench followed with a share of six in its check of the slots held, tags 0
+to 7 for the playback stand-in, and eight playback requests in ``shares``,
+which must see six and two results with no slot returned, two and one
+requests left, READ_SLOTS 0x26 (six in bits 2:0, two in bits 6:4) and peaks
+of six and two. Compared with Units and interfaces, section Read requests, and
+the register's fields, each of these checks exactly what is stated, and none
+was changed. The figures above are from that version. ``make -C
+tb/file_smoke smoke`` changed the same way, with eight playback requests of
+which exactly six are taken before a slot comes back and READ_SLOTS 6, and
+passes with 5,337 and 5,344 checks (without and with erase suspend). Its count
+of reads grew by the two extra requests, which matches.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -648,6 +716,22 @@ Known issues
        is tested), the clearing of the die marks by a RANGE write, a
        THRESHOLD write during a walk, INTERVAL writes within two cycles of a
        read raised (the gap check skips them)
+   * - Scrub pace bounds
+     - both bounds allow five cycles for the result path, which the chapter
+       does not fix. The upper bound is not applied across register writes,
+       relocation operations or CONTROL bit 0 clear, so a read late for one
+       of those reasons is not judged. The ``interval_short`` fault is not in
+       the ``fault`` target's list
+   * - Scrub smoke pace
+     - its reads of 200 to 2,000 cycles at INTERVAL 40 and below nearly
+       always wait behind two in flight, so the lower bound seldom binds. An
+       engine that gives a whole INTERVAL back after any wait, or that keeps
+       its count of cycles waited from one read to the next, passes it. The
+       unit test ``pacing`` fails both
+   * - Slot shares in the file engine chapter
+     - File engine, section Slot shares, still gives playback four slots and
+       four results in its queue, against six in Units and interfaces,
+       section Read requests. The benches follow Units and interfaces
    * - Not tested in the file engine
      - the build with ``ERASE_SUSPEND`` = 0, a second decoder result for a
        slot that a client holds, the order of results under load, turns

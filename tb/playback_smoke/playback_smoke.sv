@@ -314,6 +314,9 @@ module playback_smoke;
     int     fast_latency_min = 100;
     int     fast_latency_span = 1500;
     bit     tag_busy[8];
+    int     last_tag = -1;
+    int     pages_held = 0;
+    int     pages_held_peak = 0;
 
     always @(posedge clk) begin
         rd_ready <= ($urandom % 4) != 0 && !rst;
@@ -324,6 +327,15 @@ module playback_smoke;
             check(!tag_busy[rd_tag[2:0]] && rd_tag[3] == 1'b0,
                   $sformatf("request with tag %0d still in flight", rd_tag));
             tag_busy[rd_tag[2:0]] = 1;
+
+            // entries in turn modulo eight, at most six from request to return
+            if (last_tag >= 0)
+                check(int'(rd_tag) == (last_tag + 1) % 8, $sformatf("request with tag %0d after tag %0d", rd_tag, last_tag));
+            last_tag = int'(rd_tag);
+            pages_held++;
+            if (pages_held > pages_held_peak) pages_held_peak = pages_held;
+            check(pages_held <= 6, $sformatf("%0d pages held from request to return, the read-ahead is 6", pages_held));
+
             read.tag        = rd_tag;
             read.superblock = rd_superblock;
             read.n          = rd_page;
@@ -378,6 +390,7 @@ module playback_smoke;
             check(slot_owned[ret_slot], $sformatf("slot %0d returned but not held", ret_slot));
             slot_owned[ret_slot] = 0;
             slots_owned--;
+            pages_held--;
         end
     end
 
@@ -701,6 +714,9 @@ module playback_smoke;
                  words_received[0], frames_received[0], port_resets, words_received[1]);
         $display("port 0 resets: %0d frames cut in the data link, %0d restarts, %0d inside a page",
                  frames_cut[0], restarts, restarts_inside);
+        $display("reads: %0d taken, at most %0d pages held from request to return", reads_taken, pages_held_peak);
+        check(pages_held == 0, $sformatf("%0d pages still held at the end", pages_held));
+        check(pages_held_peak == 6, $sformatf("at most %0d pages held, the read-ahead is 6", pages_held_peak));
         check(port_resets >= 5, $sformatf("only %0d port resets happened", port_resets));
         check(frames_cut[0] >= 3, $sformatf("only %0d port resets cut a frame", frames_cut[0]));
         check(restarts_inside >= 3, $sformatf("only %0d restarts inside a page", restarts_inside));

@@ -253,8 +253,15 @@ module scrub_smoke;
     int  slots_owned = 0;
     int  reads_accepted = 0;
     int  last_raise = -1000000;
-    int  raise_late = 0;
-    int  raise_least;
+    int  raise_least = 2;
+    int  raise_most = 2;
+    int  raise_credit;
+    int  raise_waited = 0;
+    int  raise_held = 0;
+    bit  raise_quiet = 0;
+    bit  raise_quiet_before = 0;
+    int  raised_tags[$];
+    bit  raised_answered[2];
     int  interval_now = 25600;
     bit  hold_results = 0;
     bit  tag_busy[2];
@@ -267,16 +274,48 @@ module scrub_smoke;
         rd_ready <= ($urandom % 3) != 0 && !rst;
 
         // pacing and reads in flight
-        // A read raised later than its pace allowed lets the next one come
-        // as much sooner, up to INTERVAL, but never within two cycles.
+        // A read due while two reads are in flight waits, and the cycles that
+        // it waits, up to INTERVAL, come off the next gap, never below two
+        // cycles. A read stays in flight until its result is used in request
+        // order, which the engine may do up to five cycles after the
+        // handshake. Where nothing but the reads in flight held the walk back,
+        // the gap must also end by the pace with the shortest make-up plus
+        // the wait.
+        if (reg_valid || rl_valid || relocation_open) raise_quiet = 0;
+        if (cycle - last_raise >= raise_least && !(rd_valid && !rd_valid_last)) begin
+            if (raised_tags.size() >= 2) raise_waited++;
+            else if (rd_valid) raise_held++;
+        end
         if (rd_valid && !rd_valid_last) begin
-            raise_least = interval_now - (raise_late < interval_now ? raise_late : interval_now);
-            if (raise_least < 2) raise_least = 2;
-            check(cycle - last_raise >= raise_least,
-                  $sformatf("read raised %0d cycles after the last, INTERVAL %0d, %0d allowed", cycle - last_raise,
-                            interval_now, raise_least));
-            raise_late = cycle - last_raise > raise_least ? cycle - last_raise - raise_least : 0;
+            int gap;
+            gap = cycle - last_raise;
+            check(gap >= raise_least,
+                  $sformatf("read raised %0d cycles after the last, INTERVAL %0d, %0d allowed", gap, interval_now,
+                            raise_least));
+            if (raise_quiet && raise_quiet_before)
+                check(gap <= raise_most + raise_waited + raise_held + 5,
+                      $sformatf("read raised %0d cycles after the last, INTERVAL %0d, due after %0d and held %0d", gap,
+                                interval_now, raise_most, raise_waited + raise_held));
+            raise_credit = raise_waited - (raise_most - raise_least);
+            if (raise_credit > interval_now) raise_credit = interval_now;
+            if (raise_credit < 0) raise_credit = 0;
+            raise_most = interval_now - raise_credit < 2 ? 2 : interval_now - raise_credit;
+            raise_credit = raise_waited + 5;
+            if (raise_credit > gap - raise_least) raise_credit = gap - raise_least;
+            if (raise_credit > interval_now) raise_credit = interval_now;
+            if (raise_credit < 0) raise_credit = 0;
+            raise_least = interval_now - raise_credit < 2 ? 2 : interval_now - raise_credit;
+            raise_waited = 0;
+            raise_held = 0;
+            raise_quiet_before = raise_quiet;
+            raise_quiet = 1;
             last_raise = cycle;
+            raised_tags.push_back(int'(rd_tag[0]));
+            raised_answered[rd_tag[0]] = 0;
+        end
+        if (done_valid && done_ready) begin
+            raised_answered[done_tag[0]] = 1;
+            while (raised_tags.size() > 0 && raised_answered[raised_tags[0]]) void'(raised_tags.pop_front());
         end
         rd_valid_last = rd_valid;
 

@@ -316,6 +316,7 @@ module tb_playback;
   int waiting[$];
   int slot_owner[SLOTS];
   int tag_owner[8] = '{default: -1};
+  int last_tag = -1;
   int in_flight, peak_in_flight;
   int out_of_order;
   int last_delivered = -1;
@@ -465,6 +466,7 @@ module tb_playback;
     responses.delete();
     for (int s = 0; s < SLOTS; s++) slot_owner[s] = -1;
     for (int t = 0; t < 8; t++) tag_owner[t] = -1;
+    last_tag = -1;
     for (int s = 0; s < serial_count; s++) d_returned[s] = 1;
     in_flight = 0;
     last_due = 0;
@@ -538,6 +540,10 @@ module tb_playback;
         int serial = serial_count++;
         if (serial >= SERIALS) $fatal(1, "more reads than the bench can follow");
         check(rd_tag[3] == 0, $sformatf("read tag %0d has bit 3 set", rd_tag));
+        // the tag is the entry, and entries are taken in turn modulo eight
+        if (last_tag >= 0)
+          check(int'(rd_tag) == (last_tag + 1) % 8, $sformatf("read tag %0d after tag %0d", rd_tag, last_tag));
+        last_tag = int'(rd_tag);
         if (tag_owner[rd_tag[2:0]] >= 0)
           error($sformatf("tag %0d reused while superblock %0d page %0d still holds it",
                           rd_tag, d_sb[tag_owner[rd_tag[2:0]]], d_page[tag_owner[rd_tag[2:0]]]));

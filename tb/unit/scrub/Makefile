@@ -5,7 +5,7 @@ RTL    := $(REPO)/rtl/file/scrub_engine.v
 CASES  := $(REPO)/tests/cases/scrub
 
 # each planted fault must fail the test named after it
-FAULTS := count:walk lost:relocate unknown_hidden:unknown interval:pacing
+FAULTS := count:walk lost:relocate unknown_hidden:unknown interval:pacing interval_short:pacing
 
 .PHONY: test fault build clean
 

@@ -335,7 +335,18 @@ module tb_scrub;
   int interval_value = 25600;
   longint interval_written_at = -100;
   int gap_interval;
-  longint rise_late;
+  longint gap_least, gap_most;
+  longint waited, held_waited;
+  int raised_open;
+  int raised_tags[$];
+  bit raised_answered[2];
+  bit pace_quiet, pace_quiet_before;
+  longint late_most, late_most_cycle;
+
+  // A read stays in flight until its result is used, and results are used in
+  // request order. The chapter gives no time from a result's handshake to its
+  // use, so the engine's own count of cycles waited may differ by this much.
+  localparam int PACE_SKEW = 5;
   longint rises;
   longint first_rise, latest_rise;
   longint gap_sum;
@@ -511,6 +522,7 @@ module tb_scrub;
       interval_value = data;
       interval_written_at = cycle;
     end
+    if (offset == INTERVAL || offset == RANGE || offset == CONTROL) pace_quiet = 0;
     if (offset == THRESHOLD) threshold = data[7:0];
     if (offset == CONTROL) begin
       if (control_enabled != data[0]) control_changed_at = cycle;
@@ -523,6 +535,9 @@ module tb_scrub;
     for (int s = 0; s < SLOTS; s++) slot_held[s] = 0;
     tag_busy = '{0, 0};
     outstanding = 0;
+    raised_open = 0;
+    raised_tags.delete();
+    pace_quiet = 0;
     server_active = 0;
     server_busy = 0;
     server_done_at = -1;
@@ -570,6 +585,10 @@ module tb_scrub;
       hold_rl = 0;
       rd_pending = 0;
       rl_pending = 0;
+      raised_open = 0;
+      raised_tags.delete();
+      pace_quiet = 0;
+      pace_quiet_before = 0;
       return;
     end
 
@@ -588,16 +607,48 @@ module tb_scrub;
     else if (reg_ready) error("reg_ready without a request");
 
     // pacing of read requests
-    // A read raised later than its pace allowed lets the next one come as
-    // much sooner, up to INTERVAL, but never within two cycles.
+    // A read due while two reads are in flight waits, and the cycles that it
+    // waits, up to INTERVAL, come off the next gap, never below two cycles.
+    // Every gap must lie between the pace with the longest make-up that the
+    // wait allows and, where nothing but the two reads in flight held the
+    // walk back, the pace with the shortest make-up plus the wait.
+    if (server_active || relocation_seen_active || rl_valid || !control_enabled || all_reads_made()) pace_quiet = 0;
+    if (rises > 0 && cycle >= last_rise + gap_least && !(rd_valid && !rd_pending)) begin
+      if (raised_open >= IN_FLIGHT) waited++;
+      else if (rd_pending) held_waited++;
+    end
     if (rd_valid && !rd_pending) begin
       longint gap = cycle - last_rise;
-      longint least = gap_interval - (rise_late < gap_interval ? rise_late : gap_interval);
-      if (least < 2) least = 2;
-      if (rises > 0 && gap < least && !(interval_written_at >= last_rise - 2 && interval_written_at <= last_rise + 2))
+      longint late = gap - gap_least;
+      longint credit_most, credit_least;
+      bit written = interval_written_at >= last_rise - 2 && interval_written_at <= last_rise + 2;
+      if (rises > 0 && gap < gap_least && !written)
         error($sformatf("read raised %0d cycles after the previous one, INTERVAL is %0d, %0d allowed", gap, gap_interval,
-                        least));
-      rise_late = rises > 0 && gap > least ? gap - least : 0;
+                        gap_least));
+      if (rises > 0 && pace_quiet && pace_quiet_before && !written && gap > gap_most + waited + held_waited + PACE_SKEW)
+        error($sformatf("read raised %0d cycles after the previous one, INTERVAL is %0d, due after %0d and held %0d",
+                        gap, gap_interval, gap_most, waited + held_waited));
+      if (rises > 0 && pace_quiet && pace_quiet_before && !written && gap - gap_most - waited - held_waited > late_most) begin
+        late_most = gap - gap_most - waited - held_waited;
+        late_most_cycle = cycle;
+      end
+      gap_interval = fault == "interval" ? interval_value + 5 :
+                     fault == "interval_short" && interval_value > 40 ? interval_value - 20 : interval_value;
+      if (late < 0 || rises == 0) late = 0;
+      credit_most = waited + PACE_SKEW;
+      if (credit_most > late) credit_most = late;
+      if (credit_most > gap_interval) credit_most = gap_interval;
+      credit_least = waited - (gap_most - gap_least);
+      if (credit_least < 0 || rises == 0) credit_least = 0;
+      if (credit_least > gap_interval) credit_least = gap_interval;
+      gap_least = gap_interval - credit_most < 2 ? 2 : gap_interval - credit_most;
+      gap_most = gap_interval - credit_least < 2 ? 2 : gap_interval - credit_least;
+      if (verbose) $display("%0d read raised, gap %0d, waited %0d and held %0d, next gap %0d to %0d", cycle, gap, waited,
+                            held_waited, gap_least, gap_most);
+      waited = 0;
+      held_waited = 0;
+      pace_quiet_before = pace_quiet && rises > 0;
+      pace_quiet = 1;
       if (rises > 0) begin
         gap_sum += gap;
         if (gap < gap_min) gap_min = gap;
@@ -609,7 +660,9 @@ module tb_scrub;
         error($sformatf("read of superblock %0d page %0d raised while CONTROL bit 0 is clear", rd_superblock, rd_page));
       last_rise = cycle;
       rise_cycle = cycle;
-      gap_interval = fault == "interval" ? interval_value + 5 : interval_value;
+      raised_tags.push_back(rd_tag[0]);
+      raised_answered[rd_tag[0]] = 0;
+      raised_open = raised_tags.size();
     end
     rd_pending = rd_valid && !rd_ready;
     relocation_seen_active = server_active;
@@ -641,6 +694,9 @@ module tb_scrub;
     if (done_valid && done_ready) begin
       tag_busy[done_tag[0]] = 0;
       outstanding--;
+      raised_answered[done_tag[0]] = 1;
+      while (raised_tags.size() > 0 && raised_answered[raised_tags[0]]) void'(raised_tags.pop_front());
+      raised_open = raised_tags.size();
       results_given++;
     end
     if (!done_valid || done_ready) begin

@@ -2,6 +2,7 @@
     gap_sum = 0;
     gap_min = 1 << 40;
     rises = 0;
+    late_most = 0;
   endtask
 
   // walk order over superblocks of several sizes, last below first
@@ -44,9 +45,12 @@
       gap_reset();
       walk(200 + i, 200 + i);
       mean = real'(gap_sum) / real'(rises - 1);
-      $display("figure INTERVAL %4d: %0d reads, shortest gap %0d, mean gap %.2f cycles", intervals[i], rises, gap_min, mean);
-      // below INTERVAL 100 reads wait behind the two in flight, and the gap after a wait is shorter
-      check(gap_min >= (intervals[i] < 100 ? 2 : intervals[i]), $sformatf("shortest gap %0d at INTERVAL %0d", gap_min, intervals[i]));
+      $display("figure INTERVAL %4d: %0d reads, shortest gap %0d, mean gap %.2f cycles, at most %0d cycles past the pace",
+               intervals[i], rises, gap_min, mean, late_most);
+      // Two reads in flight cover a read of lat_max cycles from twice INTERVAL up, so no read
+      // waits there and no gap may be shorter than INTERVAL.
+      check(gap_min >= (2 * intervals[i] <= lat_max + PACE_SKEW + 2 ? 2 : intervals[i]),
+            $sformatf("shortest gap %0d at INTERVAL %0d", gap_min, intervals[i]));
       if (intervals[i] >= 30)
         check(mean <= intervals[i] + 3.0, $sformatf("mean gap %.2f at INTERVAL %0d with fast reads", mean, intervals[i]));
     end
