@@ -47,11 +47,11 @@ one bit) XOR s. The build fails when the image does not fit the 4,096 words.
      - Program words
      - Data memory (bss)
    * - golden
-     - 2,677 of 4,096
-     - 3,812 bytes
+     - 2,825 of 4,096
+     - 3,820 bytes
    * - primary
-     - 2,685 of 4,096
-     - 3,812 bytes
+     - 2,835 of 4,096
+     - 3,820 bytes
 
 The figures are those of ``make -C fw`` on the committed sources. The stack
 takes the rest of the data memory, and the linker fails when less than
@@ -125,7 +125,7 @@ Watchdog
 The main loop and every wait loop feed the watchdog. A wait on the access
 slot, the factory scan, the configuration flash or a register bit feeds it
 on every poll, and the long table and window loops feed it every 64 to 256
-accesses. The longest stretch without a feed is 27,643 instructions, in the
+accesses. The longest stretch without a feed is 27,589 instructions, in the
 self-checks (``make -C fw test``). The firmware stops feeding in four cases:
 the golden image starting the primary, a primary that fails its self-checks,
 the reload after IMAGE_CONFIRM, and a trap.
@@ -198,30 +198,66 @@ has no result for it.
 Close
 ~~~~~
 
-CLOSE writes the stream to the file engine's CLOSE register and waits up to
-20 ms for the stream's CLOSING bit to clear, which happens when the switch
-reports the open page and the engine marks it last. It then writes STREAM
-with the record bit clear. When the open page was empty the CLOSING bit
-stays set, and this write closes the superblock and clears the bit. The
-record bit is cleared only after the last page is placed, because a page of
-a stream whose record bit is clear is dropped. CONTROL bit 0 is cleared when
-no stream records any more.
+CLOSE writes the stream to the file engine's CLOSE register and waits for
+the stream's CLOSING bit to clear, which happens when the switch reports the
+open page and the engine marks it last. It then writes STREAM with the
+record bit clear. When the open page was empty the CLOSING bit stays set, and
+this write closes the superblock and clears the bit. The record bit is
+cleared only after the last page is placed, because a page of a stream whose
+record bit is clear is dropped. CONTROL bit 0 is cleared when no stream
+records any more.
 
-The firmware then waits until no page is queued, for at most 100 ms, and
-finds the number of pages. The file's superblocks are the map entries at or
-above its start that are opened and carry its number, in increasing order.
-Every superblock but the last is full. In the last one the firmware halves
-the range 0 to 2,047 with reads through the access slot. Page n of
-superblock k of the file (k from 0) is present when the page decodes, sector 3 is within
-the correction limit, and its metadata names the file, the superblock and
-sequence number 2,048 k + n. The read of page n goes to die (n + offset)
-mod 32 at page n div 32 of the block that the remap list gives, searched by
-the firmware as "File engine", section "Remapping" describes. Eleven reads
-decide the count.
+The wait is 200 us. The switch acts on a close within four cycles and pads a
+partial page at one pool word per three cycles (at most about 31 us), and the
+engine takes a page in at most about 310 cycles, so the sixteen streams'
+reports are placed within about 80 us. A bit still set after 200 us
+therefore means an empty open page. When STATUS bit 8 shows that pages wait
+for a free superblock, the wait goes on for up to 20 ms.
 
-Result 0 is the number of pages, or 0xFFFF_FFFF when a read failed and the
-count is unknown. The directory keeps the count, the first superblock and the
-number of superblocks.
+The last page must be in flash before the search can find it, and a page stays
+queued until its program has passed. After an empty open page the firmware
+waits until no page is queued, for at most 100 ms, and then finds the number
+of pages. After a close that produced the flagged last page it waits the same
+way for at most 1 ms, because other streams can keep pages queued for long,
+and then makes the search again every 100 us while it ends at a page whose
+metadata lacks the last-page flag, until 100 ms after the first wait began.
+
+The file's superblocks are the map entries at or above its start that are
+opened and carry its number, in increasing order. Every superblock but the
+last is full. In the last one the firmware reads pages through the access
+slot: pages 1, 2, 4 and so on until one is absent, and then it halves the gap
+between the highest page present and the lowest absent. Page 0 is read only
+when page 1 is absent. The read of page n goes to die (n + offset) mod 32 at
+page n div 32 of the block that the remap list gives, searched by the firmware
+as "File engine", section "Remapping" describes.
+
+The blocks of a superblock are erased when it opens and a superblock holds
+one file, so a page read as erased lies past the end and any other page
+belongs to the file. A decoded page with sector 3 within the correction limit
+must carry metadata that names the file, the superblock and sequence number
+2,048 k + n for page n of superblock k of the file (k from 0), and the search
+stops at a page whose last-page flag is set. A page with sector 3 past the
+limit, or of an unknown strength, counts as present without its metadata. A
+read that fails is made once more. A read that fails again, a result of kind
+3 or metadata that names another page leaves the count unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pages in the last superblock
+     - Reads
+   * - 1
+     - 2
+   * - 2, the last one partial
+     - 1
+   * - 4, all full
+     - 4
+   * - 2,048
+     - 21
+
+Result 0 is the number of pages, or 0xFFFF_FFFF when the count is unknown. The
+directory keeps the count, the first superblock and the number of
+superblocks.
 
 Play
 ~~~~
@@ -541,32 +577,56 @@ cycles an instruction) or an error of the flash model.
    * - ``format_scan``
      - a scan in two parts, a bad replacement block, a bad system block
      - 19
+   * - ``close_search``
+     - the page search of CLOSE: a last page with sector 3 past the limit, a
+       full last page after an empty open page, a page read that fails twice
+     - 34
 
-Every good script passed and each of the three bad scripts (a wrong page
-count, a wrong boot record and an extent without the stop flag) failed, in
-``make -C fw test`` on the committed sources. The scripts and the stand-in
+Every good script passed and each of the four bad scripts (a wrong page
+count, a last page with sector 3 past the limit left out of the count, a
+wrong boot record and an extent without the stop flag) failed, in ``make -C
+fw test`` on the sources of this version. The scripts and the stand-in
 were not written independently of the firmware.
+
+The top-level testbench runs the golden image on the RTL in every test, and
+with ``COMMANDS=firmware`` it sends RECORD, CLOSE, PLAY, LIST and DELETE
+through the host port, and FORMAT in ``bad_blocks``, which was not run
+("Top-level testbench", section Firmware). The 19 tests of its short list
+passed in that mode, and the page counts of all 261 closes equalled the words
+acknowledged ("Top-level testbench", section Firmware runs).
 
 Limits
 ------
 
 * The stand-in places pages at once and never queues one, so the waits of
-  CLOSE for the last page are not exercised, and neither are program
-  failures during a save.
+  CLOSE for the last page are exercised by the top-level testbench only, and
+  program failures during a save are not exercised.
 * The stand-in takes offsets two dies apart and never applies the offset
   rule of the file engine. The firmware reads offsets from the map only.
 * CLOSE can miss a page that arrives on the stream between the close of the
   open page and the STREAM write that clears the record bit. Such a page
   opens a new superblock of the same file, which the page search does not
   count.
-* The page search assumes that every page below a present one is present. A
-  read that fails or a sector 3 past the limit makes a page look absent, and
-  the count then ends early.
+* The page search assumes that every page below a present one is present,
+  which holds while pages are programmed in order within a superblock.
+* A close waits 200 us for a partial page. A partial page that the engine
+  has not placed by then, while STATUS bit 8 is clear, is dropped by the
+  STREAM write, and its words are lost. The bound of about 80 us comes from
+  the switch and file engine chapters, not from a measurement.
+* After an empty open page, CLOSE waits for no page to be queued in the
+  whole engine, so while other streams record at full rate the wait can
+  reach its 100 ms limit, and the search may then miss a full last page that
+  is still queued.
+* A file whose last superblock holds 2,048 pages takes 21 reads to count,
+  about 3 ms with the array times of the flash specification.
 * Superblocks of deleted files are reclaimed only by a format from block 0.
 * The host cannot read the error log or the counter totals, because no
   command returns them. They are in the saved header page.
 * Pages recorded after the last save are lost to the directory after a power
   loss, and WRITE_COUNT restarts from the saved value.
 * The processor's cycle counts make the instruction counts above about five
-  times longer in ``cpu_clk`` cycles. Only the boot bench of the
-  configuration chapter runs the firmware on the RTL.
+  times longer in ``cpu_clk`` cycles. The boot bench of the configuration
+  chapter and the top-level testbench run the firmware on the RTL, the latter
+  with an erased configuration flash, so only the golden image's "none" row
+  of the boot rule and the commands RECORD, CLOSE, PLAY, LIST, DELETE and
+  FORMAT are exercised there ("Top-level testbench", section Firmware).

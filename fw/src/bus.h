@@ -43,6 +43,7 @@ uint64_t time_now(void);
 
 #define CPU_HZ 50000000u
 #define MILLISECONDS(ms) ((uint32_t)(ms) * (CPU_HZ / 1000u))
+#define MICROSECONDS(us) ((uint32_t)(us) * (CPU_HZ / 1000000u))
 
 void watchdog_feed(void);
 void watchdog_release(void);

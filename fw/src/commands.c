@@ -72,23 +72,40 @@ static unsigned command_close(void)
 {
     unsigned stream = arguments[0];
     struct file_entry *file;
+    bool flagged, unflagged;
+    uint32_t start;
 
     if (stream >= STREAMS || !(file = directory_on_stream(stream)))
         return RESULT_BAD_ARGUMENT;
 
+    // Padding and placing a partial page take under 100 us, so a bit still
+    // set after 200 us means an empty open page. Pages that wait for a free
+    // superblock are given the full 20 ms.
     reg_write(FILE_CLOSE, stream);
-    wait_for(FILE_CLOSING, 1u << stream, 0, MILLISECONDS(20));
+    flagged = wait_for(FILE_CLOSING, 1u << stream, 0, MICROSECONDS(200));
+    if (!flagged && (reg_read(FILE_STATUS) & FILE_STATUS_EXHAUSTED))
+        flagged = wait_for(FILE_CLOSING, 1u << stream, 0, MILLISECONDS(20));
     reg_write(FILE_STREAM(stream), (uint32_t)file->number << 16);
     if (bus_error_take())
         return RESULT_BUS_ERROR;
     file->state = FILE_CLOSED;
     recording_update();
 
-    // The last page must be in flash before the search can find it. The
-    // close is done whatever the search meets, and a count that could not be
-    // found is returned as 0xFFFF_FFFF.
-    wait_for(FILE_STATUS, FILE_STATUS_QUEUED, 0, MILLISECONDS(100));
-    results[0] = file_pages(file);
+    // The last page must be in flash before the search can find it. Other
+    // streams can keep pages queued for long, so after a close that produced
+    // the flagged last page the search is made again every 100 us while it
+    // ends at a page without the flag. The close is done whatever the search
+    // meets, and a count that could not be found is returned as 0xFFFF_FFFF.
+    start = cycles();
+    wait_for(FILE_STATUS, FILE_STATUS_QUEUED, 0, flagged ? MILLISECONDS(1) : MILLISECONDS(100));
+    for (;;) {
+        uint32_t pause;
+        results[0] = file_pages(file, &unflagged);
+        if (!flagged || !unflagged || cycles() - start > MILLISECONDS(100))
+            break;
+        for (pause = cycles(); cycles() - pause < MICROSECONDS(100);)
+            watchdog_feed();
+    }
     if (!(file->flags & FILE_PAGES_KNOWN))
         results[0] = 0xFFFFFFFFu;
     bus_error_seen = false;

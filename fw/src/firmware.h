@@ -43,6 +43,8 @@ struct file_entry {
 };
 
 extern struct file_entry directory[DIRECTORY_SIZE];
+extern unsigned directory_span;
+void directory_span_update(void);
 
 struct file_entry *directory_find(uint16_t number);
 struct file_entry *directory_add(uint16_t number);
@@ -57,7 +59,7 @@ bool map_next(const struct file_entry *file, unsigned *cursor, unsigned end,
               unsigned *superblock, unsigned *offset);
 void file_count_superblocks(struct file_entry *file);
 unsigned remap_block(unsigned die, unsigned superblock, unsigned page);
-uint32_t file_pages(struct file_entry *file);
+uint32_t file_pages(struct file_entry *file, bool *unflagged);
 
 // access slot and window
 struct page_metadata {
@@ -75,6 +77,7 @@ struct page_metadata {
 #define RESULT_KIND(result)  ((result) & 0x3u)
 #define KIND_DECODED 0u
 #define KIND_ERASED  1u
+#define KIND_FAILED  3u
 
 bool access_run(unsigned die, uint32_t row, unsigned command);
 uint32_t access_result(void);

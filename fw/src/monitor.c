@@ -114,7 +114,7 @@ void scrub_update(void)
     bool closed = false;
     uint32_t range;
 
-    for (unsigned index = 0; index < DIRECTORY_SIZE; index++)
+    for (unsigned index = 0; index < directory_span; index++)
         if (directory[index].state == FILE_CLOSED && directory[index].superblocks &&
             directory[index].first < end)
             closed = true;

@@ -58,6 +58,7 @@
 #define FILE_READ_FAILURES    0x20BC
 
 #define FILE_STATUS_QUEUED     0x3Fu
+#define FILE_STATUS_EXHAUSTED  (1u << 8)
 #define FILE_STATUS_RECOVERING (1u << 11)
 
 #define TABLE_MAP     0u

@@ -316,6 +316,7 @@ static void directory_settle(void)
             file->state = FILE_FREE;
         }
     }
+    directory_span_update();
 }
 
 bool system_restore(void)
