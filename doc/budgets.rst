@@ -122,8 +122,8 @@ Erases
 
 An erase of 10 ms would hold every page that arrives for its die meanwhile,
 about 12 pages at 1,221 pages/s, and about 61 such erases start per second over
-the 32 dies. The 8 slots left over by the pool budget below would fill in 6.5 ms
-and stop every stream for about 3 ms each time. Reads would fare worse: 5.3% of
+the 32 dies. The 4 slots left over by the pool budget below would fill in 3.3 ms
+and stop every stream for about 7 ms each time. Reads would fare worse: 5.3% of
 playback reads would meet an erasing die and wait 2.4 ms on average against
 0.6 ms of read-ahead.
 
@@ -134,6 +134,55 @@ the die's queue is empty. An erase then delays the die's pages by at most the
 suspend latency (A, 50 us), which is treated like a slow
 program in the pool budget.
 
+Erase ahead
+~~~~~~~~~~~
+
+Suspend alone does not help a page whose own block is still to be erased.
+Sixteen streams started together open sixteen superblocks in one round, and
+every die then needs sixteen erased blocks within the first 32 pages of each
+stream, which is 32 x 4,096 B / 10 MB/s = 13.1 ms. Sixteen erases take
+16 x 2.4 ms = 38 ms at the mean time and up to 160 ms, and meanwhile the die's
+pages stay in the pool, which fills within about 1 ms. The full-length run of
+runs/2026-12-21-long-1.md recorded 140.4 MB/s for this reason. Blocks must
+therefore be erased before their superblock is opened.
+
+The depth is set by the largest number of superblocks that can be opened at
+once, which is one per active stream. The file engine keeps the blocks of the
+16 superblocks from NEXT_SUPERBLOCK on erased on every die, so every die holds
+16 erased blocks, 512 in all. A smaller depth leaves the blocks of the last
+streams of an aligned round unerased. A single stream of 160 MB/s opens a
+superblock every 8 MiB / 160 MB/s = 52 ms, so the same depth covers 0.84 s of
+recording in that case.
+
+The refill must end before the next round. Sixteen aligned streams of 10 MB/s
+open their next round 8 MiB / 10 MB/s = 839 ms later. Programs and reads take
+50.6% of a die's time at the assumed times (see Die load), so erases ahead run
+in the other 49.4%. The 16 erases take 38 ms of array time at the mean and
+about 78 ms of elapsed time. With every erase at its maximum of 10 ms they take
+160 ms of array time and about 325 ms elapsed, still within the 839 ms. The
+die's erase share then becomes 19.1 x 10 ms = 19.1%, and its busy time
+12.0% + 33.3% + 5.3% + 19.1% = 69.7%. The depth of 16 therefore holds at the
+assumed times and with every erase at its maximum, with the programs at their
+assumed distribution.
+
+An erase ahead runs when its die has nothing queued, and is suspended for
+every program or read that arrives meanwhile. At the assumed times erases take
+4.6% of a die's time, so about 4.6% of the 1,648 programs and reads per die
+and second meet a running erase and pay 50 us for the suspend, which is 0.4%
+of the die's time. With every erase at its maximum this becomes 19.1% of the
+operations and 1.6% of the die's time, for a total of 71.3%.
+
+After a reset, or when NEXT_SUPERBLOCK or the remap lists are written, the
+engine starts again from NEXT_SUPERBLOCK, and recording must be enabled about
+40 ms before the streams start (160 ms with every erase at its maximum) for the
+first round to find its blocks erased. A block that is not yet erased when its
+first page arrives is erased in the queue as before, and that page then waits
+for the erase. It can also wait for an erase ahead of a later superblock that
+its die started just before, because an erase cannot run during a suspend.
+Sixteen streams started together with recording therefore sustained only
+122.1 MB/s at the assumed times, against 160.0 MB/s when recording was
+enabled 54.5 ms before them (runs/2026-12-22-long-2.md).
+
 Pool
 ----
 
@@ -142,13 +191,17 @@ The pool holds:
 * one open page per active stream, 16;
 * every programmed page until its status is read, 39,063 pages/s for about
   460 us of queueing, data in and tPROG, which is 18 pages;
-* pages held by erase suspends: with up to two dies suspending at once, each
-  adding at most 50 us to its own 1,221 pages/s, under 1 page;
-* the read-ahead of playback and scrub, 6 pages.
+* pages held by erase suspends: every die may be erasing ahead at once, and
+  each suspend adds at most 50 us to a page, so 39,063 pages/s x 50 us, which
+  is 2 pages;
+* the read-ahead of playback and scrub, 8 pages (six and two, derived in the
+  playback chapter, section Read-ahead).
 
-That is 41 pages. A 32-page pool cannot ride out typical program times at
-160 MB/s, so the pool has 48 slots, and 7 slots of margin absorb the slow tenth
-of programs.
+That is 44 pages. A 32-page pool cannot ride out typical program times at
+160 MB/s, so the pool has 48 slots, and 4 slots of margin absorb the slow tenth
+of programs. The access slot takes one of them while it is held. The full-length run with erase ahead still reached 48 of 48 slots
+at least once and sustained 160.0 MB/s (runs/2026-12-22-long-2.md), so the
+margin is used up at times, and the streams then wait on credit and catch up.
 
 Decoders
 --------

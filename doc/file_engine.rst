@@ -204,7 +204,10 @@ answers every address from 0x2000 to 0x20FF and ends an unlisted one, an
 address outside that range or one with bits 1:0 set with ``error``. From the
 first clock edge with ``rst`` high, every ready and valid output is low.
 
-The parameter ``ERASE_SUSPEND`` (default 0) enables erase suspend.
+The parameter ``ERASE_SUSPEND`` (default 0) enables erase suspend, and
+``ERASE_AHEAD`` (default 0) is the number of superblocks whose blocks are
+erased ahead on every die (see "Erase ahead"). The top level builds the
+engine with 1 and 16.
 
 Placement
 ---------
@@ -238,7 +241,8 @@ For each page the engine:
 
 1. reads the stream's state and opens a superblock if it has none,
 2. writes spare words 28 to 31 of the slot through the client port,
-3. appends the slot to its die's queue, with an erase flag when n div 32 = 0,
+3. appends the slot to its die's queue, with an erase flag and a first-page
+   flag when n div 32 = 0,
 4. advances n, the sequence number and the write count, and takes the page.
 
 .. list-table::
@@ -296,7 +300,10 @@ Die queues
 Each die has two queues, linked lists through the 48 page slots: the program
 queue of its programs and erases, and the read queue. A slot is in at most one
 list at a time. An entry of the program queue holds the erase flag, the
-superblock and the page n div 32, a direct flag and a next pointer. Each queue
+first-page flag, the superblock and the page n div 32, a direct flag and a
+next pointer. The first-page flag marks an erase flag that the page was queued
+with, as opposed to one set after a failure, and is cleared whenever the entry
+is written again. Each queue
 has a head, a tail and a queued bit per die. The block is not stored in a
 recording entry but is looked up from the remap list each time the entry is
 issued, so that every queued page of a block follows a remap at once.
@@ -327,14 +334,15 @@ no command waiting and is not in reset, and which has work, in this order:
 3. the head of the read queue (``cmd_op`` 1, row = block x 64 + page, slot),
 4. the erase of a relocation's replacement block (``cmd_op`` 2),
 5. the head of the program queue: an erase (``cmd_op`` 2, row = block x 64)
-   when its erase flag is set, otherwise a program (``cmd_op`` 0, row = block
-   x 64 + page, slot).
+   when its erase flag is set and its block was not erased ahead, otherwise a
+   program (``cmd_op`` 0, row = block x 64 + page, slot),
+6. an erase ahead (``cmd_op`` 2, see "Erase ahead").
 
 A die therefore has at most one operation under way, and a channel at most
 four. Commands are held in one register per channel until the channel accepts
 them. Reads go before programs because playback's read-ahead is short, and
 they cannot hold programs back for long, because the read queues together
-hold at most seven entries (see "Slot shares").
+hold at most nine entries (see "Slot shares").
 
 A stopped or failed die gets no commands except the recovery of item 1. The
 scheduler still visits it when it has reads queued, and for a failed die also
@@ -367,6 +375,13 @@ Completions
    * - erase, suspend
      - 3 suspended
      - the die's erase is suspended
+   * - erase ahead, resume
+     - 0 pass
+     - the superblock joins the die's erased range
+   * - erase ahead, resume
+     - 1 fail, 2 time-out or unknown
+     - ERASE_FAILURES counts it, the block is remapped from page 0, and the
+       next erase ahead of the die goes to the replacement
    * - read
      - 0 pass
      - READS counts it. After 21 cycles the slot goes to the decoders, or
@@ -488,6 +503,74 @@ with the parameter set to 1. With the parameter at 0 neither operation nor
 status 3 is ever used, and a read that meets an erasing die waits for the
 erase to end.
 
+Erase ahead
+-----------
+
+With ``ERASE_AHEAD`` = N above 0 the engine erases the blocks of superblocks
+before they are opened, so that the first page of a block finds it erased and
+is programmed at once. Rates and budgets, section Erase ahead, derives N = 16.
+Each die keeps an erased range, the superblocks from its base up to but not
+including its top, whose blocks on that die have been erased ahead and were
+not opened when their erase was issued. The range is held in a table of 32
+entries and a valid bit per die.
+
+While CONTROL bit 0 is set, a die with nothing else to do (item 6 of
+"Scheduler") erases the next superblock T, which is its top when the range is
+valid and not below NEXT_SUPERBLOCK, and NEXT_SUPERBLOCK otherwise, in which
+case the range restarts empty at T. It does so while T is below
+NEXT_SUPERBLOCK + N and at most 4,031. The block is that of page 0 of T after
+the remap list, like any erase of a recording block. A pass raises the top to
+T + 1. A failure counts in ERASE_FAILURES and remaps T from page 0 (see
+"Remapping"), and the die then erases the replacement as its next erase ahead,
+so a grown bad block found ahead is handled like any erase failure and a die
+out of replacements is stopped.
+
+A page queued with the first-page flag whose superblock lies in its die's
+valid range is programmed without its erase. The flags are cleared when it is
+issued. A first page of a block that the range does not cover is erased in the
+queue as before. When an erase ahead of T is under way while T is opened, the
+first page of T on that die waits for it and then finds T in the range.
+
+An erase ahead is suspended for every program and read that becomes due on its
+die, with ``ERASE_SUSPEND`` = 1. The program must be at the head of the
+program queue, not carry an erase flag unless its block is in the range, not
+be a direct entry and not be of superblock T, and the read must be at the head
+of the read queue, not be direct and not be of T. After the suspend the engine
+runs such reads and programs one at a time, and resumes the erase when neither
+is left. A program run this way stays at the head of its queue, so a pass
+removes it and a failure leaves it there with its erase flag, and the erase
+ahead is then resumed before the replacement is erased. A head that cannot run
+waits for the erase ahead to finish, which takes at most one tBERS. Direct
+entries and the erase of a relocation's replacement therefore also wait.
+
+The ranges are forgotten, and every die starts again from NEXT_SUPERBLOCK, when
+NEXT_SUPERBLOCK is written, when the remap lists or replacement counts are
+written through TABLE_DATA, on SCAN_START and at a reset. An erase ahead that
+was under way then still completes, but does not extend the range, because its
+block may no longer be the one its superblock resolves to. If it fails, it
+counts in ERASE_FAILURES but takes no replacement, because the lists may be
+in the middle of being loaded, and the block fails again when it is next
+erased and is remapped then. Table writes and SCAN_START are therefore
+accepted while an erase ahead is still under way after CONTROL bit 0 was
+cleared. A channel reset cuts an erase ahead off like any erase, and the die
+issues it again after its recovery.
+
+No erase ahead starts while CONTROL bit 0 is clear, because the remap lists are
+only known to be loaded once recording is enabled. Before that an erase could
+meet a factory bad block, fail and take a replacement that the lists then
+loaded would overwrite. Recording must therefore be enabled long enough before
+the streams start for the first round to find its blocks erased, about
+16 x 2.4 ms at the assumed times.
+
+An erase ahead does not give way to a queued erase. When streams start
+together with recording, a die whose queue empties for a moment starts an
+erase ahead of the next round, and the next first page of the current round,
+which needs its own erase, waits for it. The full-length run with streams
+started at once recorded 122.1 MB/s, less than the 140.4 MB/s of the engine
+without erase ahead (runs/2026-12-22-long-2.md). No erase ahead should start
+on a die while a first page of an open superblock outside its range is still
+due there, and that rule is not built.
+
 Channel reset
 -------------
 
@@ -500,7 +583,8 @@ the rising edge the engine settles each of the channel's four targets:
   program ends with status 2,
 * an erase under way or suspended is cut off. The head keeps its erase flag,
   so the same block is erased again, because a reset leaves an interrupted
-  erase's block unchanged. A relocation erase is issued again,
+  erase's block unchanged. A relocation erase and an erase ahead are issued
+  again,
 * a read, issued or still held, goes back to the head of its read queue and
   is issued again,
 * a command still held in the engine was never issued and runs again later,
@@ -562,8 +646,8 @@ A read result carries the request's tag, the slot, the die and the page within
 the block that were read. The die and the page come from the request, not from
 the remap. The results of one client come out in the order in which their
 pages were finished, which need not be the order of the requests. The result
-queues hold four results for playback and two for scrub, one per slot of the
-client's share, so they never overflow.
+queues hold eight results for playback and two for scrub, at least one per slot
+of the client's share, so they never overflow.
 
 The client owns the slot from its result until it returns it with ``ret_*``,
 and the engine then frees the slot to the switch. A returned slot that is not
@@ -572,13 +656,13 @@ held by that client is taken back and ignored.
 Slot shares
 ~~~~~~~~~~~
 
-Reads may hold at most seven slots at once: four for playback, two for scrub
+Reads may hold at most nine slots at once: six for playback, two for scrub
 and the access slot. The engine takes a request of a client only while the
 slots that it holds, counted from the taken request until the slot is freed,
 are below its share, and it asks for one slot at a time. A slot that scrub
 hands over with a relocation program stays in scrub's share until the engine
-frees it. The pool budget of "Rates and budgets" counts six slots of
-read-ahead, so the access slot takes one of the seven slots of margin. It is
+frees it. The pool budget of "Rates and budgets" counts eight slots of
+read-ahead, so the access slot takes one of the four slots of margin. It is
 held only while the processor works on the system area or scans.
 
 READ_SLOTS shows the slots that each client holds.
@@ -822,7 +906,8 @@ an error, and a write-only register reads as 0.
    * - 0x6C
      - ERASE_FAILURES
      - RO
-     - erases of recording blocks with a failing or unknown status
+     - erases of recording blocks, erases ahead included, with a failing or
+       unknown status
    * - 0x70
      - WRITE_COUNT
      - RW
@@ -1023,6 +1108,18 @@ Where requests meet
      - as in "Stopped and failed dies"
    * - read request, page or table write during the map clear
      - the request and the page wait, the write is refused
+   * - superblock opened while its erase ahead is under way on a die
+     - its first page on that die waits for the erase and is then
+       programmed without another erase
+   * - NEXT_SUPERBLOCK or table write while an erase ahead is under way
+     - the erase completes and is forgotten, a failure takes no
+       replacement, and the die erases ahead again from NEXT_SUPERBLOCK
+   * - program of a first page erased ahead fails
+     - remapped from page 0 like any program failure, and the replacement is
+       erased in the queue
+   * - access entry, direct read or relocation erase due during an erase
+       ahead
+     - waits for the erase ahead to finish
 
 Event times
 -----------
@@ -1032,7 +1129,8 @@ run. Every event costs three cycles of selection and dispatch, and every table
 lookup two cycles. A page takes about 16 cycles plus the client port's waits,
 and at most 32 cycles more when it opens a superblock. Issuing an operation
 takes about 12 cycles plus one per remap entry of the die, so at most 78, and
-about six more for a read or program run during a suspend. A completion takes
+about six more for a read or program run during a suspend. An erase ahead is
+issued in the same time. A completion takes
 about 7 cycles, plus the free handshake, or up to 3 cycles per remap entry
 stepped over and the relink after a failure. A read completion takes 21 cycles
 more before the slot moves on, and a scan read about 20 more for the mark. A
@@ -1049,8 +1147,8 @@ Implementation
 ``rtl/file/file_engine.v`` holds the engine and ``rtl/file/file_queue.v`` the
 small queues of results and decode requests. The stream (16 x 78 bits), per-die
 queue, read queue, operation, count and status-answer tables (32 entries each),
-the slot-entry (64 x 20), next-pointer (64 x 6) and read (64 x 32) tables are
-distributed RAM. The read table is forced into distributed RAM, because a
+the slot-entry (64 x 21), next-pointer (64 x 6) and read (64 x 32) tables and
+the erased ranges (32 x 24) are distributed RAM. The read table is forced into distributed RAM, because a
 block RAM output without its register would start each read event 4.1 ns
 late. The die and slot tables have a register on their output, and the state
 machine waits two cycles after it changes their address, the second for
@@ -1078,22 +1176,33 @@ lock of the tables are registered a cycle ahead of their use.
      - Value
      - Run
    * - LUT4 after synthesis
-     - 4,637, with 134 TRELLIS_DPR16X4, 317 CCU2C and 2,635 flip-flops
+     - 4,944, with 150 TRELLIS_DPR16X4, 345 CCU2C and 2,826 flip-flops
      - ``make -C rtl/file synth`` (Yosys 0.69, ``synth_ecp5``)
    * - TRELLIS_COMB after placement
-     - 6,281, including the read logic of the distributed RAM
+     - 6,756, including the read logic of the distributed RAM
      - ``make -C rtl/file ooc``
    * - EBR
      - 8 (6 for the superblock map, 2 for the remap lists)
      - same
    * - Fmax of ``clk`` against 133 MHz, out of context
-     - 141.38 MHz (seed 1), 141.70 MHz (seed 2), 147.97 MHz (seed 3)
+     - 136.57 MHz (seed 1), 135.46 MHz (seed 2), 139.80 MHz (seed 3)
      - ``make -C rtl/file ooc`` (nextpnr-ecp5 0.11, ``--placer static``)
 
-The figures come from the working tree of 2026-12-21. They are above the
+The figures come from the working tree of 2026-12-22 at 01:21 UTC, built with
+the top level's parameters (``ERASE_SUSPEND`` 1, ``ERASE_AHEAD`` 16), which
+``make -C rtl/file synth`` now sets. The figures before erase ahead (4,637
+LUT4, 6,281 TRELLIS_COMB, 141.38 to 147.97 MHz) were taken with the defaults
+(both 0), so the two sets differ by erase suspend as well. They are above the
 2,600 LUTs that the plan gives for the whole file, remap and scrub engine,
 and the scrub engine is not counted in them. The recording part alone placed
-in 3,536 TRELLIS_COMB, so the read part roughly doubled the engine. Hold time
+in 3,536 TRELLIS_COMB, so the read part roughly doubled the engine. The first
+version of erase ahead took its issue decision from the erased range in the
+issuing state and placed at 137.53 and 127.40 MHz on seeds 1 and 2. With the
+decision registered in the cycle before it placed at 139.08, 124.50 and
+134.35 MHz, the path on seed 2 running from ``die_addr`` through the channel
+reset's writes of the die flags. Those writes now take the die from
+``cur_die``, like every other write of the flags, which gave the figures in
+the table. Hold time
 is not reported by the out-of-context run and was not checked.
 
 Verification
@@ -1168,18 +1277,28 @@ and one bit of a window write flipped in the pool.
    * - Run
      - Result
    * - ``make -C tb/file_smoke smoke``, ``ERASE_SUSPEND`` = 0
-     - 5,313 checks passed, 0 failed. The read during the long erase was
+     - 5,337 checks passed, 0 failed. The read during the long erase was
        answered after 20,339 cycles, with no suspend
    * - ``make -C tb/file_smoke smoke``, ``ERASE_SUSPEND`` = 1
-     - 5,320 checks passed, 0 failed. The read during the long erase was
+     - 5,344 checks passed, 0 failed. The read during the long erase was
        answered after 473 cycles, with one suspend and one resume
    * - ``make -C tb/file_smoke smoke-bad``
      - all five faults fail the bench
    * - ``make -C tb/unit/file_engine test fault``
-     - 10 of 10 pass. The planted fault of ``fault`` fails ``placement`` as
-       it must
+     - 15 of 15 pass, five of them with ``ERASE_SUSPEND`` = 1 and
+       ``ERASE_AHEAD`` = 16. The planted fault of ``fault`` fails
+       ``placement`` as it must
    * - ``make -C rtl/file lint``
-     - Verilator ``-Wall`` reports nothing, with either parameter value
+     - Verilator ``-Wall`` reports nothing, with the defaults, with
+       ``ERASE_SUSPEND`` = 1, and with the top level's parameters
+   * - the 19 tests of the top-level short suite with ``ERASE_AHEAD`` 16 in
+       the top level (working tree of 2026-12-21 22:47 UTC, firmware in
+       register mode, two at a time), on the engine before its last three
+       changes: table writes taken during an erase ahead, the registered
+       issue decision and the channel reset's die flags by ``cur_die``
+     - 19 of 19 pass in 2,884 s. ``aligned16`` sustained 158.8 MB/s with the
+       pool peak at 33 of 48 slots (39 without erase ahead), and
+       ``erase_suspend`` saw 44 suspends and 44 resumes
 
 The unit tests ``channel_reset_tprog`` and ``channel_reset_datain`` reset four
 channels in turn. They expect exactly one RESET for every target of a reset
@@ -1188,6 +1307,37 @@ status read, and no other command to a target before its RESET has completed
 with a status other than 2. Both counted 17 RESETs after 4 channel resets and
 no status read. Built with an engine that reads the status after a channel
 reset, both fail with 338 errors, the first "op 3 to die 17 before its reset".
+
+The unit bench builds the engine a third time with the top level's
+parameters. Its model takes an erase of a block with no queued page in it as an
+erase ahead, and checks that the block is page 0 of a data superblock after the
+remap list, no further than NEXT_SUPERBLOCK + 16, not erased ahead twice and
+holding no programmed page of the model. An erase ahead that fails is remapped
+in the model from page 0. ``erase_ahead`` enables recording, waits until every
+die has erased superblocks 4 to 19 and nothing more, then sends 60 pages on
+each of the 16 streams at once. Every one of the 512 first pages must find its
+block erased, no page may wait for an erase of its own block, no stream may
+stall, and the dies must then erase superblocks 20 to 35 while the streams
+record, with programs run during suspended erases ahead. ``erase_ahead_failure``
+fails the erases ahead of superblock 7 on die 6 and of superblock 4 on die 20
+and of its replacement, and the program of page 0 of superblock 5 on die 11.
+It then loads a remap entry for superblock 12 of die 9, which was erased ahead
+in its old block, so the engine must forget its ranges or program an unerased
+replacement, writes NEXT_SUPERBLOCK to 300 and checks that the dies erase 300
+to 315, checks that no erase ahead starts while CONTROL bit 0 is clear, and
+that a table write is taken while erases ahead are still under way after
+CONTROL bit 0 was cleared. ``program_failure``, ``erase_failure`` and
+``channel_reset_tprog`` run again in this build. Reads during an erase ahead
+are not covered by a unit test, and neither is an erase ahead that fails after
+a table write.
+
+Two planted faults were each built once by hand into a copy of the engine.
+With the ranges kept over TABLE_DATA writes, ``erase_ahead_failure`` fails
+with "program of die 9 block 4032 page 0 before the block was erased".
+Kept over remap-list writes alone, the fault passes, because the count write
+that follows also clears the ranges. A fault that left the first-page flag
+set on a program failure passed too, because the flag is already cleared when
+the erase is skipped, so the engine no longer clears it there.
 
 The smoke bench does not cover channel resets during reads or access and
 relocation entries, stopped or failed dies, the result queues under load,

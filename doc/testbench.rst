@@ -39,9 +39,13 @@ Structure
    * - probes
      - monitors of resets, register crossings and frame commits
      - nets of the design, read only
+   * - processor
+     - the golden firmware image, loaded with ``+program``
+     - ``recorder_top`` built with ``PRIMARY`` 0
    * - configuration flash
-     - not modelled, ``cfg_miso`` held high
-     - ``cfg_*``
+     - SPI NOR model (``tb/spinor``), erased, busy times at 1/100
+     - ``cfg_cs_n``, ``cfg_mosi``, ``cfg_miso`` and the MCLK net of the
+       USRMCLK cell
 
 The design's own ECP5 cells are simulated with the models in ``tb/prims``, so
 every clock of the design is made from ``ref_clk``. The flash pins are wired
@@ -70,6 +74,9 @@ one differs from 0x00, for at most 64 bytes (41 us, well beyond the 256
 ``cpu_clk`` cycles after which the register bus gives up). A status other than
 0x80 is a bus error and fails the test unless the test expects it. A read then
 clocks the four data bytes. ``spi_cs_n`` stays high for 160 ns between frames.
+One process of the bench drives every frame, and a register access hands it
+the request and waits for the result in the same time step, so that the
+frame's code is compiled once.
 
 An access can be launched at a chosen time. The host then holds SCK low before
 the rising edge that starts the access (the last address bit of a read, the
@@ -78,6 +85,106 @@ that edge. Every clock of the design repeats its phase every 40 ns, so an
 access launched on the 40 ns grid (7 ns past a multiple of 40 ns) always meets
 the same clock edges, and its latency, once measured, holds for every later
 access on the grid.
+
+Firmware
+~~~~~~~~
+
+Every test runs the golden firmware (``build/tbtop/firmware/golden.hex``,
+built by the bench's Makefile), which the program memory loads at time 0
+through ``+program``. The configuration flash model is erased, so the boot
+rule finds no boot-state record and the golden image stays and enters its
+main loop without a reload. The self-checks that depend on the bench are
+met, because the flash model answers the identification and the bench builds
+the top level with ``PRIMARY`` 0, so BOOT bit 0 matches the golden image. The
+golden image only logs a failed self-check, and the bench does not read the
+log. The directory is empty after the restore, which reads the header page of
+each system block.
+Bring-up sends LIST with index 0 once the links are up and waits for the
+reply, so no test step meets the firmware's start-up. Every test ends with
+another LIST, which must be answered, and fails on any error of the
+configuration flash model or any pulse of ``cfg_reload``.
+
+A host command writes HOST_ARGUMENT 0 and 1 where they differ from the
+values last written, then HOST_COMMAND with the next sequence number, polls
+HOST_REPLY every 2 us until it carries that number, and reads the results
+that the command returns. The sequence starts at 1.
+
+With ``+commands=firmware`` the file commands go to the firmware.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Registers (default)
+     - Firmware
+   * - ``configure_streams``
+     - STREAM s with the record bit, CONTROL bit 0
+     - RECORD of stream s into file 0x100 + s
+   * - ``close_streams``
+     - CLOSE
+     - CLOSE, whose page count must equal ceil(W / 1,024) for the W words
+       that the partner saw acknowledged
+   * - ``play_file``
+     - one extent per superblock from the scoreboard's pages in flash
+     - LIST of the directory, whose first superblock and superblock count
+       must equal the scoreboard's, then PLAY, repeated every 20 us while it
+       is refused because the previous play still pushes extents. The
+       extents queued must equal the scoreboard's superblocks
+   * - ``factory_scan``
+     - SCAN_BLOCKS, SCAN_START, SCAN_STATUS
+     - FORMAT of the range, whose result is the marked blocks found
+
+The scoreboard then only checks what the firmware reports and never supplies
+an extent or a page count to the design. The page counts and extents
+pushed that ``check_playback_counters`` compares with PAGES_SENT and
+EXTENTS_DONE are those of CLOSE and PLAY. A dropped stream (``+drop_stream``)
+gets neither RECORD nor CLOSE.
+
+Some registers are still written directly in either mode, none of which the
+firmware writes while the test runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Tests
+     - Reason
+   * - RESET, SCRATCH
+     - the reset tests, ``port_reset_ack``, ``playback_port_reset``,
+       ``ecc_reset_decoding``, ``reg_clock_loss``, the channel resets
+     - no host command resets a domain, and a placed access aims the host
+       port's request at a clock edge
+   * - PLAYBACK CONTROL and EXTENT registers
+     - ``three_flows``, ``unknown_strength``
+     - the played superblock is loaded through the flash model and belongs to
+       no file of the directory
+   * - scrub RANGE, CONTROL, INTERVAL, THRESHOLD
+     - ``three_flows``, ``unknown_strength``, ``relocate_lost``
+     - the tests need a range, pace and threshold of their own. The firmware
+       sets the scrub range from its directory at start-up, when it is empty
+       and nothing is written, and then every 100 ms, which the short suite's
+       time limit of 60 ms never reaches
+   * - PEAK_USED, DECODER PEAK_SECTOR
+     - ``aligned16``, ``three_flows``, ``bit_errors``
+     - counters that the firmware only reads
+   * - ACCESS_COMMAND 5
+     - ``bad_blocks``
+     - returns the access slot after a scan through the registers. After
+       FORMAT the firmware has returned it, and the write does nothing
+
+In register mode the firmware stays in its main loop, where it reads
+HOST_COMMAND and writes WATCHDOG and nothing else until its first counter
+reading at 100 ms.
+
+A placed access (see Placed events) parks the processor for the length of
+its SPI frame. The bench waits for a falling edge of ``cpu_clk`` at which the
+arbiter is not serving the processor and forces ``cpu_valid`` low, so the
+arbiter grants the host port at once and the latency measured on the 40 ns
+grid holds. At the end of the frame the net is forced to its driver's value
+and released, for the reason given under Probes. The processor waits for its
+grant meanwhile, which delays the firmware by a few microseconds. Every test
+fails if the arbiter served the processor in any ``cpu_clk`` cycle while it
+was parked.
 
 Probes
 ~~~~~~
@@ -110,6 +217,11 @@ changes. The RESET register path of the same resets is covered by the
        its end
    * - ``resets.*.soft_rst``
      - driven, to hold or release a register-controlled reset
+   * - ``cpu_valid``, ``fabric.arbiter.busy`` and ``owner``,
+       ``processor.external_valid`` and ``memory_address``
+     - ``cpu_valid`` driven low while a placed access parks the processor
+   * - ``processor.configuration_clock.MCLK``, ``cfg_reload``
+     - the configuration flash clock, and reloads counted
 
 A monitor reads each net at the edges of its own clock, where it still holds
 the value of the cycle that ends. Partner times come from the link partner:
@@ -360,12 +472,17 @@ as fast as credit allows unless the table says otherwise.
        SECTORS_LOST equals them too, PEAK_SECTOR is the largest planned
        count within the limit, and every word outside a lost sector arrives
    * - ``three_flows``
-     - 16 streams of 2.5 words/us (160 MB/s) with 8,192 words each, a 48-page
-       file loaded into superblock 3,000 played on port 0 VC 0 with the
-       partner draining 10 words/us (40 MB/s), and scrub over superblock
-       3,000 at its reset INTERVAL (16 MB/s), all started together
-     - the sustained rates of recording, playback and scrub, each at least
-       95 % of its target, and PEAK_USED at most 48
+     - 16 streams offered 2.625 words/us each (168 MB/s) with 8,192 words
+       each, a 48-page file loaded into superblock 3,000 with 24 errors in
+       every sector, played on port 0 VC 0 with the partner draining 10.5
+       words/us (42 MB/s), and scrub over superblock 3,000 with INTERVAL
+       24,381 (16.8 MB/s) and THRESHOLD 255, all started together. Each flow
+       is offered 5 % above its target, so that a design that keeps up shows
+       a rate at or above it
+     - the rates of recording, playback and scrub between 10 % and 90 % of
+       the recorded words acknowledged, each at least its target (160, 40
+       and 16 MB/s), PEAK_USED at most 48, the played file word for word,
+       scrub's BITS_CORRECTED 96 for every page read, and no relocation
    * - ``playback_port_reset``
      - stream 0 with 12,288 words played on port 0 VC 2 with the partner
        draining 4 words/us, and port 0 reset by RESET bit 0 for 2 us every
@@ -392,9 +509,10 @@ as fast as credit allows unless the table says otherwise.
        3,000 is seen at the pins and every loaded page is unchanged in flash
        (DR-06)
    * - ``relocate_lost``
-     - stream 0 with 4,096 words. Page 0 gets 5 errors in sector 0 and 31
-       in sector 1 on every read. Scrub with THRESHOLD 4 walks its superblock,
-       then the file is played
+     - stream 0 with 4,096 words, and its STREAM register written after the
+       drain, which closes the superblock. Page 0 gets 5 errors in sector 0
+       and 31 in sector 1 on every read. Scrub with THRESHOLD 4 walks its
+       superblock, then the file is played
      - the block is relocated, the copy is programmed with sector 1 marked
        lost, and playback reads the copy, reports one lost sector and needs
        no correction (DR-10)
@@ -406,6 +524,17 @@ as fast as credit allows unless the table says otherwise.
      - the scan counts 2 marked blocks, ERASE_FAILURES counts 1, every page
        reaches flash in the layout of the scoreboard and both files arrive
        word for word
+   * - ``host_commands``
+     - streams 2 and 11 with 1,500 words through RECORD and CLOSE, LIST,
+       RECORD into a closed file, CLOSE of a stream that does not record,
+       command 0, PLAY of stream 2's file on port 1 VC 6, DELETE of stream
+       11's file twice, PLAY of the deleted file, LIST again. Always with
+       the firmware's commands
+     - CLOSE counts 2 pages for each file, LIST shows both files closed with
+       the scoreboard's superblocks, the refusals reply 0x02, 0x02, 0x01,
+       0x02 and 0x02, the played file arrives word for word with the playback
+       counters equal to what CLOSE and PLAY reported, and the second LIST
+       shows stream 2's file alone
 
 Placed events
 ~~~~~~~~~~~~~
@@ -447,8 +576,9 @@ ACK pending.
 Fault checks
 ~~~~~~~~~~~~
 
-``make -C tb/top fault-check`` runs three tests with a bad input, side by
-side, and passes only if every run fails with its own message:
+``make -C tb/top fault-check`` runs the three tests below with a bad input,
+side by side, beside the short suite in CI. It passes only if every run fails
+with its own message:
 
 * ``+sb_corrupt=1`` flips one bit of the expected data of the first compared
   page, and the run must fail with a page mismatch (``bytes differ``).
@@ -460,11 +590,21 @@ side, and passes only if every run fails with its own message:
   first played file (stream 0) from stream word 1, so every word differs and
   the run must fail with ``word 1 of stream 0 is 0x``.
 
+``make -C tb/top firmware-fault-check`` does the same for the firmware's
+checks:
+
+* ``+close_corrupt=1`` in ``host_commands`` expects one page more of the
+  first file closed, and the run must fail with ``CLOSE of stream 2 reports
+  2 pages, 3 expected``.
+* ``+park_fault=1`` in ``reset_port0`` leaves the processor's request alone
+  while a placed access is meant to park it, and the run must fail with
+  ``the arbiter served the parked processor``.
+
 Read path
 ---------
 
-The read path is driven through the host port registers, because the
-processor's firmware is not loaded in these tests. The bench parts below were
+The read path is driven through the host port registers, or through PLAY and
+FORMAT with ``+commands=firmware`` (see Firmware). The bench parts below were
 written from "Units and interfaces" (sections Read requests, Page result,
 Decoder requests, Relocation and Playback transmit) and from the register map.
 
@@ -477,6 +617,13 @@ draws a count for each sector from 0, 0, 1, 7, 16, 24, 25 and 31 by a hash of
 the seed, die, row and sector, and asks the flash model for that many forced
 errors on every read of the sector (``flash_inject_bits`` with sticky set).
 Counts up to 24 are correctable with t = 24, and 25 and 31 are past the limit.
+Sector 3 draws from the first six counts only, so it never passes the limit.
+Its codeword holds the page's metadata record, and a record past the limit
+comes out of the decoder with the flash model's random flips in it, which can
+change the valid bytes or the last-page flag and so the number of words that
+playback sends. The bench cannot predict those flips. Because the plan is
+keyed by die and row, a change of timing anywhere in the design moves the
+past-limit sectors to other pages of the files.
 The monitors also decode READ (00h, five address cycles, 30h), and each read
 of a planned page adds its counts to the totals that ``sb_plan_totals``
 returns: reads, bits corrected, correctable sectors and sectors past the
@@ -502,8 +649,8 @@ a byte such as 0x1C.
 Playback and scrub
 ~~~~~~~~~~~~~~~~~~
 
-Until the processor exists, the bench drives the read path through the host
-port registers.
+In register mode the bench drives the read path through the host port
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -591,9 +738,9 @@ Running
    * - Command
      - Action
    * - ``make -C tb/top build``
-     - builds the reference model library and then
-       ``build/tbtop/rtl/Vtb_recorder``, which is linked again only when a
-       source changed
+     - builds the reference model library, the firmware images into
+       ``build/tbtop/firmware`` and then ``build/tbtop/rtl/Vtb_recorder``,
+       which is linked again only when a source changed
    * - ``make -C tb/top short``
      - the tests above with the flash array times at 1/100
        (``time_scale=0.01``: tPROG 2.5 us, tBERS 20 us), eight at a time
@@ -603,8 +750,19 @@ Running
      - ``aligned16``, ``smoke`` and ``lane_errors`` with 65,536 words per
        stream and the array times of the flash specification, one at a time
        (not in CI)
+   * - ``make -C tb/top long-assumed``
+     - ``three_flows`` with 327,680 words per stream (about 125 ms of
+       recording, a file of 1,920 pages played) at the assumed array times of
+       the flash specification (not in CI)
+   * - ``make -C tb/top long-allmax``
+     - the same with every program and erase at its maximum time
+       (``times=maximum``, not in CI)
    * - ``make -C tb/top fault-check``
      - the fault checks above
+   * - ``COMMANDS=firmware`` on any of the above
+     - the file commands through the firmware (``+commands=firmware``)
+   * - ``FIRMWARE_ARGS=`` on any of the above
+     - the processor's idle image, without firmware
 
 The runner starts a new test as soon as one ends. It counts a test as passed
 only with exit status 0, its PASS line and no simulator error, prints the
@@ -620,9 +778,19 @@ non-zero on any failure, a time-out included.
    * - ``+test=NAME``
      - ``smoke``
      - test to run
+   * - ``+program=FILE``
+     - the golden image, given by the Makefile
+     - firmware image of the program memory. Without it the processor runs
+       its idle image and no host command is sent
+   * - ``+commands=MODE``
+     - ``registers``
+     - ``firmware`` sends the file commands to the firmware (see Firmware).
+       ``host_commands`` always does
    * - ``+words=N``
-     - 1,500 (4,096 in ``aligned16``, 8,192 in ``program_failure``)
-     - words per stream
+     - 1,500 (4,096 in ``aligned16``, 8,192 in ``program_failure`` and
+       ``three_flows``)
+     - words per stream. In ``three_flows`` the played file has words x 3 /
+       512 pages, at most 2,048
    * - ``+timeout_us=T``
      - 20,000
      - limit of each wait
@@ -641,6 +809,10 @@ non-zero on any failure, a time-out included.
    * - ``+play_corrupt=1``
      - 0
      - compare the first played file from stream word 1 instead of 0
+   * - ``+flow_errors=N``
+     - 24
+     - forced errors in every sector of the file that ``three_flows`` plays
+       and scrubs
    * - ``+plan_seed=S``
      - 1 (2 in ``ecc_reset_decoding``)
      - seed of the error plan
@@ -660,10 +832,10 @@ Results
 ``make top-short`` on a clean clone of commit 5424b7b ran the 18 tests then in
 the short list in 432 s with 8 at a time: 17 passed and ``ecc_reset_decoding``
 failed (``stream 6: 1502 of 1500 words played back``, ``WORDS_SENT 24002
-against 24000 words played``, ``partner 1 logged 2 protocol errors``). The same
-test passed on 802e1e2, so the cause lies in a change between the two and has
-not been found. It now runs outside CI with the pending tests
-(``make -C tb/top pending``). The fault check passed on the same build.
+against 24000 words played``, ``partner 1 logged 2 protocol errors``). The
+cause was the bench's error plan, not the design, and the test passes since
+the plan was corrected (see Read-path run on 46fd0d8). The fault check passed
+on the same build.
 
 The short suite and the fault checks were run with Verilator 5.046 on the
 design of commit 1de5666, whose ``rtl`` and ``tb/prims`` are those of commit
@@ -883,6 +1055,252 @@ without an error, and their C++ compilation had not ended when this was
 written. The figures of the older tests above are from the run on commit
 1de5666.
 
+Read-path run on 46fd0d8
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-path tests and the short suite were run on the design of commit
+46fd0d8 with the playback engine and the testbench of this version, taken into
+a separate folder with ``git archive``, with the short suite's arguments and
+three at a time on a shared machine. The bench of that run took the host port
+commands directly, with no firmware argument.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Wall time
+     - Figures
+   * - ``ecc_reset_decoding``
+     - pass
+     - 195 s
+     - 4 of 4 ecc resets found 2 pages in the decoders, a request was taken
+       at the first ready edge after each, SECTORS_LOST 22 as planned,
+       WORDS_SENT 24,000, every compared word equal
+   * - ``playback_all``
+     - pass
+     - 332 s
+     - 16 files word for word, 7,324 words recorded while the first eight
+       were played, PAGES_SENT 64, WORDS_SENT 60,000, EXTENTS_DONE 16
+   * - ``bit_errors``
+     - pass
+     - 162 s
+     - 32 planned reads, 807 bits corrected in 73 correctable sectors and 23
+       sectors past the limit, equal in the plan, the decoder registers and
+       the flash model. SECTORS_LOST 23, PEAK_SECTOR 24 as planned, 3 of 16
+       files with every sector within the limit
+   * - ``playback_port_reset``
+     - pass
+     - 407 s
+     - 3 port resets, 2 restarts inside a page, 12,288 words with no gap or
+       repeat, then 4,096 words on port 1
+   * - ``three_flows``
+     - fail
+     - 247 s
+     - recording 167.9 MB/s, playback 32.5 MB/s, scrub 15.2 MB/s, pool peak
+       45 of 48, every played word equal, scrub's BITS_CORRECTED 2,112 for
+       22 pages
+   * - the 15 other short tests
+     - pass
+     - 97 to 408 s
+     - figures not listed here, ``aligned16`` at 158.8 MB/s with PEAK_USED
+       40 of 48
+
+The short suite's 17 tests took 1,111 s three at a time, and their wall times
+add up to 3,092 s. ``playback_all`` and ``ecc_reset_decoding`` now run in it,
+which adds 527 s of wall time, spread over the eight jobs of ``make -C tb/top
+short``.
+
+``ecc_reset_decoding`` failed on 5424b7b because of the bench. The error plan
+had put 31 errors into sector 3 of stream 6's second page, which is the
+file's last page, with 1,904 valid bytes (476 words), and the flips in its
+metadata record raised the valid bytes so that playback sent 478 words. Its
+last two words were the erased bytes after the file (0xFFFFFFFF), which the
+partner logged as two mismatches. Ten more pages of that run had sector 3
+past the limit with no visible effect on the words played. The plan is keyed
+by die and row, so the changes of timing from 802e1e2 to 5424b7b changed which
+pages got which counts. The failure needs no design fault to explain it, and
+the commits between the two were not bisected. The plan now keeps sector 3
+within the limit (Error plan above). With the same build
+``ecc_reset_decoding`` also passed with plan seeds 3 and 4 (SECTORS_LOST 24
+each) and ``bit_errors`` with plan seed 2 (817 bits corrected, 22 sectors past
+the limit).
+
+``three_flows`` misses playback and scrub with errors in the sectors and
+passes with clean pages (playback 40.5 and scrub 16.5 MB/s), as
+``runs/2026-12-21-flows-1.md`` records for 0, 8, 16 and 24 errors per sector.
+At 42 MB/s four pages of read-ahead leave 390 us per page from request to
+return. A page's slot is held 142 to 157 us after its result, for sending,
+and the reads took 248 us on average with clean pages and 345 us with 24
+errors per sector, up to 665 us. A trial with six playback slots, not made in
+the design, met playback at every count and left scrub at 15.6 MB/s with 24
+errors. With a scrub pace that also makes up the time of a late read, the
+test passed at 0 and 24 errors, with the pool at 48 of 48. Both changes are
+now in the design, and the test passes in the short suite at 0, 8, 16 and 24
+errors per sector (runs/2026-12-22-flows-2.md).
+
+The played-file fault check (Fault checks) was run with the same build and
+failed as it must, with ``VC 4 word 1 of stream 0 is 0x7B1DCDAF, expected
+0x89025CC1``, in 6 min.
+
+Bad blocks, unknown strength and relocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bad_blocks``, ``unknown_strength`` and ``relocate_lost`` first ran on the
+design with ``make -C tb/top pending`` on commit 46fd0d8, with the short
+suite's arguments and no firmware. ``bad_blocks`` (32 checks) and
+``unknown_strength`` passed. ``relocate_lost`` failed 5 of 31 checks: scrub
+counted no relocation, no copy was programmed, and playback read the old
+block, with 5 bits corrected and one sector past the limit.
+
+The fault was the bench's. Stream 0 sends 4,096 words, exactly four pages, so
+the CLOSE at the end of the recording finds an empty open page, and the
+superblock stays open until the stream's STREAM register is written (File
+engine, section Close). The file engine refuses the relocation start of an
+open superblock with status 2 (File engine, section Relocation), and scrub
+then abandons. The cause was read from those rules and not traced in the run.
+The test now writes stream 0's STREAM register after the drain, as the
+processor does for a file that ends on a page boundary, and the test passes.
+
+The three tests and ``three_flows`` were then run on the design with erase
+ahead (``ERASE_AHEAD`` 16, see File engine, section Erase ahead), one at a
+time, with the short suite's arguments and the golden firmware in register
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Wall time
+     - Figures
+   * - ``relocate_lost``
+     - pass, 41 checks
+     - 186 s
+     - RELOCATIONS 1, LAST_RELOCATION superblock 4 die 1, one relocation
+       program with lost mask 0x2, 4,096 words played with the 256 of
+       sector 1 not compared, SECTORS_LOST 1, no bit corrected and no
+       sector past the limit in the copy
+   * - ``bad_blocks``
+     - pass, 42 checks
+     - 450 s
+     - 2 marked blocks, ERASE_FAILURES 1, PROGRAM_FAILURES 1, both files of
+       32,768 words word for word, 579 erases at the pins (66 on 46fd0d8,
+       the rest erases ahead)
+   * - ``unknown_strength``
+     - pass, 54 checks
+     - 434 s
+     - scrub PAGES_UNKNOWN 5, RELOCATIONS 0, RELOCATION_FAILURES 1,
+       PAGES_SENT 60 and PAGES_UNREADABLE 4, decoder PAGES_UNKNOWN 9, no
+       program or erase of block 3,000
+   * - ``three_flows``
+     - fail, 2 of 53 checks
+     - 310 s
+     - recording 167.9, playback 37.0 and scrub 15.8 MB/s, pool peak 44 of
+       48, 1,007 erases of which 105 slow, 280 correctable sectors read.
+       The test is that of commit b0b6c6c, which misses playback and scrub
+       with errors in the sectors without erase ahead too
+       (runs/2026-12-21-flows-1.md). No run of the same bench without
+       erase ahead was made, so its share in the figures is not known
+
+Firmware runs
+~~~~~~~~~~~~~
+
+``make -C tb/top short`` ran the 19 tests of the short list with the golden
+firmware in both modes, three at a time on a shared machine (load average 12
+to 14), on commit 46fd0d8 with the working-tree changes of this version. The
+firmware-mode run (``COMMANDS=firmware``) used a bench without the check on
+the parked processor, which was added before the register-mode run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Result
+     - Suite wall time
+     - Wall times added up
+   * - registers, firmware in its main loop
+     - 19 passed, 0 failed
+     - 1,688 s
+     - 4,817 s
+   * - ``COMMANDS=firmware``
+     - 19 passed, 0 failed
+     - 3,231 s
+     - 9,320 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Registers: wall, simulated
+     - Firmware: wall, simulated
+     - CLOSE in firmware mode
+   * - ``playback_port_reset``
+     - 462 s, 16.3 ms
+     - 629 s, 19.0 ms
+     - 2 files (12 and 4 full pages) in 2.6 ms
+   * - ``port_reset_ack``
+     - 387 s, 13.7 ms
+     - 668 s, 20.3 ms
+     - 16 files in 6.4 ms
+   * - ``port_reset_commit``
+     - 455 s, 16.4 ms
+     - 748 s, 23.0 ms
+     - 16 files in 6.4 ms
+   * - ``playback_all``
+     - 392 s, 13.2 ms
+     - 733 s, 24.6 ms
+     - 8 files in 3.5 ms while 8 record, 8 files of 6 pages in 9.7 ms
+   * - ``bit_errors``
+     - 231 s, 7.5 ms
+     - 450 s, 16.1 ms
+     - 16 files in 7.2 ms
+   * - ``ecc_reset_decoding``
+     - 261 s, 8.3 ms
+     - 545 s, 17.0 ms
+     - 16 files in 7.3 ms
+   * - ``aligned16``
+     - 221 s, 6.9 ms
+     - 761 s, 23.0 ms
+     - 16 files of 4 full pages in 15.8 ms
+   * - ``erase_suspend``
+     - 220 s, 6.1 ms
+     - 317 s, 9.8 ms
+     - 2 files (48 and 8 full pages) in 3.8 ms
+   * - ``program_failure``
+     - 141 s, 5.1 ms
+     - 242 s, 6.3 ms
+     - 1 file of 8 full pages in 1.4 ms
+   * - the other ten
+     - 153 to 263 s, 5.6 to 8.3 ms
+     - 369 to 465 s, 12.3 to 14.9 ms
+     - 16 files in 6.4 to 6.5 ms
+
+Every CLOSE reported the page count of the acknowledged words (261 files),
+and in firmware mode every LIST agreed with the scoreboard and every PLAY
+queued its file's superblocks. ``aligned16`` sustained 158.8 MB/s with
+PEAK_USED 40 of 48 in both modes. The firmware reached its main loop at
+4,604 us, 1.9 ms after the links came up, and every test ended with the
+firmware answering and no reload. The placed accesses parked the processor
+1 to 4 times per test in the register-mode run, and the arbiter never served
+it while parked.
+
+``host_commands`` passed in 173 s (6.3 ms simulated, 79 checks). ``make
+-C tb/top fault-check`` passed in both modes, its corrupted page failing with
+``42 bytes differ`` and its dropped stream with ``stream 5: 0 words in flash,
+1500 acknowledged``, and ``make -C tb/top firmware-fault-check`` passed with
+``CLOSE of stream 2 reports 2 pages, 3 expected`` and ``the arbiter served
+the parked processor in 8 cycles``. These ran on a later build of the same
+bench, with the design changes made meanwhile.
+
+Against the run on 46fd0d8 above without firmware (3,092 s added up for 17
+tests, 3,619 s with ``playback_all`` and ``ecc_reset_decoding``), the
+firmware's start-up adds about 1,200 s of wall time added up, and the file
+commands double the rest. A CLOSE takes about 0.4 ms when its file's last
+page is partial, of which a program and one read of 4,352 bytes at 50 MT/s
+are most, and about 1 ms for four full pages, because a close of an empty
+open page waits 200 us and the search needs four reads.
+
 Design-review rows
 ~~~~~~~~~~~~~~~~~~
 
@@ -897,27 +1315,33 @@ Design-review rows
        in all four sectors, sector 3 and its metadata included), and the
        requirement that every file is played back and compared, with the
        corrected and uncorrectable figures from the model
-     - passed in the run above
+     - passed on 46fd0d8
    * - ``ecc_reset_decoding``
      - DR-07, for the decoders' FIFOs: ecc reset alone in mid-decoding and a
        request in the first cycle after it
-     - passed in the run above
+     - passed on 46fd0d8
    * - ``playback_port_reset``
      - DR-16
-     - passed in the run above
+     - passed on 46fd0d8
    * - ``playback_all``
      - the requirement that every file is played back and compared, while
        recording goes on
-     - failed on the bench, corrected, not run again
+     - passed on 46fd0d8
+   * - ``three_flows``
+     - the requirement of 160 MB/s of recording, 40 MB/s of playback and
+       16 MB/s of scrub at once, and the decoders' budget at the correction
+       limit
+     - failed on 46fd0d8 (playback 32.5 and scrub 15.2 MB/s)
    * - ``unknown_strength``
      - DR-06
-     - not run
+     - passed on 46fd0d8
    * - ``relocate_lost``
      - DR-10
-     - not run
+     - failed on 46fd0d8 on a bench fault, passes since (see Bad blocks,
+       unknown strength and relocation)
    * - ``bad_blocks``
      - factory and grown bad blocks of the requirements' flash model
-     - not run
+     - passed on 46fd0d8
 
 Not covered
 -----------
@@ -951,11 +1375,12 @@ Not covered
   stand-in of the top level with every offset moved up by one die, which is
   not kept.
 * ``make -C tb/top long`` was not run.
-* ``boot_unconfirmed`` and ``long_allmax`` are not written.
-* In ``bit_errors`` a sector past the limit is left out of the partner's
-  comparison as a whole. A past-limit sector 3 can carry a wrong valid-bytes
-  field or last-page flag, which would change the number of words played.
-  The seeds of the suite did not produce such a flip, and no test makes one.
+* ``boot_unconfirmed`` is not written. ``make -C tb/top long-assumed`` and
+  ``long-allmax`` are written and were not run.
+* A sector past the limit is left out of the partner's comparison as a
+  whole. The error plan keeps sector 3 within the limit, so no top-level test
+  plays a page whose metadata record is past the limit, and the engine's use
+  of such a record as read is not tested at the top level.
 * The ecc reset test checks the played words and SECTORS_LOST, not the
   decoder counters, because the reset clears them.
 * A relocation copy is recognized by its block number in the replacement pool
@@ -969,3 +1394,30 @@ Not covered
   that page. No such failure was seen.
 * The probes of playback (``rewind_apply``, ``rewind_offset``) and of the
   decoder requests are design nets. A renamed net stops the build.
+* The configuration flash is erased, so of the boot rule only the golden
+  image's row for no valid record runs, and IMAGE_WRITE, IMAGE_CONFIRM,
+  SAVE and a restore from a written system area are left to the firmware
+  tests and the boot bench.
+* The firmware's work every 100 ms (counter readings, scrub ranges,
+  automatic saves) starts after the short suite's time limit of 60 ms, so
+  it never runs there. A longer run with closed files in the directory gets
+  scrub reads over them, which a test that checks the decoder or scrub
+  counters would have to allow for.
+* A placed access parks the processor, so host and processor never meet at
+  the arbiter during a placed access. They meet at other times, when the
+  firmware polls HOST_COMMAND while the host reaches other registers.
+* FORMAT through the firmware saves the system area, 16 page programs and 2
+  erases on dies 0 and 1 in blocks 0 to 3, which the scoreboard would take
+  for recording pages of no stream. In a run of ``bad_blocks`` in firmware
+  mode the FORMAT of one block was not answered within 20 ms, the limit of
+  a host command, and RECORD was then not answered either, so the test
+  failed at the time limit of 60 ms before any page was recorded. The 64
+  reads of the scan take about 6 ms, and the save writes each page word by
+  word through the window, estimated at about 2 ms a page from the loop's
+  register accesses and instructions (not measured). ``bad_blocks`` therefore fails in firmware mode. It needs a longer
+  limit for FORMAT and a scoreboard that leaves blocks 0 to 3 out of its
+  recording rules.
+* The page search of CLOSE reads planned pages of the error plan. Their
+  counts are in ``sb_plan_totals`` but not in the decoder counters read
+  afterwards or in playback's SECTORS_LOST, so ``check_decoded`` and
+  ``check_playback_counters`` subtract the totals of those reads.

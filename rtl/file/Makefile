@@ -20,10 +20,12 @@ synth: $(BUILD)/file_engine.json
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME $(SOURCES)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -GERASE_SUSPEND=1 $(SOURCES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -GERASE_SUSPEND=1 -GERASE_AHEAD=16 $(SOURCES)
 
 $(BUILD)/file_engine.json: $(SOURCES)
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/synth.log -p "read_verilog -sv $(SOURCES); \
+	  chparam -set ERASE_SUSPEND 1 -set ERASE_AHEAD 16 file_engine; \
 	  synth_ecp5 -top file_engine -json $@; \
 	  tee -o $(BUILD)/synth_stat.txt stat"
 

@@ -1,7 +1,8 @@
 `default_nettype none
 
 module file_engine #(
-    parameter ERASE_SUSPEND = 0
+    parameter ERASE_SUSPEND = 0,
+    parameter ERASE_AHEAD   = 0
 ) (
     input  wire            clk,
     input  wire            rst,
@@ -127,6 +128,8 @@ module file_engine #(
     localparam [2:0] PLAYBACK_SLOTS = 3'd6;
     localparam [2:0] SCRUB_SLOTS    = 3'd2;
 
+    localparam [12:0] AHEAD_DEPTH = ERASE_AHEAD[12:0];
+
     // resets answered with status 2 before a die is given up
     localparam [2:0] RESET_TRIES_LAST = 3'd7;
 
@@ -245,7 +248,8 @@ module file_engine #(
     // rqueue: {tail[5:0], head[5:0]} of the read queue of a die
     // run:    {run[2:0], slot[5:0]} of the operation under way on a die
     // stream: {offset[4:0], seq[31:0], n[10:0], superblock[11:0], open, file[15:0], record}
-    // entry:  {direct, erase, superblock or block[11:0], page[5:0]}
+    // entry:  {first, direct, erase, superblock or block[11:0], page[5:0]}
+    // ahead:  {base[11:0], top[11:0]}, superblocks whose block of the die is erased ahead
     // read:   {held, owner[1:0], raw, direct, tag[3:0], die[4:0], superblock or block[11:0], page[5:0]}
     // remap:  {from_page[5:0], superblock[11:0]}
     // map:    {opened, offset[4:0], file[15:0]}
@@ -255,7 +259,8 @@ module file_engine #(
     reg [6:0]  count_mem  [0:31];
     reg [2:0]  tries_mem  [0:31];
     reg [77:0] stream_mem [0:15];
-    reg [19:0] entry_mem  [0:63];
+    reg [20:0] entry_mem  [0:63];
+    reg [23:0] ahead_mem  [0:31];
     reg [5:0]  next_mem   [0:63];
     // distributed, because a block RAM output would start every read event 4 ns late
     (* ram_style = "distributed" *)
@@ -276,7 +281,8 @@ module file_engine #(
     reg  [6:0]  count_rd;
     reg  [2:0]  tries_rd;
     wire [77:0] stream_rd = stream_mem[stream_addr];
-    reg  [19:0] entry_rd;
+    reg  [20:0] entry_rd;
+    reg  [23:0] ahead_rd;
     reg  [5:0]  next_rd;
     reg  [31:0] read_rd;
     reg         stall;
@@ -292,6 +298,7 @@ module file_engine #(
         run_rd    <= run_mem[die_addr];
         count_rd  <= count_mem[die_addr];
         tries_rd  <= tries_mem[die_addr];
+        ahead_rd  <= ahead_mem[die_addr];
         entry_rd  <= entry_mem[node_addr];
         next_rd   <= next_mem[node_addr];
         read_rd   <= read_mem[node_addr];
@@ -305,7 +312,10 @@ module file_engine #(
     wire [2:0]  die_run   = run_rd[8:6];
     wire [6:0]  die_count = count_rd;
     wire [2:0]  die_tries = tries_rd;
+    wire [11:0] ahead_base = ahead_rd[23:12];
+    wire [11:0] ahead_top  = ahead_rd[11:0];
 
+    wire        entry_first  = entry_rd[20];
     wire        entry_direct = entry_rd[19];
     wire        entry_erase  = entry_rd[18];
     wire [11:0] entry_sb     = entry_rd[17:6];
@@ -357,12 +367,16 @@ module file_engine #(
     reg [31:0] suspended;
     reg [31:0] stopped;
     reg [31:0] dead;
-    reg [6:0]  die_flags;
+    reg [31:0] ahead_run;
+    reg [31:0] ahead_valid;
+    reg [31:0] ahead_full;
+    reg [8:0]  die_flags;
     wire [31:0] halted = stopped | dead;
 
     always @(posedge clk)
-        die_flags <= {dead[die_addr], halted[die_addr], rqueued[die_addr], suspended[die_addr],
-                      recover[die_addr], active[die_addr], queued[die_addr]};
+        die_flags <= {ahead_valid[die_addr], ahead_run[die_addr], dead[die_addr], halted[die_addr],
+                      rqueued[die_addr], suspended[die_addr], recover[die_addr], active[die_addr],
+                      queued[die_addr]};
 
     wire die_queued    = die_flags[0];
     wire die_active    = die_flags[1];
@@ -371,6 +385,8 @@ module file_engine #(
     wire die_rqueued   = die_flags[4];
     wire die_halted    = die_flags[5];
     wire die_dead      = die_flags[6];
+    wire die_ahead     = die_flags[7];
+    wire die_ahead_ok  = die_flags[8];
 
     // channel commands
     reg [7:0]  cmd_pending;
@@ -532,7 +548,8 @@ module file_engine #(
     reg [48:0] request;
     reg [5:0]  init_index;
     reg        page_lost;
-    reg [19:0] link_entry;
+    reg [20:0] link_entry;
+    reg        cur_ahead;
     reg [31:0] link_read;
 
     wire [15:0] word_file   = stream_word[16:1];
@@ -584,8 +601,10 @@ module file_engine #(
     wire       rr_ready    = !cmd_pending[rr_channel] && !channel_reset[rr_channel] &&
                              !reset_pending[rr_channel] && (!halted[rr] || recover[rr]) &&
                              !(load && load_die[2:0] == rr_channel);
+    wire [31:0] ahead_want = ERASE_AHEAD != 0 && record_enable ? ~ahead_full : 32'd0;
     wire       rr_idle_job = !active[rr] &&
-                             (recover[rr] || suspended[rr] || queued[rr] || rqueued[rr] || rl_here);
+                             (recover[rr] || suspended[rr] || queued[rr] || rqueued[rr] || rl_here ||
+                              ahead_want[rr]);
     wire       rr_suspend  = ERASE_SUSPEND != 0 && erase_run[rr] && !recover[rr];
     wire       rr_flush    = halted[rr] && !active[rr] && !recover[rr] &&
                              (rqueued[rr] || (dead[rr] && queued[rr]) || rl_here);
@@ -651,6 +670,8 @@ module file_engine #(
     wire remap_match = remap_out[11:0] == cur_sb && remap_out[17:12] <= cur_page;
 
     // comparisons on the table outputs, a cycle behind them
+    // page 0 of a block that was erased ahead
+    wire entry_in_range = entry_first && die_ahead_ok && entry_sb >= ahead_base && entry_sb < ahead_top;
     reg more_programs;
     reg last_read;
     reg node_is_head;
@@ -669,6 +690,10 @@ module file_engine #(
     reg scan_taken;
     reg scan_last_stream;
     reg [4:0] scan_die;
+    reg entry_ahead;
+    reg ahead_jump;
+    reg ahead_go;
+    reg ahead_busy;
 
     always @(posedge clk) begin
         more_programs <= die_head != die_tail;
@@ -676,7 +701,7 @@ module file_engine #(
         node_is_head  <= node_addr == die_head;
         node_is_tail  <= node_addr == die_tail;
         slot_is_head  <= cur_slot == die_head;
-        next_other    <= !entry_erase && !entry_direct && entry_sb != head_sb;
+        next_other    <= (!entry_erase || entry_in_range) && !entry_direct && entry_sb != head_sb;
         read_other    <= !read_direct && read_sb != head_sb;
         walk_hit      <= !entry_direct && entry_sb == rl_sb_now;
         owner_match   <= read_held && read_owner == ret_client;
@@ -689,6 +714,13 @@ module file_engine #(
         scan_die      <= stream_next;
         factory_data  <= factory_block >= FIRST_SUPERBLOCK && factory_block <= LAST_SUPERBLOCK;
         factory_spare <= factory_block[11:6] == 6'h3F && {1'b0, factory_block[5:0]} >= die_count;
+        entry_ahead   <= entry_in_range;
+        ahead_jump    <= !die_ahead_ok || ahead_top < next_superblock;
+        ahead_go      <= ERASE_AHEAD != 0 && record_enable &&
+                         (!die_ahead_ok || ahead_top < next_superblock ? next_superblock <= LAST_SUPERBLOCK :
+                          {1'b0, ahead_top} < {1'b0, next_superblock} + AHEAD_DEPTH &&
+                          ahead_top <= LAST_SUPERBLOCK);
+        ahead_busy    <= (die_suspended || die_active) && die_ahead;
     end
     wire [4:0] rd_die = map_out[20:16] + rd_page[4:0];
 
@@ -781,7 +813,9 @@ module file_engine #(
     reg [77:0] stream_wd;
     reg        entry_we;
     reg [5:0]  entry_wa;
-    reg [19:0] entry_wd;
+    reg [20:0] entry_wd;
+    reg        ahead_we;
+    reg [23:0] ahead_wd;
     reg        next_we;
     reg [5:0]  next_wa;
     reg [5:0]  next_wd;
@@ -801,6 +835,7 @@ module file_engine #(
         if (run_we)    run_mem[die_wa]       <= run_wd;
         if (count_we)  count_mem[die_wa]     <= count_wd;
         if (tries_we)  tries_mem[die_wa]     <= tries_wd;
+        if (ahead_we)  ahead_mem[die_wa]     <= ahead_wd;
         if (stream_we) stream_mem[stream_wa] <= stream_wd;
         if (entry_we)  entry_mem[entry_wa]   <= entry_wd;
         if (next_we)   next_mem[next_wa]     <= next_wd;
@@ -888,6 +923,17 @@ module file_engine #(
         end
     endtask
 
+    task resume;
+        begin
+            issue(OP_RESUME, 18'd0, 6'd0);
+            active[cur_die]    <= 1'b1;
+            suspended[cur_die] <= 1'b0;
+            erase_run[cur_die] <= 1'b1;
+            run_we             <= 1'b1;
+            run_wd[8:6]        <= RUN_ERASE;
+        end
+    endtask
+
     task probe(input [17:0] value, input [63:0] then_state);
         begin
             probe_entry  <= value;
@@ -907,6 +953,8 @@ module file_engine #(
         count_wd  <= count_rd;
         tries_we  <= 1'b0;
         tries_wd  <= tries_rd;
+        ahead_we  <= 1'b0;
+        ahead_wd  <= ahead_rd;
         die_wa    <= die_addr;
         stream_we <= 1'b0;
         stream_wa <= cur_stream;
@@ -1011,6 +1059,7 @@ module file_engine #(
                     E_RESET: begin
                         reset_channel <= reset_first;
                         reset_target  <= 2'd0;
+                        cur_die       <= {2'd0, reset_first};
                         die_addr      <= {2'd0, reset_first};
                         lookup;
                         state         <= go(S_RESET_DIE);
@@ -1055,7 +1104,7 @@ module file_engine #(
                         cur_die    <= access_die;
                         die_addr   <= access_die;
                         link_read  <= {1'b1, OWNER_ACCESS, access_kind == 3'd2, 1'b1, 4'd0, access_die, access_row};
-                        link_entry <= {1'b1, access_kind == 3'd4, access_row[17:6],
+                        link_entry <= {1'b0, 1'b1, access_kind == 3'd4, access_row[17:6],
                                        access_kind == 3'd4 ? 6'd0 : access_row[5:0]};
                         lookup;
                         state      <= go(access_kind[2] || access_kind == 3'd3 ? S_LINK_PROGRAM : S_LINK_READ);
@@ -1133,14 +1182,14 @@ module file_engine #(
 
             // channel reset, each target in turn
             state[S_RESET_DIE]: begin
-                cur_die             <= die_addr;
-                recover[die_addr]   <= 1'b1;
-                dead[die_addr]      <= 1'b0;
-                tries_we            <= 1'b1;
-                tries_wd            <= 3'd0;
-                erase_run[die_addr] <= 1'b0;
-                suspended[die_addr] <= 1'b0;
-                active[die_addr]    <= 1'b0;
+                recover[cur_die]   <= 1'b1;
+                dead[cur_die]      <= 1'b0;
+                tries_we           <= 1'b1;
+                tries_wd           <= 3'd0;
+                erase_run[cur_die] <= 1'b0;
+                suspended[cur_die] <= 1'b0;
+                ahead_run[cur_die] <= 1'b0;
+                active[cur_die]    <= 1'b0;
                 state               <= go(S_RESET_NEXT);
                 // a read, issued or not, goes back to the front of its queue
                 if (die_active && die_run == RUN_READ) begin
@@ -1151,7 +1200,7 @@ module file_engine #(
                     rqueue_wd[5:0] <= die_slot;
                     if (!die_rqueued)
                         rqueue_wd[11:6] <= die_slot;
-                    rqueued[die_addr] <= 1'b1;
+                    rqueued[cur_die] <= 1'b1;
                 end
                 // a program that the channel had accepted is lost with the
                 // target's state, so it takes the failure path. A command still
@@ -1169,6 +1218,7 @@ module file_engine #(
 
             state[S_RESET_NEXT]: begin
                 reset_target <= reset_target + 2'd1;
+                cur_die      <= {reset_target + 2'd1, reset_channel};
                 die_addr     <= {reset_target + 2'd1, reset_channel};
                 lookup;
                 state        <= go(S_RESET_DIE);
@@ -1223,7 +1273,25 @@ module file_engine #(
                             cur_run <= RUN_ERASE;
                             if (cur_status == 2'd3)
                                 suspended[cur_die] <= 1'b1;
-                            else begin
+                            else if (die_ahead) begin
+                                ahead_run[cur_die] <= 1'b0;
+                                cur_sb   <= ahead_top;
+                                cur_page <= 6'd0;
+                                if (cur_status == 2'd0) begin
+                                    if (die_ahead_ok) begin
+                                        ahead_we       <= 1'b1;
+                                        ahead_wd[11:0] <= ahead_top + 12'd1;
+                                    end
+                                end else begin
+                                    // A grown bad block found ahead is remapped from page 0, and the
+                                    // next erase ahead of the die goes to the replacement. After a
+                                    // table write the lists may be the processor's, so the block is
+                                    // left for the erase that needs it next.
+                                    count_erase_failures <= count_erase_failures + 32'd1;
+                                    if (die_ahead_ok)
+                                        state <= go(S_REMAP);
+                                end
+                            end else begin
                                 node_addr <= die_head;
                                 lookup;
                                 state     <= go(S_CPL_NODE);
@@ -1270,9 +1338,13 @@ module file_engine #(
                     end
                 end else if (cur_status == 2'd0) begin
                     entry_we     <= 1'b1;
+                    entry_wd[20] <= 1'b0;
                     entry_wd[18] <= 1'b0;
                 end else begin
+                    // the replacement is erased in the queue, never skipped
                     count_erase_failures <= count_erase_failures + 32'd1;
+                    entry_we     <= 1'b1;
+                    entry_wd[20] <= 1'b0;
                     state <= go(S_REMAP);
                 end
             end
@@ -1380,6 +1452,7 @@ module file_engine #(
                     stream_word[40:30] <= 11'd0;
                     stream_word[77:73] <= search;
                     next_superblock    <= next_superblock + 12'd1;
+                    ahead_full         <= 32'd0;
                     last_stream        <= cur_stream;
                     meta_index         <= 2'd0;
                     state              <= go(S_META);
@@ -1419,7 +1492,7 @@ module file_engine #(
                 if (!die_dead) begin
                     entry_we       <= 1'b1;
                     entry_wa       <= cur_slot;
-                    entry_wd       <= {1'b0, word_n[10:5] == 6'd0, word_sb, word_n[10:5]};
+                    entry_wd       <= {word_n[10:5] == 6'd0, 1'b0, word_n[10:5] == 6'd0, word_sb, word_n[10:5]};
                     queue_we       <= 1'b1;
                     queue_wd[11:6] <= cur_slot;
                     if (die_queued) begin
@@ -1482,19 +1555,29 @@ module file_engine #(
                         rl_active <= 1'b0;
                         rl_finish(2'd2);
                     end
+                end else if (ahead_busy) begin
+                    // an erase ahead makes way for any read or program of another block
+                    cur_ahead <= 1'b1;
+                    head_sb   <= ahead_top;
+                    head_next <= die_head;
+                    if (die_rqueued) begin
+                        node_addr <= die_rhead;
+                        lookup;
+                        state     <= go(S_ISSUE_READQ);
+                    end else if (die_queued) begin
+                        node_addr <= die_head;
+                        lookup;
+                        state     <= go(S_ISSUE_NEXT);
+                    end else if (die_suspended)
+                        resume;
                 end else if (die_suspended || die_active) begin
+                    cur_ahead <= 1'b0;
                     if (more_programs || die_rqueued) begin
                         node_addr <= die_head;
                         lookup;
                         state     <= go(S_ISSUE_HEAD);
-                    end else if (die_suspended) begin
-                        issue(OP_RESUME, 18'd0, 6'd0);
-                        active[cur_die]    <= 1'b1;
-                        suspended[cur_die] <= 1'b0;
-                        erase_run[cur_die] <= 1'b1;
-                        run_we             <= 1'b1;
-                        run_wd[8:6]        <= RUN_ERASE;
-                    end
+                    end else if (die_suspended)
+                        resume;
                 end else if (die_rqueued) begin
                     node_addr <= die_rhead;
                     lookup;
@@ -1505,11 +1588,27 @@ module file_engine #(
                     active[cur_die] <= 1'b1;
                     run_we          <= 1'b1;
                     run_wd          <= {RUN_RL_ERASE, 6'd0};
-                end else begin
+                end else if (die_queued) begin
                     node_addr <= die_head;
                     lookup;
                     state     <= go(S_ISSUE_HEAD);
-                end
+                end else if (ahead_go) begin
+                    // erase ahead, from NEXT_SUPERBLOCK on after a gap
+                    ahead_valid[cur_die] <= 1'b1;
+                    ahead_run[cur_die]   <= 1'b1;
+                    cur_sb     <= ahead_jump ? next_superblock : ahead_top;
+                    cur_block  <= ahead_jump ? next_superblock : ahead_top;
+                    cur_page   <= 6'd0;
+                    cur_slot   <= 6'd0;
+                    cur_run    <= RUN_ERASE;
+                    cur_direct <= 1'b0;
+                    state      <= go(S_RESOLVE);
+                    if (ahead_jump) begin
+                        ahead_we <= 1'b1;
+                        ahead_wd <= {next_superblock, next_superblock};
+                    end
+                end else if (record_enable)
+                    ahead_full[cur_die] <= 1'b1;
             end
 
             state[S_ISSUE_HEAD]: begin
@@ -1532,8 +1631,16 @@ module file_engine #(
                     end
                 end else if (entry_direct)
                     state <= go(S_ISSUE_CMD);
-                else
+                else begin
+                    // the block was erased ahead, so its first page is programmed at once
+                    if (entry_ahead) begin
+                        entry_we     <= 1'b1;
+                        entry_wd[20] <= 1'b0;
+                        entry_wd[18] <= 1'b0;
+                        cur_run      <= RUN_PROGRAM;
+                    end
                     state <= go(S_RESOLVE);
+                end
             end
 
             // the entry behind an erasing head, if it is a program of another
@@ -1547,12 +1654,20 @@ module file_engine #(
                         run_we             <= 1'b1;
                         run_wd[8:6]        <= RUN_SUSPEND;
                     end else begin
-                        next_we <= 1'b1;
-                        next_wa <= die_head;
-                        next_wd <= next_rd;
-                        if (node_is_tail) begin
-                            queue_we       <= 1'b1;
-                            queue_wd[11:6] <= die_head;
+                        if (entry_ahead) begin
+                            entry_we     <= 1'b1;
+                            entry_wd[20] <= 1'b0;
+                            entry_wd[18] <= 1'b0;
+                        end
+                        // behind an erase ahead the program is the head itself and stays linked
+                        if (!cur_ahead) begin
+                            next_we <= 1'b1;
+                            next_wa <= die_head;
+                            next_wd <= next_rd;
+                            if (node_is_tail) begin
+                                queue_we       <= 1'b1;
+                                queue_wd[11:6] <= die_head;
+                            end
                         end
                         cur_sb     <= entry_sb;
                         cur_page   <= entry_page;
@@ -1562,14 +1677,8 @@ module file_engine #(
                         cur_direct <= 1'b0;
                         state      <= go(S_RESOLVE);
                     end
-                end else if (!die_active) begin
-                    issue(OP_RESUME, 18'd0, 6'd0);
-                    active[cur_die]    <= 1'b1;
-                    suspended[cur_die] <= 1'b0;
-                    erase_run[cur_die] <= 1'b1;
-                    run_we             <= 1'b1;
-                    run_wd[8:6]        <= RUN_ERASE;
-                end
+                end else if (!die_active)
+                    resume;
             end
 
             // a read of another superblock than the erasing head's runs
@@ -1595,18 +1704,12 @@ module file_engine #(
                         cur_direct <= 1'b0;
                         state      <= go(S_RESOLVE);
                     end
-                end else if (more_programs) begin
+                end else if (cur_ahead ? die_queued : more_programs) begin
                     node_addr <= head_next;
                     lookup;
                     state     <= go(S_ISSUE_NEXT);
-                end else if (!die_active) begin
-                    issue(OP_RESUME, 18'd0, 6'd0);
-                    active[cur_die]    <= 1'b1;
-                    suspended[cur_die] <= 1'b0;
-                    erase_run[cur_die] <= 1'b1;
-                    run_we             <= 1'b1;
-                    run_wd[8:6]        <= RUN_ERASE;
-                end
+                end else if (!die_active)
+                    resume;
             end
 
             // head of the read queue of an idle die
@@ -2032,7 +2135,7 @@ module file_engine #(
                 die_addr   <= reloc_die;
                 link_read  <= {1'b1, OWNER_RELOCATION, 1'b0, 1'b1, 4'd0, reloc_die,
                                REPLACEMENT_BASE + {6'd0, reloc_r}, rl_page_now};
-                link_entry <= {1'b1, 1'b0, REPLACEMENT_BASE + {6'd0, reloc_r}, rl_page_now};
+                link_entry <= {1'b0, 1'b1, 1'b0, REPLACEMENT_BASE + {6'd0, reloc_r}, rl_page_now};
                 lookup;
                 state      <= go(S_LINK_PROGRAM);
             end
@@ -2091,6 +2194,7 @@ module file_engine #(
                         respond(1'b0, 32'd0);
                         factory_found  <= 16'd0;
                         factory_active <= scan_blocks != 12'd0;
+                        ahead_valid    <= 32'd0;
                         factory_block  <= scan_last;
                         factory_left   <= {1'b0, scan_blocks};
                         factory_die    <= 5'd0;
@@ -2101,14 +2205,21 @@ module file_engine #(
                     respond(read_error, read_data);
                     if (request_write && !read_error) begin
                         case (request_reg)
-                            6'h00: record_enable <= request_data[0];
+                            6'h00: begin
+                                record_enable <= request_data[0];
+                                ahead_full    <= 32'd0;
+                            end
                             6'h18: begin
                                 close_valid                <= 1'b1;
                                 close_stream               <= request_data[3:0];
                                 closing[request_data[3:0]] <= 1'b1;
                             end
                             6'h1C: write_count     <= request_data;
-                            6'h1D: next_superblock <= request_data[11:0];
+                            6'h1D: begin
+                                next_superblock <= request_data[11:0];
+                                ahead_valid     <= 32'd0;
+                                ahead_full      <= 32'd0;
+                            end
                             6'h1E: peak_queued     <= pages_queued;
                             6'h21: table_address   <= request_data[13:0];
                             6'h24: access_address  <= request_data[22:0];
@@ -2171,11 +2282,13 @@ module file_engine #(
                             map_wd <= {request_data[31], request_data[20:0]};
                         end
                         2'd1: begin
-                            remap_we <= 1'b1;
-                            remap_wa <= table_address[10:0];
-                            remap_wd <= request_data[17:0];
+                            remap_we    <= 1'b1;
+                            remap_wa    <= table_address[10:0];
+                            remap_wd    <= request_data[17:0];
+                            ahead_valid <= 32'd0;
                         end
                         default: begin
+                            ahead_valid <= 32'd0;
                             count_we <= 1'b1;
                             count_wd <= request_data[6:0] > 7'd64 ? 7'd64 : request_data[6:0];
                         end
@@ -2203,6 +2316,7 @@ module file_engine #(
             load          <= 1'b0;
             init_index    <= 6'd0;
             queue_we      <= 1'b0;
+            ahead_we      <= 1'b0;
             rqueue_we     <= 1'b0;
             run_we        <= 1'b0;
             count_we      <= 1'b0;
@@ -2244,6 +2358,9 @@ module file_engine #(
             recover       <= 32'hFFFF_FFFF;
             erase_run     <= 32'd0;
             suspended     <= 32'd0;
+            ahead_run     <= 32'd0;
+            ahead_valid   <= 32'd0;
+            ahead_full    <= 32'd0;
             stopped       <= 32'd0;
             dead          <= 32'd0;
             record_enable <= 1'b0;

@@ -13,41 +13,57 @@ OBJ := $(BUILD)/$(DUT_NAME)
 BINARY := $(OBJ)/Vtb_recorder
 
 TB_SOURCES := $(ROOT)/tb/partner/link_partner_dpi.sv $(ROOT)/tb/partner/link_partner.sv \
-              $(ROOT)/tb/flash/flash_channel.sv $(HERE)/tb_recorder.sv
+              $(ROOT)/tb/flash/flash_channel.sv $(ROOT)/tb/spinor/spinor_dpi.sv $(ROOT)/tb/spinor/spinor_pins.sv \
+              $(HERE)/tb_recorder.sv
 TB_CXX := $(ROOT)/tb/partner/partner.cpp $(ROOT)/tb/partner/partner_dpi.cpp \
-          $(ROOT)/tb/flash/flash_model.cpp $(HERE)/scoreboard.cpp
-TB_HEADERS := $(ROOT)/tb/partner/partner.h $(ROOT)/tb/flash/flash_model.h
+          $(ROOT)/tb/flash/flash_model.cpp $(ROOT)/tb/spinor/spinor_dpi.cpp $(ROOT)/tb/spinor/spinor.cpp \
+          $(HERE)/scoreboard.cpp
+TB_HEADERS := $(ROOT)/tb/partner/partner.h $(ROOT)/tb/flash/flash_model.h $(ROOT)/tb/spinor/spinor.h
 INCLUDES := $(addprefix +incdir+,$(wildcard $(ROOT)/rtl/*))
 
 VERILATOR_FLAGS := --binary --timing --threads 1 -O2 --x-assign fast --x-initial fast -j 3 \
                    -Wno-fatal -Wno-lint -Wno-style --top-module tb_recorder
-CXX_FLAGS := -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/partner -I$(ROOT)/tb/flash
+CXX_FLAGS := -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tb/partner -I$(ROOT)/tb/flash -I$(ROOT)/tb/spinor
 # The design and the models are compiled with -O2. The testbench module's own
 # code is one coroutine of some 17 MB of C++, which gcc takes most of an hour
 # to optimize, so optimize.mk compiles it without optimization.
 VERILATOR_FLAGS += --MAKEFLAGS --file=$(CURDIR)/optimize.mk
 
+# The golden firmware runs in every test. COMMANDS=firmware sends the file
+# commands to it through the HOST registers instead of to the file engine and
+# playback registers, and FIRMWARE_ARGS= runs the processor's idle image.
+FIRMWARE_BUILD := $(BUILD)/firmware
+FIRMWARE := $(FIRMWARE_BUILD)/golden.hex
+COMMANDS ?= registers
+FIRMWARE_ARGS ?= +program=$(FIRMWARE) +commands=$(COMMANDS)
+
 # array times at 1/100, so a program takes 2.5 us and an erase 20 us
-SHORT_ARGS := +flash_config=time_scale=0.01 +timeout_us=20000 +sim_limit_us=60000
+SHORT_ARGS := +flash_config=time_scale=0.01 +timeout_us=20000 +sim_limit_us=60000 $(FIRMWARE_ARGS)
 # the longest tests start first
-SHORT_TESTS := playback_port_reset port_reset_ack port_reset_commit bit_errors \
-               reset_port0 reset_port1 reg_clock_loss clock_drop aligned16 lane_errors smoke erase_suspend \
+SHORT_TESTS := playback_port_reset port_reset_ack port_reset_commit playback_all bad_blocks unknown_strength \
+               bit_errors three_flows host_commands reset_port0 reset_port1 reg_clock_loss clock_drop \
+               ecc_reset_decoding aligned16 relocate_lost lane_errors smoke metadata_lost erase_suspend \
                channel_reset_tprog channel_reset_datain reset_ecc reset_channel3 program_failure
 # written, not passing on the design: run outside CI until they do
-# (ecc_reset_decoding passed on 802e1e2 and fails on 5424b7b: stream 6 plays
-# 1502 of 1500 words and partner 1 logs 2 protocol errors)
-PENDING_TESTS := ecc_reset_decoding three_flows playback_all bad_blocks unknown_strength relocate_lost
-LONG_ARGS := +flash_config=time_scale=1 +timeout_us=200000 +sim_limit_us=2000000 +words=65536
+PENDING_TESTS :=
+LONG_ARGS := +flash_config=time_scale=1 +timeout_us=200000 +sim_limit_us=2000000 +words=65536 $(FIRMWARE_ARGS)
 LONG_TESTS := aligned16 smoke lane_errors
-JOBS ?= 8
+# three_flows with 262,144 words per stream, about 105 ms of recording, at the
+# assumed array times and with every program and erase at its maximum
+FLOW_ARGS := +timeout_us=1000000 +sim_limit_us=4000000 +words=262144 $(FIRMWARE_ARGS)
+JOBS ?= 10
 TIME_LIMIT ?= 1500
 
-.PHONY: build binary short pending long fault-check pending-fault-check clean
+.PHONY: build binary firmware short pending long long-assumed long-allmax fault-check firmware-fault-check clean
 
 # the model library is brought up to date first, so that a build with nothing to do links nothing
 build:
 	$(MAKE) -C $(ROOT)/model lib
+	$(MAKE) firmware
 	$(MAKE) binary
+
+firmware:
+	$(MAKE) -C $(ROOT)/fw all BUILD=$(FIRMWARE_BUILD)
 
 binary: $(BINARY)
 
@@ -69,24 +85,37 @@ pending: build
 long: build
 	sh run_tests.sh $(BINARY) $(OBJ)/long "$(LONG_ARGS) $(ARGS)" 1 86400 $(LONG_TESTS)
 
-# Each bad run must fail on its own check: one corrupted expected byte, and
+long-assumed: build
+	sh run_tests.sh $(BINARY) $(OBJ)/long_assumed "+flash_config=time_scale=1 $(FLOW_ARGS) $(ARGS)" 1 86400 three_flows
+
+long-allmax: build
+	sh run_tests.sh $(BINARY) $(OBJ)/long_allmax "+flash_config=time_scale=1,times=maximum $(FLOW_ARGS) $(ARGS)" \
+	    1 86400 three_flows
+
+# Each bad run must fail on its own check: one corrupted expected byte,
 # stream 5 recorded without its record bit, so that the design acknowledges
-# words that never reach flash.
+# words that never reach flash, and a played file compared one word off.
 fault-check: build
 	@mkdir -p $(OBJ)/fault
 	@$(BINARY) +test=smoke $(SHORT_ARGS) +sb_corrupt=1 > $(OBJ)/fault/corrupt.log 2>&1; \
 	echo $$? > $(OBJ)/fault/corrupt.status & \
+	$(BINARY) +test=playback_all $(SHORT_ARGS) +play_corrupt=1 > $(OBJ)/fault/played.log 2>&1; \
+	echo $$? > $(OBJ)/fault/played.status & \
 	$(BINARY) +test=smoke $(SHORT_ARGS) +drop_stream=5 > $(OBJ)/fault/dropped.log 2>&1; \
 	echo $$? > $(OBJ)/fault/dropped.status; wait
-	@sh fault_check.sh $(OBJ)/fault corrupt 'bytes differ' dropped 'stream 5: 0 words in flash, 1500 acknowledged'
+	@sh fault_check.sh $(OBJ)/fault corrupt 'bytes differ' dropped 'stream 5: 0 words in flash, 1500 acknowledged' \
+	    played 'word 1 of stream 0 is 0x'
 
-# a played file compared one word off; its test has not passed yet, so this
-# runs outside CI with the pending tests
-pending-fault-check: build
+# CLOSE's page count of the first file compared with one page too many, and
+# a placed access whose processor is not parked
+firmware-fault-check: build
 	@mkdir -p $(OBJ)/fault
-	@$(BINARY) +test=playback_all $(SHORT_ARGS) +play_corrupt=1 > $(OBJ)/fault/played.log 2>&1; \
-	echo $$? > $(OBJ)/fault/played.status
-	@sh fault_check.sh $(OBJ)/fault played 'word 1 of stream 0 is 0x'
+	@$(BINARY) +test=host_commands $(SHORT_ARGS) +close_corrupt=1 > $(OBJ)/fault/close.log 2>&1; \
+	echo $$? > $(OBJ)/fault/close.status & \
+	$(BINARY) +test=reset_port0 $(SHORT_ARGS) +park_fault=1 > $(OBJ)/fault/park.log 2>&1; \
+	echo $$? > $(OBJ)/fault/park.status; wait
+	@sh fault_check.sh $(OBJ)/fault close 'CLOSE of stream 2 reports 2 pages, 3 expected' \
+	    park 'the arbiter served the parked processor'
 
 clean:
 	rm -rf $(BUILD)/rtl

@@ -899,9 +899,11 @@ int sb_file_extent(int stream, int index, int *superblock, int *first_page, int 
 // A page of a stream stored through the flash model's back door, built with
 // t = 32 when the strength byte is 0x20 and t = 24 otherwise, and then given
 // that byte in all eight copies of its code-strength field. It stands for a
-// page written by another image.
-void sb_load_page(int channel, int target, int row, int stream, int sequence, int superblock, int strength,
-                  int write_count)
+// page written by another image. Its metadata record is encoded with
+// valid_bytes and flags and stored with stored_bytes and stored_flags, so a
+// read with sector 3 past the limit shows the stored ones.
+void sb_load_page_record(int channel, int target, int row, int stream, int sequence, int superblock, int strength,
+                         int write_count, int valid_bytes, int flags, int stored_bytes, int stored_flags)
 {
     std::vector<uint8_t> data(RM_DATA_BYTES);
     for (int word = 0; word < page_words; word++) {
@@ -914,16 +916,27 @@ void sb_load_page(int channel, int target, int row, int stream, int sequence, in
     meta.page_sequence = (uint32_t)sequence;
     meta.superblock = (uint16_t)superblock;
     meta.write_count = (uint32_t)write_count;
-    meta.valid_bytes = RM_DATA_BYTES;
+    meta.valid_bytes = (uint16_t)valid_bytes;
+    meta.flags = (uint8_t)flags;
     uint8_t metadata[RM_METADATA_BYTES];
     rm_metadata_pack(&meta, metadata);
     std::vector<uint8_t> page(RM_PAGE_BYTES);
     rm_page_build(data.data(), metadata, strength == 0x20 ? 32 : 24, 0, page.data());
     for (int copy = 0; copy < 8; copy++)
         page[RM_PAGE_BYTES - 16 + copy] = (uint8_t)strength;
+    meta.valid_bytes = (uint16_t)stored_bytes;
+    meta.flags = (uint8_t)stored_flags;
+    rm_metadata_pack(&meta, &page[RM_METADATA_OFFSET]);
     flash_load_page(channel, target, row, page.data());
     board.loaded[std::make_tuple(channel, target, row)] = page;
     board.loaded_pages++;
+}
+
+void sb_load_page(int channel, int target, int row, int stream, int sequence, int superblock, int strength,
+                  int write_count)
+{
+    sb_load_page_record(channel, target, row, stream, sequence, superblock, strength, write_count, RM_DATA_BYTES,
+                        0, RM_DATA_BYTES, 0);
 }
 
 // one command or address cycle, latched at the rising edge of WE#

@@ -3,6 +3,7 @@
 module tb_recorder;
 
   import link_partner_dpi::*;
+  import spinor_dpi::*;
 
   import "DPI-C" function void sb_init(input int corrupt);
   import "DPI-C" function void sb_stream(input int stream, input int file);
@@ -38,6 +39,10 @@ module tb_recorder;
   import "DPI-C" function void sb_load_page(input int channel, input int target, input int row, input int stream,
                                             input int page_sequence, input int superblock, input int strength,
                                             input int write_count);
+  import "DPI-C" function void sb_load_page_record(input int channel, input int target, input int row,
+                                                   input int stream, input int page_sequence, input int superblock,
+                                                   input int strength, input int write_count, input int valid_bytes,
+                                                   input int flags, input int stored_bytes, input int stored_flags);
   import "DPI-C" function longint flash_count(input int channel, input string name);
   import "DPI-C" function void flash_configure(input int channel, input string settings);
   import "DPI-C" function int flash_operation(input int channel, input int target);
@@ -50,6 +55,11 @@ module tb_recorder;
   localparam logic [15:0] GLOBAL_SCRATCH = 16'h000C;
   localparam logic [15:0] GLOBAL_RESET = 16'h0010;
   localparam logic [15:0] GLOBAL_STATUS = 16'h0014;
+  localparam logic [15:0] GLOBAL_BOOT = 16'h0018;
+  localparam logic [15:0] HOST_COMMAND = 16'h0020;
+  localparam logic [15:0] HOST_ARGUMENT = 16'h0024;
+  localparam logic [15:0] HOST_REPLY = 16'h0030;
+  localparam logic [15:0] HOST_RESULT = 16'h0034;
   localparam logic [15:0] PORT_BASE = 16'h0100;
   localparam logic [15:0] PORT_STATUS = 16'h00;
   localparam logic [15:0] PORT_CRC_ERRORS = 16'h20;
@@ -189,9 +199,18 @@ module tb_recorder;
   wire cfg_cs_n;
   wire cfg_mosi;
   wire cfg_reload_n;
-  logic cfg_miso = 1'b1;
+  wire cfg_miso;
 
-  recorder_top dut (.*);
+  // the golden image, whose BOOT bit 0 reads 0
+  recorder_top #(.PRIMARY(1'b0)) dut (.*);
+
+  // configuration flash, clocked from the USRMCLK cell, with its busy times at 1/100
+  wire cfg_sck = dut.processor.configuration_clock.MCLK;
+  spinor_pins #(.PROGRAM_NS(8_000), .SECTOR_NS(4_000_000), .SUBSECTOR_NS(600_000)) configuration_flash (
+    .cs_n(cfg_cs_n), .sck(cfg_sck), .mosi(cfg_mosi), .miso(cfg_miso));
+
+  int reloads = 0;
+  always @(posedge dut.cfg_reload) reloads++;
 
   // checks and figures
   string test_name = "smoke";
@@ -333,6 +352,40 @@ module tb_recorder;
   always @(posedge dut.host_valid) host_request_time = $realtime;
   always @(negedge dut.host_valid) host_done_time = $realtime;
 
+  // A placed host access parks the processor, the register bus's other
+  // master, between two of its accesses by holding its request low, so that
+  // the arbiter never delays the host. The request is forced to its driver's
+  // value before the release, because a released net keeps its forced value
+  // until the driver changes.
+  bit parked = 0;
+  int park_fault = 0;
+  int parked_accesses = 0;
+  int parked_grants = 0;
+
+  task automatic processor_park();
+    @(negedge dut.cpu_clk);
+    while (dut.fabric.arbiter.busy && dut.fabric.arbiter.owner)
+      @(negedge dut.cpu_clk);
+    // a bad input for the check below: the request is left alone
+    if (!park_fault)
+      force dut.cpu_valid = 1'b0;
+    parked = 1;
+    parked_accesses++;
+  endtask
+
+  task automatic processor_unpark();
+    @(negedge dut.cpu_clk);
+    parked = 0;
+    if (dut.processor.external_valid && !dut.processor.memory_address[28])
+      force dut.cpu_valid = 1'b1;
+    release dut.cpu_valid;
+  endtask
+
+  // the arbiter must never serve the processor while it is parked
+  always @(posedge dut.cpu_clk)
+    if (parked && dut.fabric.arbiter.busy && dut.fabric.arbiter.owner)
+      parked_grants++;
+
   // Register-controlled resets are driven at their synchronizer input, as the
   // RESET bit drives them. The input is forced to 1 and then to 0, and freed
   // only once it is 0 like the bit, because a release in Verilator 5.046
@@ -419,11 +472,42 @@ module tb_recorder;
       spi_bit(out[position], in[position], launch_last && position == 0);
   endtask
 
+  // One process drives the host port for every access. The simulator build
+  // copies a task's body into each place that calls it, so the SPI frame
+  // would otherwise be copied into every register access of the bench.
+  bit access_request = 0;
+  bit access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_wdata;
+  logic [31:0] access_rdata;
+  logic [7:0] access_status;
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic [7:0] status);
+    wait (!access_request);
+    access_write = write;
+    access_address = address;
+    access_wdata = wdata;
+    access_request = 1;
+    wait (!access_request);
+    rdata = access_rdata;
+    status = access_status;
+  endtask
+
+  initial
+    forever begin
+      wait (access_request);
+      spi_frame(access_write, access_address, access_wdata, access_rdata, access_status);
+      access_request = 0;
+    end
+
+  task automatic spi_frame(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                           output logic [31:0] rdata, output logic [7:0] status);
     logic [7:0] unused;
     bit launch;
     launch = launch_armed;
+    if (launch)
+      processor_park();
     spi_cs_n = 1'b0;
     #(SCK_HALF);
     spi_byte(write ? 8'h02 : 8'h03, unused, 0);
@@ -446,6 +530,8 @@ module tb_recorder;
         spi_byte(8'h00, rdata[8 * index +: 8], 0);
     #(SCK_HALF);
     spi_cs_n = 1'b1;
+    if (launch)
+      processor_unpark();
     #(4 * SCK_HALF);
     if (status != 8'h80 && status != 8'h81)
       $display("%0.3f us: host port returned status 0x%02x at 0x%04x", $realtime / 1000.0, status, address);
@@ -476,6 +562,140 @@ module tb_recorder;
 
   function automatic int handle_of(int port);
     return port == 0 ? partner0.handle : partner1.handle;
+  endfunction
+
+  // Host commands. With +program the processor runs a firmware image, and
+  // with +commands=firmware the file commands go to it through the HOST
+  // registers instead of to the file engine and playback registers.
+  localparam logic [7:0] COMMAND_RECORD = 8'h01;
+  localparam logic [7:0] COMMAND_CLOSE = 8'h02;
+  localparam logic [7:0] COMMAND_PLAY = 8'h03;
+  localparam logic [7:0] COMMAND_LIST = 8'h04;
+  localparam logic [7:0] COMMAND_DELETE = 8'h05;
+  localparam logic [7:0] COMMAND_FORMAT = 8'h06;
+  localparam logic [7:0] REPLY_DONE = 8'h00;
+  localparam logic [7:0] REPLY_UNKNOWN = 8'h01;
+  localparam logic [7:0] REPLY_BAD_ARGUMENT = 8'h02;
+  localparam logic [7:0] REPLY_REFUSED = 8'h03;
+
+  bit firmware_loaded = 0;
+  bit firmware_commands = 0;
+  int closed_pages [16] = '{default: -1};
+  int close_corrupt = 0;
+  int files_closed = 0;
+  // error-plan totals of the pages that the page search of CLOSE read
+  longint search_plan_bits = 0;
+  longint search_plan_uncorrectable = 0;
+  logic [7:0] host_sequence = 8'd0;
+  logic [31:0] host_arguments [2];
+  bit host_arguments_known = 0;
+  int host_commands_sent = 0;
+
+  // Every access of a command goes through one call of reg_access, because
+  // the simulator build copies a task's body into each place that calls it.
+  task automatic host_command(input logic [7:0] command, input logic [31:0] argument0, input logic [31:0] argument1,
+                              input int results, output logic [7:0] reply_code, output logic [31:0] result0,
+                              output logic [31:0] result1, output logic [31:0] result2);
+    logic [31:0] reply;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [15:0] address;
+    logic [7:0] status;
+    real deadline;
+    int step;
+    host_sequence++;
+    host_commands_sent++;
+    deadline = $realtime + timeout_us * 1000.0;
+    reply = '0;
+    result0 = '0;
+    result1 = '0;
+    result2 = '0;
+
+    // the arguments that changed, the command, HOST_REPLY until it answers, the results
+    step = argument0 == host_arguments[0] && host_arguments_known ? 1 : 0;
+    while (step < 4 + results) begin
+      if (step == 1 && argument1 == host_arguments[1] && host_arguments_known)
+        step = 2;
+      address = step < 2 ? HOST_ARGUMENT + 16'(4 * step) : step == 2 ? HOST_COMMAND :
+                step == 3 ? HOST_REPLY : HOST_RESULT + 16'(4 * (step - 4));
+      data = step == 0 ? argument0 : step == 1 ? argument1 : {16'd0, host_sequence, command};
+      reg_access(step < 3, address, data, value, status);
+      if (status != 8'h80) begin
+        bus_errors++;
+        check(0, $sformatf("host command access to 0x%04x ended with status 0x%02x", address, status));
+      end
+      case (step)
+        0: host_arguments[0] = argument0;
+        1: begin
+          host_arguments[1] = argument1;
+          host_arguments_known = 1;
+        end
+        3: reply = value;
+        4: result0 = value;
+        5: result1 = value;
+        6: result2 = value;
+        default: ;
+      endcase
+      if (step == 3 && reply[15:8] != host_sequence && $realtime < deadline)
+        #2000;
+      else
+        step++;
+    end
+    check(reply[15:8] == host_sequence, $sformatf("host command 0x%02x (sequence %0d) answered within %0.0f us",
+                                                 command, host_sequence, timeout_us));
+    reply_code = reply[15:8] == host_sequence ? reply[7:0] : 8'hFF;
+  endtask
+
+  // the firmware answers once it has restored the directory and entered its main loop
+  task automatic wait_firmware();
+    logic [7:0] reply;
+    logic [31:0] number;
+    logic [31:0] unused;
+    logic [31:0] value;
+    host_command(COMMAND_LIST, 0, 0, 1, reply, number, unused, unused);
+    figure("firmware in its main loop", $sformatf("%0.1f us", $realtime / 1000.0));
+    check(reply == REPLY_DONE && number == 32'hFFFF,
+          $sformatf("LIST of an empty directory replies 0x%02x with file 0x%04x", reply, number));
+    reg_read(GLOBAL_BOOT, value);
+    check(value[1:0] == 2'b00, $sformatf("BOOT reads 0x%08x in the golden image", value));
+  endtask
+
+  // directory as LIST reports it
+  int listed_files = 0;
+  bit listing_valid = 0;
+  int listed_number [128];
+  int listed_first [128];
+  int listed_superblocks [128];
+  bit listed_recording [128];
+
+  task automatic list_directory();
+    logic [7:0] reply;
+    logic [31:0] number;
+    logic [31:0] first;
+    logic [31:0] extent;
+    listed_files = 0;
+    number = '0;
+    while (number != 32'hFFFF && listed_files < 128) begin
+      host_command(COMMAND_LIST, 32'(listed_files), 0, 3, reply, number, first, extent);
+      check(reply == REPLY_DONE, $sformatf("LIST %0d replies 0x%02x", listed_files, reply));
+      if (reply != REPLY_DONE)
+        number = 32'hFFFF;
+      if (number != 32'hFFFF) begin
+        listed_number[listed_files] = int'(number);
+        listed_first[listed_files] = int'(first);
+        listed_superblocks[listed_files] = int'(extent[15:0]);
+        listed_recording[listed_files] = extent[31];
+        listed_files++;
+      end
+    end
+    listing_valid = 1;
+  endtask
+
+  function automatic int listed_index(int file);
+    for (int index = 0; index < listed_files; index++)
+      if (listed_number[index] == file)
+        return index;
+    return -1;
   endfunction
 
   // stream setup
@@ -536,6 +756,10 @@ module tb_recorder;
     reg_read(GLOBAL_STATUS, value);
     check(value[5:4] == 2'b11, $sformatf("both ports up in STATUS 0x%08x", value));
     figure("links up", $sformatf("%0.1f us", $realtime / 1000.0));
+
+    if (firmware_loaded)
+      wait_firmware();
+    check(firmware_loaded || !firmware_commands, "+commands=firmware needs a firmware image (+program)");
   endtask
 
   task automatic configure_streams();
@@ -546,10 +770,14 @@ module tb_recorder;
     for (int stream = 0; stream < 16; stream++)
       if (streams[stream]) begin
         // a dropped stream is recorded by the link and its pages are discarded by the file engine
-        reg_write(FILE_STREAM + 16'(4 * stream), {16'(file_of(stream)), 15'd0, stream != dropped_stream});
+        if (firmware_commands)
+          record_file(stream);
+        else
+          reg_write(FILE_STREAM + 16'(4 * stream), {16'(file_of(stream)), 15'd0, stream != dropped_stream});
         sb_stream(stream, file_of(stream));
       end
-    reg_write(FILE_CONTROL, 1);
+    if (!firmware_commands)
+      reg_write(FILE_CONTROL, 1);
     reg_read(FILE_CONTROL, value);
     check(value[0], "recording enabled");
   endtask
@@ -584,9 +812,69 @@ module tb_recorder;
   endtask
 
   task automatic close_streams(bit [15:0] mask);
+    int closed;
+    int counted;
+    real started;
+    closed = 0;
+    counted = 0;
+    started = $realtime;
     for (int stream = 0; stream < 16; stream++)
-      if (mask[stream])
-        reg_write(FILE_CLOSE, 32'(stream));
+      if (mask[stream]) begin
+        if (!firmware_commands) begin
+          reg_write(FILE_CLOSE, 32'(stream));
+        end else if (stream != dropped_stream) begin
+          close_file(stream);
+          closed++;
+          counted += closed_pages[stream] == expected_pages(stream);
+        end
+      end
+    if (firmware_commands)
+      figure("files closed by CLOSE, page counts equal to the acknowledged words",
+             $sformatf("%0d of %0d in %0.1f us", counted, closed, ($realtime - started) / 1000.0));
+  endtask
+
+  // RECORD and CLOSE. The page count that CLOSE reports must cover the words
+  // that the partner saw acknowledged.
+  function automatic int expected_pages(int stream);
+    return int'((partner_vc_count(handle_of(stream / 8), stream % 8, "words_acknowledged") + 1023) / 1024);
+  endfunction
+
+  task automatic record_file(int stream);
+    logic [7:0] reply;
+    logic [31:0] unused;
+    // a dropped stream is left out, so its record bit stays clear
+    if (stream == dropped_stream)
+      return;
+    host_command(COMMAND_RECORD, 32'(stream), 32'(file_of(stream)), 0, reply, unused, unused, unused);
+    check(reply == REPLY_DONE, $sformatf("RECORD of stream %0d into file 0x%04x replies 0x%02x", stream,
+                                         file_of(stream), reply));
+    listing_valid = 0;
+  endtask
+
+  task automatic close_file(int stream);
+    logic [7:0] reply;
+    logic [31:0] pages;
+    logic [31:0] unused;
+    longint reads;
+    longint bits;
+    longint correctable;
+    longint uncorrectable;
+    longint bits_before;
+    longint uncorrectable_before;
+    int expected;
+    sb_plan_totals(reads, bits_before, correctable, uncorrectable_before);
+    host_command(COMMAND_CLOSE, 32'(stream), 0, 1, reply, pages, unused, unused);
+    sb_plan_totals(reads, bits, correctable, uncorrectable);
+    search_plan_bits += bits - bits_before;
+    search_plan_uncorrectable += uncorrectable - uncorrectable_before;
+    check(reply == REPLY_DONE, $sformatf("CLOSE of stream %0d replies 0x%02x", stream, reply));
+    closed_pages[stream] = int'(pages);
+    // a bad input for the fault check: one page more is expected of the first file closed
+    expected = expected_pages(stream) + (close_corrupt && files_closed == 0 ? 1 : 0);
+    files_closed++;
+    check(int'(pages) == expected, $sformatf("CLOSE of stream %0d reports %0d pages, %0d expected", stream,
+                                             int'(pages), expected));
+    listing_valid = 0;
   endtask
 
   task automatic drain_queues(real limit_us);
@@ -666,6 +954,24 @@ module tb_recorder;
            $sformatf("%0d, %0d, %0d", flash_count(-1, "sectors_read"), flash_count(-1, "sectors_correctable"),
                      flash_count(-1, "sectors_uncorrectable")));
     figure("simulated time", $sformatf("%0.1f us", $realtime / 1000.0));
+
+    // the firmware still serves commands, and the configuration flash saw no error
+    if (firmware_loaded) begin
+      logic [7:0] reply;
+      logic [31:0] number;
+      logic [31:0] unused;
+      host_command(COMMAND_LIST, 32'hFFFF, 0, 1, reply, number, unused, unused);
+      check(reply == REPLY_DONE && number == 32'hFFFF, "the firmware answers at the end of the test");
+      figure("host commands", $sformatf("%0d", host_commands_sent));
+    end
+    check(spinor_errors(configuration_flash.model) == 0,
+          $sformatf("configuration flash logged %0d errors", spinor_errors(configuration_flash.model)));
+    for (int index = 0; index < spinor_errors(configuration_flash.model) && index < 10; index++)
+      $display("configuration flash: %s", spinor_error(configuration_flash.model, index));
+    check(reloads == 0, $sformatf("%0d configuration reloads", reloads));
+    if (parked_accesses > 0)
+      figure("placed accesses with the processor parked", $sformatf("%0d", parked_accesses));
+    check(parked_grants == 0, $sformatf("the arbiter served the parked processor in %0d cycles", parked_grants));
 
     $display("%0d passed, %0d failed", passed, failed);
     $display("test %s: %s", test_name, failed == 0 ? "PASS" : "FAIL");
@@ -780,9 +1086,65 @@ module tb_recorder;
         if (count > 24)
           partner_check_skip(handle, vc, page * 1024 + sector * 256, 256);
       end
-    reg_write(PLAYBACK_CONTROL, 1);
-    for (int index = 0; sb_file_extent(stream, index, superblock, first_page, pages) != 0; index++)
-      queue_extent(superblock, first_page, pages, port, vc);
+    if (firmware_commands) begin
+      play_by_command(stream, port, vc);
+    end else begin
+      reg_write(PLAYBACK_CONTROL, 1);
+      for (int index = 0; sb_file_extent(stream, index, superblock, first_page, pages) != 0; index++)
+        queue_extent(superblock, first_page, pages, port, vc);
+    end
+  endtask
+
+  // The firmware pushes the extents of a PLAY. Its directory must agree with
+  // the pages that the scoreboard found in flash, and a play that is still
+  // pushing the extents of the file before refuses the next one.
+  task automatic play_by_command(int stream, int port, int vc);
+    logic [7:0] reply;
+    logic [31:0] extents;
+    logic [31:0] unused;
+    real deadline;
+    int index;
+    int superblock;
+    int first_page;
+    int pages;
+    int first_superblock;
+    int expected_extents;
+    int expected_pages;
+    if (!listing_valid)
+      list_directory();
+    index = listed_index(file_of(stream));
+    first_superblock = -1;
+    expected_extents = 0;
+    expected_pages = 0;
+    while (sb_file_extent(stream, expected_extents, superblock, first_page, pages) != 0) begin
+      if (expected_extents == 0)
+        first_superblock = superblock;
+      expected_extents++;
+      expected_pages += pages;
+    end
+    check(index >= 0, $sformatf("LIST shows file 0x%04x", file_of(stream)));
+    if (index >= 0)
+      check(listed_first[index] == first_superblock && listed_superblocks[index] == expected_extents &&
+            !listed_recording[index],
+            $sformatf("LIST shows file 0x%04x closed from superblock %0d with %0d superblocks (%0d with %0d in flash)",
+                      file_of(stream), listed_first[index], listed_superblocks[index], first_superblock,
+                      expected_extents));
+    check(closed_pages[stream] == expected_pages, $sformatf("stream %0d: CLOSE reported %0d pages, %0d in flash",
+                                                            stream, closed_pages[stream], expected_pages));
+
+    deadline = $realtime + timeout_us * 1000.0;
+    reply = REPLY_REFUSED;
+    while (reply == REPLY_REFUSED && $realtime < deadline) begin
+      host_command(COMMAND_PLAY, 32'(file_of(stream)), {25'd0, 3'(vc), 3'd0, 1'(port)}, 1, reply, extents, unused,
+                   unused);
+      if (reply == REPLY_REFUSED)
+        #20000;
+    end
+    check(reply == REPLY_DONE, $sformatf("PLAY of file 0x%04x replies 0x%02x", file_of(stream), reply));
+    check(int'(extents) == expected_extents, $sformatf("PLAY of file 0x%04x queues %0d extents, %0d expected",
+                                                       file_of(stream), extents, expected_extents));
+    extents_pushed += int'(extents);
+    pages_pushed += closed_pages[stream];
   endtask
 
   int extents_pushed = 0;
@@ -834,7 +1196,16 @@ module tb_recorder;
   // the factory mark of pages 0 and 1 of every listed block on every die
   task automatic factory_scan(int first_block, int blocks, output int marked);
     logic [31:0] value;
+    logic [31:0] unused;
+    logic [7:0] reply;
     real deadline;
+    if (firmware_commands) begin
+      // FORMAT of a range that does not start at block 0 adds to the tables
+      host_command(COMMAND_FORMAT, {4'd0, 12'(blocks), 4'd0, 12'(first_block)}, 0, 1, reply, value, unused, unused);
+      check(reply == REPLY_DONE, $sformatf("FORMAT replies 0x%02x", reply));
+      marked = int'(value);
+      return;
+    end
     reg_write(FILE_SCAN_BLOCKS, {4'd0, 12'(blocks), 4'd0, 12'(first_block)});
     reg_write(FILE_SCAN_START, 1);
     deadline = $realtime + timeout_us * 1000.0;
@@ -861,8 +1232,10 @@ module tb_recorder;
     figure("planned reads, bits corrected, sectors correctable and past the limit",
            $sformatf("%0d, %0d, %0d, %0d", reads, bits, correctable_sectors, uncorrectable_sectors));
     figure("decoder BITS_CORRECTED, SECTORS_UNCORRECTABLE", $sformatf("%0d, %0d", corrected, uncorrectable));
-    check(longint'(corrected) - corrected_before == bits, "decoder bits corrected equal the planned ones");
-    check(longint'(uncorrectable) - uncorrectable_before == uncorrectable_sectors,
+    // the page search of CLOSE reads planned pages before the decoder counters are first read
+    check(longint'(corrected) - corrected_before == bits - search_plan_bits,
+          "decoder bits corrected equal the planned ones");
+    check(longint'(uncorrectable) - uncorrectable_before == uncorrectable_sectors - search_plan_uncorrectable,
           "decoder sectors past the limit equal the planned ones");
     check(flash_count(-1, "sectors_uncorrectable") == uncorrectable_sectors,
           "the flash model's sectors past the limit equal the planned ones");
@@ -909,6 +1282,24 @@ module tb_recorder;
     end
   endtask
 
+  // the file engine erases ahead once recording is enabled, 16 superblocks on every die
+  task automatic wait_erased_ahead(longint erases, real limit_us);
+    real deadline;
+    bit busy;
+    deadline = $realtime + limit_us * 1000.0;
+    busy = 1;
+    while ((flash_count(-1, "erases") < erases || busy) && $realtime < deadline) begin
+      #10000;
+      busy = 0;
+      for (int channel = 0; channel < 8; channel++)
+        for (int target = 0; target < 4; target++)
+          if (flash_operation(channel, target) != 0) busy = 1;
+    end
+    figure("erases ahead before the streams start", $sformatf("%0d, done at %0.1f us", flash_count(-1, "erases"),
+                                                              $realtime / 1000.0));
+    check(flash_count(-1, "erases") >= erases && !busy, $sformatf("%0d erases ahead within %0.0f us", erases, limit_us));
+  endtask
+
   task automatic test_aligned16();
     logic [31:0] peak;
     real finished;
@@ -918,7 +1309,12 @@ module tb_recorder;
     words_per_stream = 4096;
     void'($value$plusargs("words=%d", words_per_stream));
     streams = 16'hFFFF;
-    start_recording();
+    if ($test$plusargs("erase_ahead_wait")) begin
+      configure_streams();
+      wait_erased_ahead(16 * 32, timeout_us);
+      start_sources(2000.0);
+    end else
+      start_recording();
     wait_sources(timeout_us);
     finished = $realtime;
     close_and_drain(timeout_us);
@@ -1431,8 +1827,9 @@ module tb_recorder;
            $sformatf("%0d, %0d, %0d, %0d, %0d", sent, words, lost, unreadable, done));
     check(sent == pages_pushed, $sformatf("PAGES_SENT %0d against %0d pages pushed", sent, pages_pushed));
     check(words == words_expected, $sformatf("WORDS_SENT %0d against %0d words played", words, words_expected));
-    check(longint'(lost) == sectors_lost_expected, $sformatf("SECTORS_LOST %0d against %0d", lost,
-                                                             sectors_lost_expected));
+    // sectors past the limit that the page search of CLOSE read are in the plan's totals, not in playback's
+    check(longint'(lost) == sectors_lost_expected - search_plan_uncorrectable,
+          $sformatf("SECTORS_LOST %0d against %0d", lost, sectors_lost_expected - search_plan_uncorrectable));
     check(unreadable == 0 && erased == 0, "no page unreadable and no extent ended by an erased page");
     check(done == extents_pushed, $sformatf("EXTENTS_DONE %0d against %0d extents pushed", done, extents_pushed));
   endtask
@@ -1573,6 +1970,7 @@ module tb_recorder;
   int flow_decodes = 0;
   longint flow_cycles = 0;
   longint flow_cycles_decoders_full = 0;
+
   // The steps of a read by slot: slot taken, READ issued to the channel and
   // accepted, read complete, decoder request and result.
   real read_step [64][6];
@@ -1793,6 +2191,87 @@ module tb_recorder;
           $sformatf("scrub corrected %0d bits in %0d pages of %0d bits each", scrub_bits, scrub_pages, 4 * errors));
     reg_read(SCRUB_RELOCATIONS, value);
     check(value == 0, $sformatf("scrub relocated %0d blocks", value));
+  endtask
+
+  // A file of eight pages with sector 3 past the limit on page 3 and on page
+  // 7, its last. Each of the two records is stored with other valid bytes
+  // than it was encoded with, as flips in the record leave it: page 3 reads
+  // 1,000 bytes for 4,096 and page 7 reads 1,912 for 1,904 with the
+  // last-page flag. Page 3 must be sent whole and page 7 not at all.
+  task automatic test_metadata_lost();
+    logic [31:0] sent;
+    logic [31:0] words;
+    logic [31:0] lost;
+    logic [31:0] unreadable;
+    logic [31:0] erased;
+    logic [31:0] done;
+    int superblock;
+    int source;
+    int pages;
+    int vc;
+    int die;
+    logic [31:0] status;
+    real deadline;
+    longint delivered;
+    longint skipped;
+    superblock = 3000;
+    source = 16;
+    pages = 8;
+    vc = 2;
+    for (int page = 0; page < pages; page++) begin
+      die = page % 32;
+      if (page == 3)
+        sb_load_page_record(die % 8, die / 8, superblock * 64 + page / 32, source, page, superblock, 8'h18,
+                            32'h4000_0000 + page, 4096, 0, 1000, 0);
+      else if (page == pages - 1)
+        sb_load_page_record(die % 8, die / 8, superblock * 64 + page / 32, source, page, superblock, 8'h18,
+                            32'h4000_0000 + page, 1904, 1, 1912, 1);
+      else
+        sb_load_page(die % 8, die / 8, superblock * 64 + page / 32, source, page, superblock, 8'h18,
+                     32'h4000_0000 + page);
+    end
+    sb_inject(3, 0, superblock * 64, 3, 25);
+    sb_inject(pages - 1, 0, superblock * 64, 3, 25);
+
+    // played while the streams record
+    streams = 16'hFFFF;
+    start_recording();
+    partner_drain(partner0.handle, vc, 1, 0.0);
+    partner_check(partner0.handle, vc, 1, source, 0);
+    partner_check_skip(partner0.handle, vc, 3 * 1024 + 768, 256);
+    reg_write(PLAYBACK_CONTROL, 1);
+    queue_extent(superblock, 0, pages, 0, vc);
+    wait_played(source, 0, vc, longint'(pages - 1) * 1024, timeout_us);
+
+    // the last page's result can come after the other pages are sent
+    deadline = $realtime + timeout_us * 1000.0;
+    status = 32'h1;
+    while (status[0] && $realtime < deadline) begin
+      #5000;
+      reg_read(PLAYBACK_STATUS, status);
+    end
+    check(!status[0], $sformatf("playback idle within %0.0f us (STATUS 0x%08x)", timeout_us, status));
+    #20000;
+    delivered = partner_vc_count(partner0.handle, vc, "words_delivered");
+    skipped = partner_vc_count(partner0.handle, vc, "words_skipped");
+    check(delivered == longint'(pages - 1) * 1024, $sformatf("%0d words received once playback was idle, %0d expected",
+                                                            delivered, (pages - 1) * 1024));
+    check(skipped == 256, $sformatf("%0d words of sector 3 of page 3 not compared, 256 expected", skipped));
+
+    reg_read(PLAYBACK_PAGES_SENT, sent);
+    reg_read(PLAYBACK_WORDS_SENT, words);
+    reg_read(PLAYBACK_SECTORS_LOST, lost);
+    reg_read(PLAYBACK_PAGES_UNREADABLE, unreadable);
+    reg_read(PLAYBACK_EXTENTS_ENDED_ERASED, erased);
+    reg_read(PLAYBACK_EXTENTS_DONE, done);
+    figure("playback PAGES_SENT, WORDS_SENT, SECTORS_LOST, PAGES_UNREADABLE, EXTENTS_DONE",
+           $sformatf("%0d, %0d, %0d, %0d, %0d", sent, words, lost, unreadable, done));
+    check(sent == 32'(pages - 1) && words == 32'((pages - 1) * 1024),
+          "every page but the last sent whole, and no word of the last");
+    check(lost == 1 && unreadable == 1, "SECTORS_LOST counts sector 3 of page 3 and PAGES_UNREADABLE page 7");
+    check(erased == 0 && done == 1, "the extent ends at its last page");
+    finish_recording(timeout_us);
+    check(sb_loaded_changed() == 0, $sformatf("%0d loaded pages changed in flash", sb_loaded_changed()));
   endtask
 
   // Restarts of playback after a port reset, and those inside a page, whose
@@ -2041,6 +2520,9 @@ module tb_recorder;
     stream_words[0] = 4096;
     start_recording();
     finish_recording(timeout_us);
+    // The file ends on a page boundary, so the close finds an empty page and the
+    // superblock stays open, which a relocation refuses, until STREAM is written.
+    reg_write(FILE_STREAM, {16'(file_of(0)), 15'd0, 1'b1});
     check(sb_file_extent(0, 0, superblock, first_page, pages) != 0, "stream 0 has a superblock");
     check(sb_page_location(0, 0, channel, target, row) != 0, "stream 0 page 0 is in flash");
     die = channel + 8 * target;
@@ -2111,17 +2593,82 @@ module tb_recorder;
     check_playback_counters(0, words_played(streams));
   endtask
 
+  // Two files recorded through RECORD and CLOSE and listed, one played back
+  // through PLAY, the other deleted, and the directory listed again.
+  task automatic test_host_commands();
+    logic [7:0] reply;
+    logic [31:0] unused;
+    int kept;
+    int deleted;
+    int index;
+    int superblock;
+    int first_page;
+    int pages;
+    int extents;
+    kept = 2;
+    deleted = 11;
+    check(firmware_loaded, "host_commands needs a firmware image (+program)");
+    streams = (16'(1) << kept) | (16'(1) << deleted);
+    start_recording();
+    finish_recording(timeout_us);
+
+    list_directory();
+    figure("files listed after recording", $sformatf("%0d", listed_files));
+    check(listed_files == 2, $sformatf("LIST shows %0d files, 2 recorded", listed_files));
+    index = listed_index(file_of(deleted));
+    extents = 0;
+    while (sb_file_extent(deleted, extents, superblock, first_page, pages) != 0)
+      extents++;
+    check(index >= 0 && !listed_recording[index] && listed_superblocks[index] == extents,
+          $sformatf("LIST shows file 0x%04x closed with %0d superblocks", file_of(deleted), extents));
+
+    // refusals
+    host_command(COMMAND_RECORD, 32'(kept), 32'(file_of(kept)), 0, reply, unused, unused, unused);
+    check(reply == REPLY_BAD_ARGUMENT, $sformatf("RECORD into a closed file replies 0x%02x", reply));
+    host_command(COMMAND_CLOSE, 32'(kept), 0, 0, reply, unused, unused, unused);
+    check(reply == REPLY_BAD_ARGUMENT, $sformatf("CLOSE of a stream that does not record replies 0x%02x", reply));
+    host_command(8'h00, 0, 0, 0, reply, unused, unused, unused);
+    check(reply == REPLY_UNKNOWN, $sformatf("command 0 replies 0x%02x", reply));
+
+    play_file(kept, play_port(kept), play_vc(kept), played_words[kept]);
+    wait_played(kept, play_port(kept), play_vc(kept), played_words[kept], timeout_us);
+    check_playback_counters(0, played_words[kept]);
+
+    host_command(COMMAND_DELETE, 32'(file_of(deleted)), 0, 0, reply, unused, unused, unused);
+    check(reply == REPLY_DONE, $sformatf("DELETE of file 0x%04x replies 0x%02x", file_of(deleted), reply));
+    host_command(COMMAND_DELETE, 32'(file_of(deleted)), 0, 0, reply, unused, unused, unused);
+    check(reply == REPLY_BAD_ARGUMENT, $sformatf("a second DELETE replies 0x%02x", reply));
+    host_command(COMMAND_PLAY, 32'(file_of(deleted)), 0, 0, reply, unused, unused, unused);
+    check(reply == REPLY_BAD_ARGUMENT, $sformatf("PLAY of the deleted file replies 0x%02x", reply));
+    list_directory();
+    figure("files listed after the delete", $sformatf("%0d", listed_files));
+    check(listed_files == 1 && listed_number[0] == file_of(kept),
+          $sformatf("LIST shows %0d files, the first 0x%04x", listed_files, listed_number[0]));
+  endtask
+
   initial begin
     int corrupt;
+    string commands;
     corrupt = 0;
+    commands = "registers";
+    firmware_loaded = $test$plusargs("program");
+    void'($value$plusargs("commands=%s", commands));
+    firmware_commands = commands == "firmware";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("words=%d", words_per_stream));
     void'($value$plusargs("sb_corrupt=%d", corrupt));
     void'($value$plusargs("drop_stream=%d", dropped_stream));
     void'($value$plusargs("play_corrupt=%d", play_corrupt));
+    void'($value$plusargs("close_corrupt=%d", close_corrupt));
+    void'($value$plusargs("park_fault=%d", park_fault));
     sb_init(corrupt);
     $display("test %s", test_name);
+    if (test_name == "host_commands")
+      firmware_commands = 1;
+    check(commands == "firmware" || commands == "registers", {"+commands=", commands, " is neither registers nor firmware"});
+    $display("firmware %s, file commands through the %s", firmware_loaded ? string'("loaded") : string'("not loaded"),
+             firmware_commands ? string'("firmware") : string'("registers"));
 
     bring_up();
     if (test_name == "smoke")
@@ -2154,6 +2701,8 @@ module tb_recorder;
       test_bit_errors();
     else if (test_name == "three_flows")
       test_three_flows();
+    else if (test_name == "metadata_lost")
+      test_metadata_lost();
     else if (test_name == "playback_port_reset")
       test_playback_port_reset();
     else if (test_name == "ecc_reset_decoding")
@@ -2164,6 +2713,8 @@ module tb_recorder;
       test_relocate_lost();
     else if (test_name == "bad_blocks")
       test_bad_blocks();
+    else if (test_name == "host_commands")
+      test_host_commands();
     else
       check(0, {"unknown test ", test_name});
     finish_test();

@@ -5,8 +5,8 @@ TB    := standins.sv tb_file_engine.sv
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style \
           --top-module tb_file_engine -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
-# the two builds run side by side, two jobs in all
-MAKEFLAGS += -j2
+# the three builds run side by side, three jobs in all
+MAKEFLAGS += -j3
 
 .PHONY: test fault build clean
 
@@ -22,11 +22,16 @@ fault: build
 	    echo "fault: placement failed with the planted fault, as it must"; \
 	fi
 
-build: $(BUILD)/suspend0/Vtb $(BUILD)/suspend1/Vtb
+build: $(BUILD)/suspend0/Vtb $(BUILD)/suspend1/Vtb $(BUILD)/ahead/Vtb
 
 $(BUILD)/suspend%/Vtb: $(TB) tests.svh $(RTL)
 	mkdir -p $(BUILD)/suspend$*
 	verilator $(VFLAGS) -GERASE_SUSPEND=$* --Mdir $(BUILD)/suspend$* -o Vtb $(TB) $(RTL)
+
+# the top level's parameters
+$(BUILD)/ahead/Vtb: $(TB) tests.svh $(RTL)
+	mkdir -p $(BUILD)/ahead
+	verilator $(VFLAGS) -GERASE_SUSPEND=1 -GERASE_AHEAD=16 --Mdir $(BUILD)/ahead -o Vtb $(TB) $(RTL)
 
 clean:
 	rm -rf $(BUILD)

@@ -4,6 +4,7 @@ module tb_file_engine;
   import standins::*;
 
   parameter ERASE_SUSPEND = 0;
+  parameter ERASE_AHEAD = 0;
 
   localparam int BASE = 'h2000;
   localparam int CONTROL = 'h00;
@@ -101,7 +102,7 @@ module tb_file_engine;
   wire        rl_done_valid;
   wire [1:0]  rl_done_status;
 
-  file_engine #(.ERASE_SUSPEND(ERASE_SUSPEND)) dut (.*);
+  file_engine #(.ERASE_SUSPEND(ERASE_SUSPEND), .ERASE_AHEAD(ERASE_AHEAD)) dut (.*);
 
   SlotPool pool = new();
   ChannelSet chans = new();
@@ -146,6 +147,11 @@ module tb_file_engine;
   int sb_file[int];
   bit [31:0] sb_used[int];
   int erase_passes_of_block[int];
+
+  // erases ahead: superblocks whose block of a die is erased and not yet programmed
+  bit ahead_erased[DIES][int];
+  int ahead_pending[DIES] = '{default: -1};
+  int ahead_erases, ahead_failures, ahead_first_pages, queued_erases;
 
   int rm_sb[DIES][64];
   int rm_from[DIES][64];
@@ -278,6 +284,36 @@ module tb_file_engine;
     return best;
   endfunction
 
+  // superblock whose page 0 on the die lives in the block, -1 when none
+  function automatic int superblock_of_block(int die, int block);
+    int sb = block;
+    if (block >= 4032) begin
+      sb = rm_count[die] > block - 4032 ? rm_sb[die][block - 4032] : -1;
+      if (sb >= 0 && rm_from[die][block - 4032] != 0) sb = -1;
+    end
+    if (sb < 4 || sb > 4031 || remap_block(sb, die, 0) != block) return -1;
+    return sb;
+  endfunction
+
+  // an erase with no queued page in its block is an erase ahead of a superblock not yet in use
+  function automatic void check_ahead_erase(int die, int block);
+    int sb = superblock_of_block(die, block);
+    ahead_erases++;
+    ahead_pending[die] = sb;
+    if (sb < 0) begin
+      error($sformatf("erase ahead of die %0d block %0d, which is page 0 of no data superblock", die, block));
+      return;
+    end
+    if (sb > m_next_sb + ERASE_AHEAD)
+      error($sformatf("erase ahead of superblock %0d on die %0d with NEXT_SUPERBLOCK at %0d", sb, die, m_next_sb));
+    if (ahead_erased[die].exists(sb))
+      error($sformatf("second erase ahead of superblock %0d on die %0d", sb, die));
+    foreach (pages[i])
+      if (!pages[i].dropped && pages[i].done && pages[i].sb == sb && pages[i].die == die)
+        error($sformatf("erase ahead of die %0d block %0d, which holds stream %0d seq %0d", die, block,
+                        pages[i].stream, pages[i].seq));
+  endfunction
+
   function automatic void channel_event(int kind, int die, int operation, int row, int slot, int status);
     int index;
     int block = row >> 6;
@@ -303,8 +339,17 @@ module tb_file_engine;
           if (pool.spare[slot][w] != pages[index].word[w])
             error($sformatf("slot %0d spare word %0d changed before its program", slot, 28 + w));
       end
-      if (operation == OP_ERASE && head_of_block(die, block) < 0)
-        error($sformatf("erase of die %0d block %0d with no queued page in it", die, block));
+      if (operation == OP_ERASE) begin
+        ahead_pending[die] = -1;
+        if (head_of_block(die, block) >= 0) queued_erases++;
+        else if (ERASE_AHEAD == 0) error($sformatf("erase of die %0d block %0d with no queued page in it", die, block));
+        else check_ahead_erase(die, block);
+      end
+      if (operation == OP_PROGRAM && ERASE_AHEAD != 0 && index >= 0 && pages[index].n / 32 == 0 &&
+          ahead_erased[die].exists(pages[index].sb)) begin
+        ahead_erased[die].delete(pages[index].sb);
+        ahead_first_pages++;
+      end
       if ((operation == OP_SUSPEND || operation == OP_RESUME) && (row != 0 || slot != 0))
         error($sformatf("op %0d with row %0d slot %0d", operation, row, slot));
       return;
@@ -326,15 +371,19 @@ module tb_file_engine;
       end
     end
     if (operation == OP_ERASE) begin
+      index = head_of_block(die, block);
       if (status == 0) begin
         if (!erase_passes_of_block.exists(block)) erase_passes_of_block[block] = 0;
         erase_passes_of_block[block]++;
+        if (ahead_pending[die] >= 0) ahead_erased[die][ahead_pending[die]] = 1;
       end
       if (status == 1 || status == 2) begin
         m_erase_failures++;
-        index = head_of_block(die, block);
-        if (index < 0) error($sformatf("failed erase of die %0d block %0d has no queued page", die, block));
-        else remap_add(die, pages[index].sb, pages[index].n / 32);
+        if (ahead_pending[die] >= 0) begin
+          ahead_failures++;
+          remap_add(die, ahead_pending[die], 0);
+        end else if (index >= 0) remap_add(die, pages[index].sb, pages[index].n / 32);
+        else error($sformatf("failed erase of die %0d block %0d has no queued page", die, block));
       end
     end
   endfunction

@@ -452,6 +452,224 @@
     summary();
   endtask
 
+  // every die erased ahead up to the superblocks listed, and quiet
+  task automatic wait_ahead(int first, int last, longint limit);
+    longint start = cycle;
+    bit done = 0;
+    while (!done && cycle - start < limit) begin
+      repeat (256) @(posedge clk);
+      done = chans.idle_all();
+      for (int d = 0; d < DIES && done; d++)
+        for (int sb = first; sb <= last && done; sb++)
+          if (!ahead_erased[d].exists(sb)) done = 0;
+    end
+    if (!done) error($sformatf("superblocks %0d to %0d not erased ahead on every die within %0d cycles", first, last, limit));
+  endtask
+
+  function automatic void expect_ahead(int first, int last, string when);
+    for (int d = 0; d < DIES; d++) begin
+      int extra = 0;
+      for (int sb = first; sb <= last; sb++)
+        if (!ahead_erased[d].exists(sb)) error($sformatf("%s: superblock %0d not erased ahead on die %0d", when, sb, d));
+      foreach (ahead_erased[d][sb]) if (sb < first || sb > last) extra++;
+      if (extra != 0) error($sformatf("%s: die %0d has %0d erased superblocks outside %0d to %0d", when, d, extra, first, last));
+    end
+  endfunction
+
+  function automatic void forget_ahead();
+    for (int d = 0; d < DIES; d++) ahead_erased[d].delete();
+  endfunction
+
+  function automatic longint worst_first_page(int from);
+    longint worst = 0;
+    for (int i = from; i < pages.size(); i++)
+      if (!pages[i].dropped && pages[i].n < 32 && pages[i].done_at - pages[i].taken_at > worst)
+        worst = pages[i].done_at - pages[i].taken_at;
+    return worst;
+  endfunction
+
+  function automatic bit erase_under_way();
+    for (int d = 0; d < DIES; d++) if (chans.op[d] == OP_ERASE && !chans.finished[d]) return 1;
+    return 0;
+  endfunction
+
+  // 16 aligned streams whose first blocks were erased ahead, then the next round erased while they record
+  task automatic test_erase_ahead();
+    longint worst;
+    int passes;
+    repeat (20000) @(posedge clk);
+    if (chans.erase_passes != 0) error($sformatf("%0d erases with CONTROL bit 0 clear", chans.erase_passes));
+    reg_write(CONTROL, 1);
+    for (int s = 0; s < STREAMS; s++) record(s, 'hC00 + s);
+    wait_ahead(4, 4 + ERASE_AHEAD - 1, 2000000);
+    repeat (20000) @(posedge clk);
+    expect_ahead(4, 4 + ERASE_AHEAD - 1, "before recording");
+    passes = chans.erase_passes;
+    if (passes != ERASE_AHEAD * DIES) error($sformatf("%0d erases before recording, expected %0d", passes, ERASE_AHEAD * DIES));
+
+    for (int s = 0; s < STREAMS; s++) begin
+      pool.to_send[s] = 60;
+      pool.interval[s] = 3500;
+      pool.next_fill[s] = cycle + 100;
+    end
+    drain(3000000);
+    wait_ahead(4 + STREAMS, 4 + STREAMS + ERASE_AHEAD - 1, 2000000);
+    check_end();
+    worst = worst_first_page(0);
+    $display("first pages: %0d programmed into blocks erased ahead, %0d erases of queued pages, worst wait %0d cycles",
+             ahead_first_pages, queued_erases, worst);
+    $display("%0d erases ahead, %0d suspends, %0d programs in a suspend, stream stall cycles %0d",
+             ahead_erases, chans.suspends, chans.programs_in_suspend, pool.stalled_cycles);
+    if (ahead_first_pages != STREAMS * DIES) error($sformatf("%0d first pages found their block erased ahead, expected %0d",
+                                                             ahead_first_pages, STREAMS * DIES));
+    if (queued_erases != 0) error($sformatf("%0d pages waited for an erase of their own block", queued_erases));
+    if (pool.stalled_cycles != 0) error($sformatf("streams stalled for %0d cycles", pool.stalled_cycles));
+    // 16 superblocks were opened, so the dies erase the next 16 meanwhile
+    expect_ahead(4 + STREAMS, 4 + STREAMS + ERASE_AHEAD - 1, "after recording");
+    if (chans.erase_passes != passes + ERASE_AHEAD * DIES)
+      error($sformatf("%0d erases after recording, expected %0d", chans.erase_passes, passes + ERASE_AHEAD * DIES));
+    if (ERASE_SUSPEND && (chans.programs_in_suspend == 0 || chans.resumes == 0))
+      error("no program ran during a suspended erase ahead");
+    summary();
+  endtask
+
+  // grown bad blocks found ahead, a program failure in a block erased ahead, and the tables and NEXT_SUPERBLOCK
+  // writes that make the engine forget what it erased
+  task automatic test_erase_ahead_failure();
+    int earlier;
+    chans.erase_result[row_key(6, 7, 0)] = 1;
+    chans.erase_result[row_key(20, 4, 0)] = 2;
+    chans.erase_result[row_key(20, 4032, 0)] = 1;
+    chans.program_result[row_key(11, 5, 0)] = 1;
+    reg_write(CONTROL, 1);
+    for (int s = 0; s < 4; s++) record(s, 'hD00 + s);
+    wait_ahead(4, 4 + ERASE_AHEAD - 1, 2000000);
+    if (ahead_failures != 3) error($sformatf("%0d erases ahead failed, 3 planted", ahead_failures));
+    if (rm_count[6] != 1 || rm_count[20] != 2)
+      error($sformatf("replacement counts %0d and %0d on dies 6 and 20, expected 1 and 2", rm_count[6], rm_count[20]));
+    send(0, 70, 200);
+    wait_pages_taken(1, 10000);
+    for (int s = 1; s < 4; s++) send(s, 70, 200);
+    drain(3000000);
+    wait_ahead(8, 8 + ERASE_AHEAD - 1, 2000000);
+    if (m_program_failures != 1) error($sformatf("%0d program failures, 1 planted", m_program_failures));
+
+    // a remap entry loaded for superblock 12 of die 9, which is erased ahead in its old block
+    reg_write(CONTROL, 0);
+    reg_write(TABLE_ADDRESS, 'h1000 + 9 * 64);
+    reg_write(TABLE_DATA, {14'h0, 6'd0, 12'd12});
+    reg_write(TABLE_ADDRESS, 'h2000 + 9);
+    reg_write(TABLE_DATA, 1);
+    forget_ahead();
+    earlier = queued_erases;
+    reg_write(CONTROL, 1);
+    for (int s = 4; s < 9; s++) begin
+      record(s, 'hD00 + s);
+      send(s, 40, 300);
+    end
+    drain(3000000);
+    wait_ahead(13, 13 + ERASE_AHEAD - 1, 2000000);
+    if (queued_erases == earlier) error("no page erased its own block after the tables were written");
+
+    // a jump of NEXT_SUPERBLOCK
+    forget_ahead();
+    reg_write(NEXT_SUPERBLOCK, 300);
+    wait_ahead(300, 300 + ERASE_AHEAD - 1, 2000000);
+    expect_ahead(300, 300 + ERASE_AHEAD - 1, "after NEXT_SUPERBLOCK was written");
+    earlier = ahead_first_pages;
+    record(9, 'hD09);
+    send(9, 40, 200);
+    drain(3000000);
+    wait_ahead(301, 301 + ERASE_AHEAD - 1, 2000000);
+    if (ahead_first_pages != earlier + DIES)
+      error($sformatf("%0d first pages of superblock 300 found their block erased ahead, expected %0d",
+                      ahead_first_pages - earlier, DIES));
+
+    // no erase ahead starts while CONTROL bit 0 is clear
+    reg_write(CONTROL, 0);
+    forget_ahead();
+    reg_write(NEXT_SUPERBLOCK, 600);
+    earlier = chans.erase_passes;
+    repeat (100000) @(posedge clk);
+    if (chans.erase_passes != earlier) error($sformatf("%0d erases with CONTROL bit 0 clear", chans.erase_passes - earlier));
+    reg_write(NEXT_SUPERBLOCK, 301);
+    reg_write(CONTROL, 1);
+    wait_ahead(301, 301 + ERASE_AHEAD - 1, 2000000);
+
+    // a table write is taken while erases ahead are still under way after recording is disabled
+    reg_write(NEXT_SUPERBLOCK, 400);
+    forget_ahead();
+    while (!erase_under_way()) @(posedge clk);
+    reg_write(CONTROL, 0);
+    reg_write(TABLE_ADDRESS, 'h2000 + 31);
+    reg_write(TABLE_DATA, 0);
+    if (!erase_under_way()) error("no erase ahead was under way at the table write");
+    forget_ahead();
+    reg_write(NEXT_SUPERBLOCK, 301);
+    reg_write(CONTROL, 1);
+    wait_ahead(301, 301 + ERASE_AHEAD - 1, 2000000);
+
+    check_end();
+    $display("%0d erases ahead, %0d of them failed, %0d erases of queued pages, %0d first pages into blocks erased ahead",
+             ahead_erases, ahead_failures, queued_erases, ahead_first_pages);
+    summary();
+  endtask
+
+  // streams that start in the cycle recording is enabled, so no block of the first round is erased ahead
+  task automatic test_ahead_first_round();
+    longint later_start[DIES];
+    int seen[DIES];
+    int late = 0;
+    int first_pages = 0;
+    for (int d = 0; d < DIES; d++) begin
+      later_start[d] = -1;
+      seen[d] = -1;
+    end
+    for (int s = 0; s < STREAMS; s++) record(s, 'hE00 + s);
+    for (int s = 0; s < STREAMS; s++) begin
+      pool.to_send[s] = 40;
+      pool.interval[s] = 8000;
+      pool.next_fill[s] = cycle;
+    end
+
+    // first erase ahead of a superblock of the next round on every die
+    fork
+      forever begin
+        @(posedge clk);
+        for (int d = 0; d < DIES; d++)
+          if (ahead_pending[d] != seen[d]) begin
+            seen[d] = ahead_pending[d];
+            if (seen[d] >= 4 + STREAMS && later_start[d] < 0) later_start[d] = cycle;
+          end
+      end
+    join_none
+    reg_write(CONTROL, 1);
+    drain(4000000);
+    wait_ahead(4 + STREAMS, 4 + STREAMS + ERASE_AHEAD - 1, 2000000);
+    disable fork;
+    check_end();
+
+    // a first page of the round programmed after such an erase started on its die waited behind it
+    foreach (pages[i])
+      if (!pages[i].dropped && pages[i].n < 32 && pages[i].sb < 4 + STREAMS) begin
+        first_pages++;
+        if (later_start[pages[i].die] >= 0 && pages[i].done_at > later_start[pages[i].die]) begin
+          late++;
+          if (late <= 5)
+            $display("stream %0d sb %0d on die %0d done at %0d, erase ahead of the next round started at %0d",
+                     pages[i].stream, pages[i].sb, pages[i].die, pages[i].done_at, later_start[pages[i].die]);
+        end
+      end
+    $display("%0d first pages, %0d after an erase ahead of the next round on their die, worst wait %0d cycles",
+             first_pages, late, worst_first_page(0));
+    $display("%0d erases ahead, %0d erases of queued pages, %0d suspends, stream stall cycles %0d",
+             ahead_erases, queued_erases, chans.suspends, pool.stalled_cycles);
+    if (first_pages != STREAMS * DIES) error($sformatf("%0d first pages, expected %0d", first_pages, STREAMS * DIES));
+    if (late != 0) error($sformatf("%0d first pages waited behind an erase ahead of the next round", late));
+    expect_ahead(4 + STREAMS, 4 + STREAMS + ERASE_AHEAD - 1, "after recording");
+    summary();
+  endtask
+
   task automatic run_test(string name);
     bit [31:0] status;
     // the tables take writes only once the power-up resets are done
@@ -467,6 +685,9 @@
       "close": test_close();
       "registers": test_registers();
       "die_stopped": test_die_stopped();
+      "erase_ahead": test_erase_ahead();
+      "erase_ahead_failure": test_erase_ahead_failure();
+      "ahead_first_round": test_ahead_first_round();
       default: error($sformatf("no test named %s", name));
     endcase
   endtask
