@@ -59,6 +59,7 @@ read-benches:
 	$(SUBMAKE) -C tb/scrub_smoke smoke smoke-bad
 	$(SUBMAKE) -C tb/unit/scrub test fault
 	$(SUBMAKE) -C tb/unit/file_read test fault
+	$(SUBMAKE) -C tb/unit/playback test fault
 
 switch-bench:
 	$(SUBMAKE) -C tb/switch_smoke smoke fault
@@ -70,8 +71,10 @@ link-benches:
 crossings:
 	$(SUBMAKE) -C tests/crossings test
 
+# the short tests and the bad runs share one build and run side by side
 top-short:
-	$(SUBMAKE) -C tb/top short fault-check
+	$(SUBMAKE) -C tb/top build
+	timeout 2400 $(MAKE) -C tb/top -j3 short fault-check firmware-fault-check
 
 flash-model:
 	$(SUBMAKE) -C tb/flash selftest

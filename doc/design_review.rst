@@ -63,10 +63,16 @@ DR-11 to DR-16 come from a second reading of the plan and the requirements.
      - The flash assumptions state the distribution. The rate is shown under
        it, and the all-maximum rate (about 132 MB/s) is a limit of the flash
        (doc/budgets.rst).
-     - long runs ``long_assumed`` (run: 140.4 MB/s of 160 with the pool full,
-       because each die's erases for one round of superblocks run one after
-       another; erase ahead is the fix, not made, runs/2026-12-21-long-1.md)
-       and ``long_allmax`` (not finished)
+     - full-length ``aligned16``: 140.4 MB/s of 160 with the pool full, each
+       die's erases for a round of superblocks one after another
+       (runs/2026-12-21-long-1.md); with erase ahead 160.0 MB/s when recording
+       is enabled 54.5 ms before the streams and 122.1 MB/s when they start
+       together (runs/2026-12-22-long-2.md); at every maximum 53.1 MB/s for
+       16 files of 1 MiB, within the 67 MB/s that their 16 erases per die
+       allow (runs/2026-12-22-long-3.md). ``long_assumed`` (three flows,
+       before erase ahead and six pages of read-ahead): recording held,
+       playback 6.3 and scrub 5.4 MB/s, reads waiting for pool slots
+       (runs/2026-12-22-long-3.md)
      - open
    * - DR-05
      - medium
@@ -86,11 +92,11 @@ DR-11 to DR-16 come from a second reading of the plan and the requirements.
        good blocks bad.
      - System area always t = 24. A page of unknown strength is present but
        unreadable, and its block is never erased, relocated or marked bad.
-     - test ``unknown_strength`` (written, not yet run on the design);
+     - top-level test ``unknown_strength`` (passes);
        decoder unit test ``strength`` (kind 2, nothing written, passes);
        scrub smoke bench (a block with an unknown-strength page is never
        committed, passes)
-     - open
+     - closed
    * - DR-07
      - high
      - Resetting one side of a Gray-pointer FIFO makes the other side see
@@ -102,9 +108,10 @@ DR-11 to DR-16 come from a second reading of the plan and the requirements.
        ``reset_channel3`` (each domain alone, mid-traffic, with a read in the
        first cycle after the reset, observed), which pass, and
        ``ecc_reset_decoding`` (a decoder request in the first cycle after an
-       ecc reset), which passed on 802e1e2 and fails on 5424b7b; the
-       sys and cpu domains are not covered, because their reset also resets
-       the host port
+       ecc reset), which pass; its failure on 5424b7b came from the error
+       plan, which put sector 3, holding the metadata record, past the limit.
+       The sys and cpu domains are not covered, because their reset also
+       resets the host port
      - open
    * - DR-08
      - high
@@ -138,11 +145,12 @@ DR-11 to DR-16 come from a second reading of the plan and the requirements.
        reported.
      - Lost-sector field, written eight times and read by majority, carried
        by relocation (doc/page.rst).
-     - test ``relocate_lost`` (written, not yet run on the design); scrub
+     - top-level test ``relocate_lost`` (passes, lost mask 0x2 carried to the
+       copy); scrub
        smoke bench (the lost mask of a relocated page is the old mask with
        the sectors past the limit added, passes); top-level ``bit_errors``
        reports sectors past the limit in SECTORS_LOST (passes)
-     - open
+     - closed
    * - DR-11
      - high
      - An erase of 10 ms holds about 12 pages of its die against 8 spare slots,

@@ -513,7 +513,8 @@ superblock. The processor pushes extents into a queue of four.
    * - 0x24
      - PAGES_UNREADABLE
      - RO
-     - pages of unknown strength or whose read failed, not sent
+     - pages not sent: of unknown strength, whose read failed, or the last
+       page of a stopping extent whose metadata record is lost
    * - 0x28
      - EXTENTS_ENDED_ERASED
      - RO
