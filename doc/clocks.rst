@@ -325,9 +325,14 @@ differ in what asserts them and in how they assert.
      - Assertion
      - Domains
    * - External
-     - ``reset_n`` low, or a PLL out of lock
+     - ``reset_n`` low, or the LRC PLL out of lock
      - asynchronous, released on each domain's clock
      - all
+   * - Transmit PLL of port N
+     - port N's transmit PLL out of lock
+     - asynchronous, released on ``pN_word_clk``
+     - ``pN_word_clk``, retained link state included, and through the receive
+       reset ``pN_rx_clk``, so the other port keeps recording
    * - Receive of port N
      - loss of the forwarded clock, the port N reset or a retrain request
      - asynchronous for a lost clock, otherwise through a synchronizer on
@@ -376,8 +381,9 @@ What each reset does alone:
 * **Channel C reset.** The command sequencer, the strobe patterns and the I/O
   registers of channel C are cleared. CE# goes high, WP# low, the DQ drivers
   off, and WE# and RE# stay high (see below). The flash may still be busy with
-  an operation, which the file engine resolves by reading status before it uses
-  the target again. Die queues and slots belong to the file engine and are not
+  an operation, so the file engine sends RESET (operation 4) to every die of
+  the channel before any other command (File engine, section Channel reset).
+  Die queues and slots belong to the file engine and are not
   touched.
 * **ecc reset.** Both decoders are cleared. The request and correction FIFOs
   are reset as a whole, both pointers held until both sides are out of reset,

@@ -294,10 +294,7 @@ the 14 words before it (Link lanes, section Deskew). With INIT every 32
 cycles the run ends were 12 or 13 words apart, and a far end of this design
 would never confirm. The state follows the message model of the data-link
 protocol models. An INIT without SEEN takes an up end back to SEEN, and an
-up end answers an INIT that has SEEN but not UP with an INIT that has both. The answer needs a flag that the word
-format of the Link layer specification does not have, so FLAGS bit 2 is
-used as UP. The two documents disagree on this point, and the RTL follows
-the model.
+up end answers an INIT that has SEEN but not UP with an INIT that has both.
 
 Because the far end sees INIT while this end's lanes train, it is already
 in SEEN when they come up, and the link enters UP soon after. The receive

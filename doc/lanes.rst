@@ -95,8 +95,7 @@ Every status output is in ``word_clk``. ``lane_taps``, ``lane_trained`` and
 ``train_state`` cross as a quasi-static bus, so a read taken while the lanes
 are training can mix two taps. ``code_errors`` counts in the receive clock in
 Gray code and is converted after its synchronizer, so it is always a value
-that the counter held. The register block makes the clear-on-read registers
-from these counts.
+that the counter held.
 
 Clocks
 ------
@@ -238,6 +237,10 @@ other is required, K28.7 with the primary code, and a sub-block whose
 disparity does not fit the running disparity. The running disparity is taken
 from the first K28.5 after alignment, so either starting disparity is
 accepted.
+
+decode_8b10b takes the symbol on ``code[9:0]``, bit a in ``code[9]`` and bit
+j in ``code[0]``. With ``rd_known`` low no sub-block disparity error is
+reported, and the choice of D.x.A7 is still checked against ``rd_in``.
 
 Training and retraining
 -----------------------

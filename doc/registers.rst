@@ -7,6 +7,7 @@ reads VERSION and CAPABILITY first and uses one map for both. Registers are
 in a block read as zero. An access to an address outside every block, to an
 unlisted address in another clock domain, or to a block whose domain is in
 reset or does not answer within 256 ``cpu_clk`` cycles, ends with a bus error.
+A write to a read-only register is ignored without an error.
 
 Host port
 ---------
@@ -29,6 +30,7 @@ of the SCK rising edge on which the host sampled the previous one.
      - 0x03, address (16 bits), then clocks status bytes and 4 data bytes
      - status bytes as for a write, then the data after 0x80
 
+MOSI is ignored during status bytes and read data.
 Raising SPI_CS_N ends a frame at any point. An access that has started still
 completes, and its result is dropped. Counters count from
 the reset of their domain, wrap modulo 2^32 and are read only, so software
@@ -70,6 +72,8 @@ Blocks
    * - 0x5000
      - playback
      - ``sys_clk``
+
+Each block spans 0x100 bytes from its base.
 
 Global
 ------
@@ -232,7 +236,8 @@ Port N
    * - 0x10 to 0x1C
      - CODE_ERRORS
      - RO
-     - code violations and disparity errors of lanes 0 to 3
+     - code violations and disparity errors of lanes 0 to 3, 16-bit counts
+       since configuration, wrapping at 2^16
    * - 0x20
      - CRC_ERRORS
      - RO
@@ -273,7 +278,7 @@ Port N
    * - 0x44
      - RETRAINS
      - RO
-     - lane retraining started
+     - lane retraining started, 8 bits, from the port reset, wrapping at 2^8
 
 Switch
 ------
@@ -384,6 +389,8 @@ Scrub registers are at 0x2100 in ``sys_clk``.
 
 Channel c
 ---------
+
+The block answers while its channel is in reset, with its counters at 0.
 
 .. list-table::
    :header-rows: 1
