@@ -24,6 +24,7 @@ model-tests:
 pins-test:
 	python3 scripts/gen_lpf.py --check
 	$(SUBMAKE) -C tests/pins test fault
+	$(SUBMAKE) -C tests/flow test fault
 
 cell-models:
 	$(SUBMAKE) -C tb/prims test fault
@@ -124,27 +125,42 @@ pack: synth
 	$(STAGE) pack --inputs $(TOP_BUILD)/recorder.json constraints/recorder.lpf -- \
 	    $(NEXTPNR) --json $(TOP_BUILD)/recorder.json --pack-only --log $(TOP_BUILD)/pack.log
 
-# outside CI: the committed seed with the static placer. The summary is written
-# even when a clock misses, and the target then fails. A run still going after
-# PNR_TIME_LIMIT is stopped, and the target fails.
+# outside CI: the committed seed with the static placer. nextpnr runs without
+# an allow-fail option; a run that routes is kept, and scripts/pnr_report.py
+# judges every clock, setup and hold, from its report and log. The summary is
+# written even when a clock misses, and the target then fails. A run still
+# going after PNR_TIME_LIMIT is stopped, and the target fails.
+# FLOORPLAN_REGIONS=ebr places the EBR regions of flow/floorplan.py only, and
+# all adds its logic regions.
 PNR_DIR = $(TOP_BUILD)/seed$(SEED)
 PNR_TIME_LIMIT ?= 4h
-pnr: synth
+PNR_NEEDS ?= synth
+FLOORPLAN_REGIONS ?= ebr
+ECPPACK ?= ecppack
+PNR_ARGS = --placer static --pre-place flow/floorplan.py
+pnr: $(PNR_NEEDS)
 	@mkdir -p $(PNR_DIR)
+	rm -f $(PNR_DIR)/summary.md
 	-$(STAGE) pnr-seed$(SEED) --inputs $(TOP_BUILD)/recorder.json constraints/recorder.lpf \
-	    flow/floorplan.py --outputs $(PNR_DIR)/routed.json -- \
-	    timeout $(PNR_TIME_LIMIT) $(NEXTPNR) --json $(TOP_BUILD)/recorder.json --placer static \
-	    --seed $(SEED) \
-	    --pre-place flow/floorplan.py --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/recorder.config \
+	    flow/floorplan.py flow/run_pnr.sh --outputs $(PNR_DIR)/routed.json $(PNR_DIR)/report.json -- \
+	    sh flow/run_pnr.sh $(PNR_DIR) $(PNR_TIME_LIMIT) env FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) \
+	    $(NEXTPNR) --json $(TOP_BUILD)/recorder.json $(PNR_ARGS) --seed $(SEED) \
+	    --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/recorder.config \
 	    --report $(PNR_DIR)/report.json --detailed-timing-report \
 	    --log $(PNR_DIR)/pnr.log
-	python3 scripts/pnr_report.py $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
+	python3 scripts/pnr_report.py --log $(PNR_DIR)/pnr.log $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
 	    $(PNR_DIR)/summary.md $(PNR_DIR)/placement.png "$(CLOCK_TARGETS)"
-	ecppack $(PNR_DIR)/recorder.config $(PNR_DIR)/recorder.bit
+	rm -f $(PNR_DIR)/recorder.bit
 	grep -q "^All clocks met: yes" $(PNR_DIR)/summary.md
+	$(ECPPACK) $(PNR_DIR)/recorder.config $(PNR_DIR)/recorder.bit
 
-pnr-seeds: synth
-	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+# Every seed runs to its end, whatever the others give, and the judgement
+# comes after: the committed seed and at least one other must meet every
+# clock, and all four are reported.
+PNR_SEEDS := 1 2 3 4
+pnr-seeds: $(PNR_NEEDS)
+	-$(MAKE) -j4 $(PNR_SEEDS:%=pnr-seed-%)
+	python3 scripts/pnr_judge.py --committed $(SEED) $(foreach seed,$(PNR_SEEDS),$(TOP_BUILD)/seed$(seed))
 
 pnr-seed-%:
 	-$(MAKE) pnr SEED=$*

@@ -182,8 +182,10 @@ Building the images
        with ecpunpack that the three images at 0x00_0000, 0x40_0000 and
        0x80_0000 carry the next-image addresses of the table above
 
-A clock that misses its target does not stop the images, and the figures
-are in each image's ``pnr.log``. ``make images-layout-bad`` places the
+Each image is placed and routed as ``make pnr`` does and judged by the same
+report script, setup and hold, so an image that misses a clock is not packed
+and the layout is not built. The figures are in each image's ``summary.md``
+and ``pnr.log``. ``make images-layout-bad`` places the
 primary at 0x41_0000 and passes only if ``flash_layout.py`` refuses the
 layout.
 

@@ -462,15 +462,17 @@ finished, so their effect on the whole device is not measured.
 What is checked
 ---------------
 
-nextpnr-ecp5 0.11.1 times setup only. Its options (``nextpnr-ecp5 --help``)
-include none for hold, its log reports the maximum frequency of each clock
-and the largest delay between each pair of clocks, and its JSON report has
-only utilization, maximum frequency, critical paths and the routed delay of
-every net. No hold slack appears in any of them, so hold is not checked for
-any path. The cases where hold is at risk are the ones where the clock
-arrives late at the capturing register: registers on different clock
-networks (the edge clocks of the lanes against their divided clocks, and
-``sys_clk`` against ``fio_clk``) and I/O registers against fabric registers.
+The JSON report of nextpnr-ecp5 0.11.1 has utilization, maximum frequency,
+critical paths and the routed delay of every net, and no hold figure. Hold
+appears only in the log. The timing summary after routing gives the number
+of hold (min time) violations and the ten worst, and leaves these lines out
+when there are none. ``make pnr`` takes setup from the report and hold from
+that count (Verification, section Place-and-route targets). None of the
+recorded runs was judged on this count. The cases where hold is at risk are
+the ones where the clock arrives late at the capturing register: registers
+on different clock networks (the edge clocks of the lanes against their
+divided clocks, and ``sys_clk`` against ``fio_clk``) and I/O registers
+against fabric registers.
 
 .. list-table::
    :header-rows: 1
@@ -492,6 +494,7 @@ networks (the edge clocks of the lanes against their divided clocks, and
        type it does not know. No make target of the flow runs it, so the
        largest delay of each clock pair is also taken from the nextpnr log
    * - hold
-     - not checked, nextpnr reports no hold figure
+     - judged by ``make pnr`` from the violation count in the log after
+       routing, not yet on a run of the whole device
    * - EBR rows of DR-05
      - checked in each run record from the placed netlist

@@ -393,3 +393,129 @@ that would reach the file engine's relocation and scrub (``relocate_lost``,
 ``bad_blocks``, ``unknown_strength``, ``three_flows``) are pending and not in
 the short suite, so the target cannot be met by the short tests as they
 stand.
+
+Place-and-route targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pnr`` places and routes the top level with the committed seed (1), and
+``make pnr-seeds`` does so with seeds 1 to 4, each in its own folder
+``build/top/seedN``. nextpnr runs without an allow-fail or
+allow-unconstrained option. The outputs of an earlier run in the folder are
+removed before nextpnr starts. A seed gives a result when nextpnr logs
+"Routing complete" and writes its report and configuration within
+``PNR_TIME_LIMIT``. Setup is judged per clock from the fmax section of the
+report, against the clock's constraint, and from every failing frequency
+(``ERROR: Max frequency for ... FAIL``) in the timing summary that follows
+routing in the log, which also covers a path between related clocks. Hold is
+judged from the count of hold (min time) violations in that summary. A
+non-zero exit status of nextpnr with no miss found counts as a miss.
+A seed that stops early, passes the time limit or has no timing summary
+after routing gives no result.
+
+``make pnr-seeds`` lets every seed run to its end and then prints one row per
+seed: met, missed with what missed, or no result. It fails unless the
+committed seed and at least one other seed meet every clock, setup and hold.
+``make images`` judges each image in the same way and packs no image that
+misses or gives no result, so the flash layout is built only from images
+that meet.
+
+``make -C tests/flow test`` runs these targets of the root Makefile in CI,
+with stand-ins for nextpnr-ecp5 and yosys first on the path and a build
+folder of its own (``build/flow``). For each seed or image the stand-in
+nextpnr writes the log lines, report sections and exit status of
+nextpnr-ecp5 0.11.1 for the outcome that the case files in
+``tests/cases/pnr`` give it. It refuses ``--timing-allow-fail``,
+``--lpf-allow-unconstrained``, ``--ignore-rel-clk``, ``--ignore-loops`` and
+``--force``. ecppack, ecpmulti and ecpunpack are the installed tools, so the
+layout case builds a real ``flash.bin`` from empty-device bitstreams. The
+firmware is not built, and each image gets a prepared hex file through
+``FW_BUILD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Expected
+   * - ``seeds_all_meet``
+     - every seed meets
+     - exit 0, four rows met
+   * - ``seeds_all_miss``
+     - every seed misses a clock, seed 4 on hold
+     - fails, four rows missed
+   * - ``seeds_committed_only``, ``seeds_committed_misses``
+     - only seed 1 meets, or only seed 1 misses
+     - fails
+   * - ``seeds_committed_hold``
+     - seed 1 meets setup with three hold violations after routing
+     - fails, seed 1 missed on hold
+   * - ``seeds_fourth_stops``, ``seeds_fourth_time_limit``
+     - seeds 1 and 3 meet, seed 4 stops in placement or passes a 5 s limit
+     - exit 0, seed 4 no result
+   * - ``seeds_no_timing``
+     - seed 1 meets, seed 2 has no timing summary after routing, 3 and 4 miss
+     - fails, seed 2 no result
+   * - ``seeds_stale_report``
+     - after ``seeds_all_meet`` in the same folder, seed 4 stops in placement
+       and two others miss
+     - fails, seed 4 no result
+   * - ``seeds_every_clock_misses``
+     - seed 2 misses every clock
+     - seed 2 missed
+   * - ``seeds_related_clocks``
+     - seed 1 fails a path from ``sys_clk`` to ``fio_clk``
+     - fails, seed 1 missed
+   * - ``pnr_committed_meets``, ``pnr_committed_hold``
+     - ``make pnr``, seed 1 meets or has hold violations
+     - summary verdict yes and exit 0, or no and a failure
+   * - ``images_both_meet``
+     - both images meet
+     - both bitstreams and ``flash.bin`` built
+   * - ``images_golden_misses``, ``images_golden_stops``
+     - the golden image misses ``sys_clk`` or stops in placement
+     - fails, no golden bitstream, chain, jump or layout file
+   * - ``images_primary_hold``
+     - the primary image has hold violations
+     - fails, no primary bitstream and no layout file
+   * - ``images_stale_bitstream``
+     - after ``images_both_meet`` in the same folder, the golden image misses
+       ``sys_clk``
+     - fails, no golden bitstream and no layout file left
+   * - ``report_*``
+     - the report script alone on one good and four bad inputs (hold
+       violations listed without their count, no fmax section, no DCCA row,
+       no timing summary after routing)
+     - verdict yes, or a failure with its reason and no summary
+
+A listed miss is run and printed but not counted, and it fails the test once
+it passes, so that the list is kept up to date. ``make -C tests/flow fault``
+runs ``seeds_all_miss`` and ``images_golden_misses`` with ``make -i``, which
+ignores every failed command as the seed targets once did, and must see both
+fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - ``make -C tests/flow test``
+     - ``fault``
+   * - this revision
+     - 23 passed, 0 failed
+     - both cases fail
+   * - 9eb0143
+     - 3 passed, 17 failed, 3 not counted (``make pnr-seeds`` exits 0
+       when every seed misses, and ``make images`` packs a golden image
+       that misses)
+     - both cases fail
+
+In a trial with two outputs of one PLL, nextpnr 0.11.1 did not treat the
+clocks as related and gave only the largest delay between them, so a failing
+path between related clocks is not known to arise with this design's clocks.
+An image placed again first loses its bitstream and the chain, jump and
+layout files, so a failed image never leaves the layout of an earlier netlist
+beside it.
+
+The two targets took 68 s to 126 s together on a machine shared with four
+place-and-route runs. Most of it is the layout check of ``images_both_meet``
+and of the earlier run of ``images_stale_bitstream``, in which ecpunpack
+reads three full bitstreams.

@@ -1,3 +1,4 @@
+import os
 import re
 
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
@@ -78,79 +79,93 @@ for region, names in groups.items():
 print("floorplan: EBRs by region: " +
       ", ".join(f"{region[0]} {len(names)}" for region, names in sorted(groups.items())))
 
-# Logic regions, as (first column, first row, last column, last row) and an
-# instance pattern. The static placer spreads cells without regard to their
-# regions and only then searches each region for sites, so a region is drawn
-# to hold nearly every place the spread gives its cells: the channels reach
-# from their pins to the middle of the die, and the decoder regions surround
-# the decoder cells of an earlier run. Regions may overlap.
-logic_areas = {
-    # channels, from their bus pins towards the middle of the die
-    "channel0_logic": ((64, 44, 124, 86), r"flash\[0\]\.controller\."),
-    "channel1_logic": ((64, 60, 124, 93), r"flash\[1\]\.controller\."),
-    "channel2_logic": ((64, 30, 124, 68), r"flash\[2\]\.controller\."),
-    "channel3_logic": ((2, 60, 62, 93), r"flash\[3\]\.controller\."),
-    "channel4_logic": ((2, 30, 62, 68), r"flash\[4\]\.controller\."),
-    "channel5_logic": ((2, 44, 62, 86), r"flash\[5\]\.controller\."),
-    "channel6_logic": ((20, 2, 100, 44), r"flash\[6\]\.controller\."),
-    "channel7_logic": ((50, 2, 124, 44), r"flash\[7\]\.controller\."),
-    # decoders: the page side with the FIFOs beside the file engine and the
-    # FIFO EBRs of row 82, the sector pipeline above it
-    "decoder0_pages": ((30, 64, 66, 93), r"decoders\.decoder\[0\]\.unit\.(?!core\.)"),
-    "decoder1_pages": ((24, 64, 60, 93), r"decoders\.decoder\[1\]\.unit\.(?!core\.)"),
-    "decoder0_core": ((16, 20, 62, 84), r"decoders\.decoder\[0\]\.unit\.core\."),
-    "decoder1_core": ((2, 8, 48, 64), r"decoders\.decoder\[1\]\.unit\.core\."),
-}
+# The static placer's strict legalization did not end with the logic regions
+# below at 91% of the logic sites, so the flow places the EBR regions alone
+# unless FLOORPLAN_REGIONS is all.
+regions_wanted = os.environ.get("FLOORPLAN_REGIONS", "ebr")
+if regions_wanted not in ("ebr", "all"):
+    fail(f"FLOORPLAN_REGIONS must be ebr or all, not {regions_wanted!r}")
 
-# The cells held by any region, or by any two regions together, may take at
-# most this share of the logic sites they cover.
-FILL_LIMIT = 0.6
+def place_logic_regions():
+    # Logic regions, as (first column, first row, last column, last row) and an
+    # instance pattern. The static placer spreads cells without regard to their
+    # regions and only then searches each region for sites, so a region is drawn
+    # to hold nearly every place the spread gives its cells: the channels reach
+    # from their pins to the middle of the die, and the decoder regions surround
+    # the decoder cells of an earlier run. Regions may overlap.
+    logic_areas = {
+        # channels, from their bus pins towards the middle of the die
+        "channel0_logic": ((64, 44, 124, 86), r"flash\[0\]\.controller\."),
+        "channel1_logic": ((64, 60, 124, 93), r"flash\[1\]\.controller\."),
+        "channel2_logic": ((64, 30, 124, 68), r"flash\[2\]\.controller\."),
+        "channel3_logic": ((2, 60, 62, 93), r"flash\[3\]\.controller\."),
+        "channel4_logic": ((2, 30, 62, 68), r"flash\[4\]\.controller\."),
+        "channel5_logic": ((2, 44, 62, 86), r"flash\[5\]\.controller\."),
+        "channel6_logic": ((20, 2, 100, 44), r"flash\[6\]\.controller\."),
+        "channel7_logic": ((50, 2, 124, 44), r"flash\[7\]\.controller\."),
+        # decoders: the page side with the FIFOs beside the file engine and the
+        # FIFO EBRs of row 82, the sector pipeline above it
+        "decoder0_pages": ((30, 64, 66, 93), r"decoders\.decoder\[0\]\.unit\.(?!core\.)"),
+        "decoder1_pages": ((24, 64, 60, 93), r"decoders\.decoder\[1\]\.unit\.(?!core\.)"),
+        "decoder0_core": ((16, 20, 62, 84), r"decoders\.decoder\[0\]\.unit\.core\."),
+        "decoder1_core": ((2, 8, 48, 64), r"decoders\.decoder\[1\]\.unit\.core\."),
+    }
 
-# logic sites per tile
-comb_sites = {}
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "TRELLIS_COMB":
-        loc = ctx.getBelLocation(bel)
-        comb_sites[(loc.x, loc.y)] = comb_sites.get((loc.x, loc.y), 0) + 1
+    # The cells held by any region, or by any two regions together, may take at
+    # most this share of the logic sites they cover.
+    FILL_LIMIT = 0.6
+
+    # logic sites per tile
+    comb_sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_COMB":
+            loc = ctx.getBelLocation(bel)
+            comb_sites[(loc.x, loc.y)] = comb_sites.get((loc.x, loc.y), 0) + 1
 
 
-def tiles(area):
-    x0, y0, x1, y1 = area
-    return {(x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1) if (x, y) in comb_sites}
+    def tiles(area):
+        x0, y0, x1, y1 = area
+        return {(x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1) if (x, y) in comb_sites}
 
 
-cells_in = {region: [] for region in logic_areas}
-comb_in = {region: 0 for region in logic_areas}
-for name, cell in ctx.cells:
-    if cell.type not in LOGIC_TYPES:
-        continue
+    cells_in = {region: [] for region in logic_areas}
+    comb_in = {region: 0 for region in logic_areas}
+    for name, cell in ctx.cells:
+        if cell.type not in LOGIC_TYPES:
+            continue
+        for region, (area, pattern) in logic_areas.items():
+            if re.match(pattern, name):
+                cells_in[region].append(name)
+                comb_in[region] += cell.type == "TRELLIS_COMB"
+                break
+
+    empty = [region for region in logic_areas if not cells_in[region]]
+    if empty:
+        fail(f"no logic cells found for {', '.join(empty)}")
+
+    regions = list(logic_areas)
+    fills = []
+    for first in range(len(regions)):
+        for second in range(first, len(regions)):
+            pair = sorted({regions[first], regions[second]})
+            covered = set().union(*(tiles(logic_areas[region][0]) for region in pair))
+            sites = sum(comb_sites[tile] for tile in covered)
+            fills.append((sum(comb_in[region] for region in pair) / sites, " and ".join(pair)))
+    fill, pair = max(fills)
+    print(f"floorplan: largest fill {100 * fill:.0f}% of the TRELLIS_COMB sites, {pair}")
+    if fill > FILL_LIMIT:
+        fail(f"{pair} fill {100 * fill:.0f}% of their TRELLIS_COMB sites, limit {100 * FILL_LIMIT:.0f}%")
+
     for region, (area, pattern) in logic_areas.items():
-        if re.match(pattern, name):
-            cells_in[region].append(name)
-            comb_in[region] += cell.type == "TRELLIS_COMB"
-            break
+        ctx.createRectangularRegion(region, *area)
+        for name in cells_in[region]:
+            ctx.constrainCellToRegion(name, region)
+        sites = sum(comb_sites[tile] for tile in tiles(area))
+        print(f"floorplan: {region} {len(cells_in[region])} cells, {comb_in[region]} TRELLIS_COMB "
+              f"on {sites} sites ({100.0 * comb_in[region] / sites:.0f}%)")
 
-empty = [region for region in logic_areas if not cells_in[region]]
-if empty:
-    fail(f"no logic cells found for {', '.join(empty)}")
 
-regions = list(logic_areas)
-fills = []
-for first in range(len(regions)):
-    for second in range(first, len(regions)):
-        pair = sorted({regions[first], regions[second]})
-        covered = set().union(*(tiles(logic_areas[region][0]) for region in pair))
-        sites = sum(comb_sites[tile] for tile in covered)
-        fills.append((sum(comb_in[region] for region in pair) / sites, " and ".join(pair)))
-fill, pair = max(fills)
-print(f"floorplan: largest fill {100 * fill:.0f}% of the TRELLIS_COMB sites, {pair}")
-if fill > FILL_LIMIT:
-    fail(f"{pair} fill {100 * fill:.0f}% of their TRELLIS_COMB sites, limit {100 * FILL_LIMIT:.0f}%")
-
-for region, (area, pattern) in logic_areas.items():
-    ctx.createRectangularRegion(region, *area)
-    for name in cells_in[region]:
-        ctx.constrainCellToRegion(name, region)
-    sites = sum(comb_sites[tile] for tile in tiles(area))
-    print(f"floorplan: {region} {len(cells_in[region])} cells, {comb_in[region]} TRELLIS_COMB "
-          f"on {sites} sites ({100.0 * comb_in[region] / sites:.0f}%)")
+if regions_wanted == "all":
+    place_logic_regions()
+else:
+    print("floorplan: EBR regions only")

@@ -21,23 +21,31 @@ $(IMAGES_BUILD)/%/synth.tcl: flow/synth.tcl
 	    flow/synth.tcl > $@
 	grep -q "^chparam" $@
 
+YOSYS ?= yosys
+ECPMULTI ?= ecpmulti
 $(IMAGES_BUILD)/%/recorder.json: $(IMAGES_BUILD)/%/synth.tcl $(FW_BUILD)/%.hex $(RTL_FILES)
-	TOP_BUILD=$(IMAGES_BUILD)/$* yosys -q -l $(IMAGES_BUILD)/$*/synth.log -c $<
+	TOP_BUILD=$(IMAGES_BUILD)/$* $(YOSYS) -q -l $(IMAGES_BUILD)/$*/synth.log -c $<
 
-# A clock that misses is recorded in the log and does not stop the image.
-$(IMAGES_BUILD)/%/recorder.bit: $(IMAGES_BUILD)/%/recorder.json constraints/recorder.lpf flow/floorplan.py
-	-$(NEXTPNR) --json $< --placer static --seed $(IMAGE_SEED) --pre-place flow/floorplan.py \
-	    --textcfg $(IMAGES_BUILD)/$*/recorder.config --report $(IMAGES_BUILD)/$*/report.json \
-	    --log $(IMAGES_BUILD)/$*/pnr.log > /dev/null 2>&1
-	test -s $(IMAGES_BUILD)/$*/recorder.config
-	ecppack --input $(IMAGES_BUILD)/$*/recorder.config --bit $@
+# Each image is placed and routed as make pnr does, and judged by the same
+# report script: an image that misses a clock, setup or hold, is not packed.
+$(IMAGES_BUILD)/%/recorder.bit: $(IMAGES_BUILD)/%/recorder.json constraints/recorder.lpf flow/floorplan.py flow/run_pnr.sh
+	rm -f $@ $(IMAGES_BUILD)/chain.bin $(IMAGES_BUILD)/jump.bin $(IMAGES_BUILD)/flash.bin
+	sh flow/run_pnr.sh $(IMAGES_BUILD)/$* $(PNR_TIME_LIMIT) env FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) \
+	    $(NEXTPNR) --json $< $(PNR_ARGS) --seed $(IMAGE_SEED) \
+	    --write $(IMAGES_BUILD)/$*/routed.json --textcfg $(IMAGES_BUILD)/$*/recorder.config \
+	    --report $(IMAGES_BUILD)/$*/report.json --detailed-timing-report --log $(IMAGES_BUILD)/$*/pnr.log
+	python3 scripts/pnr_report.py --log $(IMAGES_BUILD)/$*/pnr.log $(IMAGES_BUILD)/$*/report.json \
+	    $(IMAGES_BUILD)/$*/routed.json $(IMAGES_BUILD)/$*/summary.md $(IMAGES_BUILD)/$*/placement.png \
+	    "$(CLOCK_TARGETS)"
+	grep -q "^All clocks met: yes" $(IMAGES_BUILD)/$*/summary.md
+	$(ECPPACK) --input $(IMAGES_BUILD)/$*/recorder.config --bit $@
 
 $(IMAGES_BUILD)/chain.bin: $(IMAGES_BUILD)/golden/recorder.bit $(IMAGES_BUILD)/primary/recorder.bit
-	ecpmulti --input $(IMAGES_BUILD)/golden/recorder.bit --input $(IMAGES_BUILD)/primary/recorder.bit \
+	$(ECPMULTI) --input $(IMAGES_BUILD)/golden/recorder.bit --input $(IMAGES_BUILD)/primary/recorder.bit \
 	    --address 0x400000 --flashsize 128 --output $@ > $(IMAGES_BUILD)/chain.log 2>&1
 
 $(IMAGES_BUILD)/jump.bin: $(IMAGES_BUILD)/golden/recorder.bit
-	ecpmulti --input $< --input $< --address 0xC00000 --golden $< --goldenaddr 0x800000 \
+	$(ECPMULTI) --input $< --input $< --address 0xC00000 --golden $< --goldenaddr 0x800000 \
 	    --flashsize 128 --output $@ > $(IMAGES_BUILD)/jump.log 2>&1
 
 $(IMAGES_BUILD)/flash.bin: $(IMAGES_BUILD)/chain.bin $(IMAGES_BUILD)/jump.bin scripts/flash_layout.py
@@ -45,7 +53,7 @@ $(IMAGES_BUILD)/flash.bin: $(IMAGES_BUILD)/chain.bin $(IMAGES_BUILD)/jump.bin sc
 
 # the primary placed 64 KB too high must be refused
 images-layout-bad: $(IMAGES_BUILD)/golden/recorder.bit $(IMAGES_BUILD)/primary/recorder.bit $(IMAGES_BUILD)/jump.bin
-	ecpmulti --input $(IMAGES_BUILD)/golden/recorder.bit --input $(IMAGES_BUILD)/primary/recorder.bit \
+	$(ECPMULTI) --input $(IMAGES_BUILD)/golden/recorder.bit --input $(IMAGES_BUILD)/primary/recorder.bit \
 	    --address 0x410000 --flashsize 128 --output $(IMAGES_BUILD)/chain_bad.bin > /dev/null 2>&1
 	@if python3 scripts/flash_layout.py --chain $(IMAGES_BUILD)/chain_bad.bin --jump $(IMAGES_BUILD)/jump.bin \
 	    --output $(IMAGES_BUILD)/flash_bad.bin; then echo "images-layout-bad: a wrong layout passed"; exit 1; fi

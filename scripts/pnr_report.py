@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
 """Summarize a nextpnr-ecp5 run: utilization, clocks, worst paths, EBR rows.
 
-usage: pnr_report.py REPORT.json ROUTED.json OUT.md OUT.png [TARGETS]
+usage: pnr_report.py --log PNR.log REPORT.json ROUTED.json OUT.md OUT.png [TARGETS]
        pnr_report.py --montage OUT.png PLACEMENT.png...
 
 TARGETS is a comma-separated list of clock=MHz pairs. A clock in the report
 without a target, a target without a clock, or a missing report section makes
-the script fail. The second form puts placement pictures written by the first
-side by side at half size, for a run record.
+the script fail. Hold is judged from the log: nextpnr's timing summary after
+routing lists its hold (min time) violations, and prints that part only when
+there is at least one, so the summary itself must be found after "Routing
+complete". The second form puts placement pictures written by the first side
+by side at half size, for a run record.
 """
 import json
+import os
 import re
 import struct
 import sys
@@ -106,18 +110,45 @@ def unit_colour(name):
     return (120, 120, 120)
 
 
+def hold_violations(log_path):
+    try:
+        text = open(log_path, errors="replace").read()
+    except OSError as error:
+        fail(f"cannot read the log: {error}")
+    routed_at = text.rfind("Routing complete")
+    if routed_at < 0:
+        fail(f"{log_path} has no \"Routing complete\" line")
+    after = text[routed_at:]
+    if not re.search(r"^(Info|Warning|ERROR): Max frequency for clock", after, re.MULTILINE):
+        fail(f"{log_path} has no timing summary after routing")
+    counts = re.findall(r"^Info: (\d+) Hold/min time violations", after, re.MULTILINE)
+    listed = len(re.findall(r"Hold/min time violation for (clock|path) ", after))
+    if len(counts) > 1:
+        fail(f"{log_path} has {len(counts)} hold summaries after routing")
+    if listed and not counts:
+        fail(f"{log_path} lists hold violations without their count")
+    # a failing frequency of a clock or of a pair of related clocks
+    setup = re.findall(r"^(?:ERROR|Warning): Max frequency for (.*?): [\d.]+ MHz \(FAIL at",
+                       after, re.MULTILINE)
+    return (int(counts[0]) if counts else 0), setup
+
+
 def main():
     if len(sys.argv) > 3 and sys.argv[1] == "--montage":
         montage(sys.argv[2], sys.argv[3:])
         return
-    if len(sys.argv) not in (5, 6):
+    if len(sys.argv) not in (7, 8) or sys.argv[1] != "--log":
         fail(__doc__)
-    report_path, routed_path, out_md, out_png = sys.argv[1:5]
+    log_path = sys.argv[2]
+    report_path, routed_path, out_md, out_png = sys.argv[3:7]
     targets = {}
-    if len(sys.argv) == 6 and sys.argv[5]:
-        for item in sys.argv[5].split(","):
+    if len(sys.argv) == 8 and sys.argv[7]:
+        for item in sys.argv[7].split(","):
             name, value = item.split("=")
             targets[name] = float(value)
+    holds, log_misses = hold_violations(log_path)
+    status_path = os.path.join(os.path.dirname(log_path), "nextpnr_status")
+    status = int(open(status_path).read().strip() or 0) if os.path.exists(status_path) else 0
 
     report = json.load(open(report_path))
     for section in ("utilization", "fmax", "critical_paths"):
@@ -213,7 +244,16 @@ def main():
     if stray:
         fail(f"EBR cells on rows outside {EBR_ROWS}: {stray}")
 
-    lines += ["", f"All clocks met: {'yes' if met_all else 'no'}"]
+    # the log's own verdicts count too, so a failing pair of related clocks,
+    # which the report's fmax section does not show, is not passed over
+    lines += ["", f"Setup failures in the log after routing: {len(log_misses)}"]
+    lines += [f"- {miss}" for miss in log_misses]
+    lines += ["", f"Hold violations after routing: {holds}"]
+    unexplained = status != 0 and met_all and holds == 0 and not log_misses
+    if unexplained:
+        lines += ["", f"nextpnr exit status {status} with no miss listed"]
+    met = met_all and holds == 0 and not log_misses and not unexplained
+    lines += ["", f"All clocks met: {'yes' if met else 'no'}"]
     with open(out_md, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

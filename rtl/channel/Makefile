@@ -10,7 +10,7 @@ PRIMS := $(REPO)/tb/prims/ODDRX1F.v $(REPO)/tb/prims/IDDRX1F.v
 # the channel and its encoder alone, a third above sys_clk and fio_clk
 ooc: $(BUILD)/channel_$(SEED).json
 	mkdir -p $(BUILD)
-	python3 $(REPO)/scripts/pnr_report.py $(BUILD)/report_$(SEED).json $(BUILD)/channel_$(SEED).json \
+	python3 $(REPO)/scripts/pnr_report.py --log $(BUILD)/nextpnr_$(SEED).log $(BUILD)/report_$(SEED).json $(BUILD)/channel_$(SEED).json \
 	    $(BUILD)/summary_$(SEED).md $(BUILD)/placement_$(SEED).png sys_clk=133.33,fio_clk=266.67
 	grep -q "All clocks met: yes" $(BUILD)/summary_$(SEED).md
 	python3 check_crossings.py $(BUILD)/report_$(SEED).json

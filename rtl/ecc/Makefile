@@ -57,7 +57,7 @@ $$(BUILD)/ooc/$(1)_seed%.md: $$(BUILD)/ooc/$(1).json ooc_clocks.py
 	    --seed $$* --threads 1 --pre-pack ooc_clocks.py --json $$< --write $$(BUILD)/ooc/$(1)_seed$$*_routed.json \
 	    --report $$(BUILD)/ooc/$(1)_seed$$*_report.json --detailed-timing-report \
 	    --log $$(BUILD)/ooc/$(1)_seed$$*.log > /dev/null 2>&1
-	python3 $$(REPO)/scripts/pnr_report.py $$(BUILD)/ooc/$(1)_seed$$*_report.json \
+	python3 $$(REPO)/scripts/pnr_report.py --log $$(BUILD)/ooc/$(1)_seed$$*.log $$(BUILD)/ooc/$(1)_seed$$*_report.json \
 	    $$(BUILD)/ooc/$(1)_seed$$*_routed.json $$@ $$(BUILD)/ooc/$(1)_seed$$*.png $$(TARGETS)
 endef
 $(foreach d,$(DESIGNS) decoders32,$(eval $(call seed_run,$(d))))

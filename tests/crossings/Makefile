@@ -37,12 +37,14 @@ lane-reset-fault:
 # the whole design, from the netlist of make synth
 NETLIST ?= $(REPO)/build/top/recorder.json
 design:
+	@mkdir -p $(BUILD)
 	python3 $(REPO)/scripts/check_crossings.py $(NETLIST) --allow allowed.csv --clocks clocks.csv \
 	    --out $(BUILD)/report.md
 
 # the whole design with the routed delays of make pnr
 ROUTED ?= $(REPO)/build/top/seed1/report.json
 design-routed:
+	@mkdir -p $(BUILD)
 	python3 $(REPO)/scripts/check_crossings.py $(NETLIST) --allow allowed.csv --clocks clocks.csv \
 	    --routed $(ROUTED) --bounds bounds.csv --out $(BUILD)/report_routed.md
 

@@ -9,7 +9,7 @@ from collections import defaultdict
 # recorder_top_netlist, with a scope for every signal that the testbench
 # reaches inside its dut. Each such signal is a wire driven from the netlist
 # net of that name, or of another name of the same net. A signal whose name
-# synthesis dropped is tied low and listed. A force on one of these wires
+# synthesis dropped is tied low, 256 bits wide, and listed. A force on one of these wires
 # reaches the wire only, never the netlist.
 REFERENCE = re.compile(r"\bdut((?:\.[A-Za-z_][A-Za-z0-9_]*(?:\[[^\]]*\])?)+)")
 
@@ -108,8 +108,9 @@ def main():
         else:
             expression, width = source(flat)
         if expression is None:
+            # the testbench may index a lost bus, so the tie is wide
             lost.append(flat)
-            expression, width = "1'b0", max(width, 1)
+            expression, width = "'0", max(width, 256)
         scope.leaves[leaf] = (width, expression)
         assigns.append(flat)
 
