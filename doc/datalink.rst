@@ -302,7 +302,12 @@ retrains that the port-level test showed within 6 us of link entry came from
 the deskew, which could confirm the lanes on the ends of different INIT
 periods (Link lanes, section Deskew).
 
-COLD is sent from an external reset until the next time up. When either end
+COLD is sent from an external reset until the next time up. A COLD received
+is kept until the next entry to UP, through a port reset too. While the link
+is up, only the COLD of an INIT without SEEN is kept, because that INIT comes
+from a far end that has restarted. An INIT with SEEN and COLD that arrives
+while up comes from a far end finishing the cold start that this end has
+already made, so it is answered and otherwise ignored. When either end
 reports COLD, the transition to UP clears SEQ, ``oldest``, the expected
 number, SENT and the GRANT held, discards a frame still being built, and
 subtracts each VC's received words from its offered credit. The GRANT held

@@ -727,7 +727,17 @@ Icarus Verilog.
      - every data byte and every K-character round trip at both
        disparities, disparity and balance of every code, every other symbol
        and disparity pair rejected, the counts of single-bit errors that the
-       deskew section gives
+       deskew section gives. The code tables of IEEE 802.3, clause 36 are
+       typed into the bench and checked against the encoder. All 1,024 code
+       groups are decoded with ``rd_in`` 0 and 1 and ``rd_known`` 0 and 1:
+       ``rd_out`` must follow the sub-block rule of 36.2.4.4 in all 4,096
+       cases, every group in the table's column for ``rd_in`` must decode to
+       its byte and K flag without a violation, and with ``rd_known`` high
+       every other group must be a violation. A ``lane_rx`` receives 40 ALIGN
+       symbols, D0.3 sent at negative disparity and received as 000000 0011,
+       23 data symbols at the sender's disparity and 8 ALIGN, and must report
+       a violation exactly at the symbols where the standard's receiver does
+       (the invalid group only)
      - none
    * - ``make -C tb/lane_smoke crossing``
      - ``dcfifo`` under random traffic with 40 resets of either side: no
@@ -788,7 +798,7 @@ times were not taken.
      - failed on the edge check, as intended (16 of 35 reset changes off an
        edge)
    * - ``make -C tb/lane_smoke code``
-     - 2,687 passed, 0 failed
+     - 5,814 passed, 0 failed
    * - ``make -C tb/lane_smoke crossing``
      - 165 passed, 0 failed
    * - ``make -C tb/lane_smoke crossing-fault``
@@ -891,3 +901,60 @@ With seeds 10 and 13, ``traffic_slow`` passed before the rule although the
 lanes retrained, because they retrained before the link first came up. The runs before the rule had the RTL of this document apart
 from the deskew and the INIT interval. ``make -C tb/unit/port fault`` still
 fails on its planted expectation of VC 3 word 200.
+
+With ``rd_known`` low the decoder reports no sub-block disparity error, so a
+group outside the table's column for ``rd_in`` is not judged there (1,512 of
+the 4,096 cases). The ``code`` bench with the decoder halves from before the
+sub-block rule was corrected fails on 640 of the 4,096 ``rd_out`` cases (for
+example 000000 0011 at ``rd_in`` 0 gave 0) and on the lane case, where the
+lane reported a second violation at the first unbalanced symbol after the
+invalid group.
+
+Port level, cold restart of the far end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two tests of ``make -C tb/unit/port test`` play a cold restart of the link
+partner, as the Link layer specification, section Link initialization, and
+the Data link transmitter document, section Initialization, describe it.
+
+``cold_restart_up`` sends 2,000 words on VC 3 in frames of 112 words, which
+the design accepts as 18 frames, so that its offered GRANT of VC 3 reaches
+47. When every word is read and acknowledged, the partner makes a cold
+restart (Link partner, section Data link) with 1,000 more words on VC 3 and
+500 on VC 5 behind it. The design must go up on the partner's answer, which
+carries no COLD, and the test checks that the partner sent exactly one INIT
+and one answer, that the first FCT of every VC after the restart carries
+GRANT 16, that ``frames_rx`` moves, that every word arrives in order, that
+no ACK or NACK value falls outside the partner's window and that neither end
+counts a protocol error.
+
+``cold_restart_warm`` makes a cold reset of the partner with its usual INIT
+interval, so that an INIT with SEEN and COLD reaches the design after it is
+up, and then a warm reset of the partner, in which neither end reports COLD.
+Every word must still arrive. A data link that keeps that COLD makes a cold
+start of its own at the warm initialization, after which the partner's frames
+are answered with NACK(0) outside its window and 1,000 words of each VC are
+not delivered. The protocol models find the same error (Data-link protocol
+models, section Findings and decisions).
+
+.. list-table:: Cold restart tests, one run each with partner seed 1
+   :header-rows: 1
+
+   * - Test
+     - Present ``data_link``
+     - COLD taken only while not up
+     - COLD taken in any state
+   * - ``cold_restart_up``
+     - 48 passed, 0 failed
+     - 39 passed, 9 failed: first FCT of VC 3 carries GRANT 47,
+       ``frames_rx`` stays at 18, 99 ACK values outside the window
+     - 48 passed, 0 failed
+   * - ``cold_restart_warm``
+     - 38 passed, 0 failed
+     - 38 passed, 0 failed
+     - 30 passed, 8 failed: 16 NACK values outside the window, 1,000 words
+       of VC 3 and of VC 5 not delivered
+
+With these two tests, ``make -C tb/unit/port test`` passed 13 of 13 tests
+with partner seed 1. The other seeds of the table above were not run with
+them.

@@ -177,7 +177,12 @@ decides them as follows.
   error. The partner then goes back to down and sets COLD in its INIT words,
   so that the far end leaves the up state and both ends make a cold start.
 - COLD in an INIT that has SEEN set, received while up, is answered like any
-  other such INIT and starts nothing.
+  other such INIT and starts nothing. Such an INIT comes from a far end that
+  finishes the cold start which the partner has made already, and the
+  protocol models show that keeping it breaks the next warm initialization.
+- A COLD received in the down or seen state, or in the INIT without SEEN that
+  takes the partner from up to seen, is kept until the next link-up, through
+  lost lanes and resets of the partner's data link.
 - At a cold start the transmitter sets the GRANT that it holds for every VC to
   0, next to SENT. The rebased GRANT of the far end (at most 16) is then ahead
   of the held one and is taken by the normal rule. Keeping the old GRANT would
@@ -215,6 +220,14 @@ again. A pending ACK or NACK, the NACK hold and a frame that was being
 received are dropped by every reset and every exit from the up state. A warm reset keeps the retained state of the link layer (sequence
 numbers, retry buffer, credits and VC buffers). A cold reset clears it, empties the
 partner's own VC buffers and sets COLD in the next INIT words.
+
+A cold restart (``cold_restart``) is a cold reset after which the partner
+sends one INIT, with COLD set and SEEN clear, and then waits 120 word periods
+for the next one, inside the 128 of the link specification. It also sends no
+INIT on reaching the seen state. An up far end that sends INIT every 25.6
+word periods therefore takes the partner up with two INITs before its next
+one, and the partner's next INIT is the answer, with SEEN and UP set and
+COLD clear. The normal interval returns at the link-up.
 
 Configuration
 -------------
@@ -346,6 +359,9 @@ instance's ``handle``, and the shim through the tasks of the instance.
      - task that stops the forwarded clock for a time in ns
    * - ``reset_link(cold, duration)``
      - task that resets the partner's data link for a time in ns
+   * - ``cold_restart(duration)``
+     - task that makes a cold restart, with the reset lasting the given time
+       in ns
    * - ``set_skew``, ``set_jitter``, ``set_rx_delay``
      - functions with the meaning of the plusargs, the skew only before
        ``START``
@@ -387,6 +403,8 @@ Counters
      - acknowledgment time-outs
    * - ``out_of_window``
      - ACK, NACK or INIT values outside the transmit window, ignored
+   * - ``acks_out_of_window``
+     - the ACK and NACK part of ``out_of_window``
    * - ``crc_errors``, ``control_crc_errors``
      - frames with a bad CRC-16, control words with a bad CRC-8
    * - ``code_violations``, ``error_words``
@@ -411,6 +429,8 @@ Counters
      - lane events
    * - ``warm_resets``, ``cold_resets``
      - resets of the partner's data link
+   * - ``cold_restarts``
+     - the part of ``cold_resets`` made by ``cold_restart``
    * - ``words_delivered``, ``mismatches``
      - words drained from the VC buffers, and those that failed the stream
        check
@@ -439,6 +459,21 @@ Counters
      - drained words in a range of ``partner_check_skip``, not compared
    * - ``grant``
      - the GRANT that the receiver offers
+   * - ``first_grant``
+     - GRANT of the first FCT received for the VC since the last link-up,
+       -1 before it
+
+A testbench plays a far-end cold restart as follows. With both ends up and
+the partner's retry buffer empty, it calls ``cold_restart`` on the instance
+(``partner.cold_restart(1000.0)``) and adds the next words of a source with
+``partner_add_words``. It then waits for both ends to be up and for
+``partner_vc_count(h, vc, "first_grant")`` to be at least 0 on every VC.
+After a cold start of the far end every first GRANT is at most 16, and 16
+when the far end's VC buffer is empty. ``inits_sent`` must have grown by 2
+and ``init_answers`` by 1 since the call, which shows that the far end went
+up on the answer. ``acks_out_of_window`` must stay 0, and every word of the
+source must arrive in order from the first index after those acknowledged
+before the restart.
 
 A frame is released only after the far end has committed it, so every
 acknowledged word of a VC has reached the far end's VC buffer.
@@ -619,7 +654,13 @@ have. The replayer skips them by name and fails if the list changes.
 Results
 ~~~~~~~
 
-In the run of ``make -C tb/partner selftest`` with this version, which
+With the cold restart, the ``first_grant`` and ``acks_out_of_window``
+counts and a COLD kept through lost lanes and resets, ``make -C tb/partner
+selftest`` gave the expected result in all 20 runs (49 s with the builds).
+The cold restart itself is not run by the self-test. It is run at port level
+by ``cold_restart_up`` (Link lanes, section Verification).
+
+In the run of ``make -C tb/partner selftest`` with the version before, which
 rebuilt every part because the core had changed, all 20 runs gave the
 expected result and the replay passed 8 scenarios with 3 not replayable. The
 good harness runs ended at 433 us (clean), 548 us (stress) and 906 us (cold)

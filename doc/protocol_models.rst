@@ -4,11 +4,10 @@ Data-link protocol models
 Two Murphi models check the data-link protocol of the link layer specification
 and the transmit pipeline of the data link transmitter document. They are in
 ``murphi/`` and are checked with rumur. ``make -C murphi model`` generates,
-compiles and runs the message model and two cut-down runs of the pipeline
-model under ``build/murphi/``, and fails if any run reports an error, runs
-past five minutes or leaves output without a result and a state count.
-``make -C murphi model-full`` runs the whole pipeline model, which takes
-longer. ``make -C murphi fault-check`` builds one variant per fault and passes
+compiles and runs two cut-down runs of each model under ``build/murphi/``,
+and fails if any run reports an error, runs past five minutes or leaves
+output without a result and a state count. ``make -C murphi model-full``
+runs both models whole, which takes longer. ``make -C murphi fault-check`` builds one variant per fault and passes
 only if every variant fails with its own error.
 
 Message model
@@ -22,6 +21,20 @@ frame cut short. A control word that fails its CRC is discarded, which is the
 same as a loss. Either end can be reset (port reset), and either forwarded
 clock can be lost, which empties that direction and takes the receiving end
 down. B's consumer of VC 0 can stop for good.
+
+A can also lose its retained state once, by an external reset, while both
+ends are up and no INIT of A's is on the wire. A then clears its sequence
+number, retry buffer, SENT and the GRANT it holds, and sets COLD in every INIT
+until it is next up. The words already on the wire to B still arrive. B keeps
+a COLD that it receives in the down or seen state, or in the INIT without
+SEEN that takes it from up to seen, until its next entry to up, and keeps it
+through a port reset. That entry is then a cold start: B sets its expected
+number to 0 and takes the frames received since its last cold start off its
+offered credit. A's cold start at its own entry to up ignores the expected
+number of the INIT that took it up. A warm entry to up whose expected number
+lies outside A's window can follow only a cold restart, when B has not made
+its own cold start yet. A then stays down and sets COLD again, so that both
+ends start cold.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +63,9 @@ down. B's consumer of VC 0 can stop for good.
    * - words in flight per direction
      - unbounded by the protocol
      - 1 in ``make model``, 2 in ``make model-deep``
+   * - external resets
+     - any number, at either end
+     - one, at A, with both ends up
 
 The time-outs (acknowledgment, NACK hold) and the FCT refresh are rules that
 can fire at any time, so every delay is covered. An up end's answer to INIT is
@@ -57,7 +73,10 @@ dropped when its channel is full, which is the same as a lost answer. Per-VC
 counts are kept relative to the words that B's consumer has read, so that a
 read moves SENT, GRANT and the frame indices back by one. Only differences of
 these counts decide anything, so this folds equal states and keeps the modulo
-arithmetic.
+arithmetic. B also keeps its received count per VC since its last cold
+start. A's counts after its cold start are placed below B's received count
+by that count, and B's cold start moves every count of A's up by the count it
+drops, so B's own counts never move.
 
 Pipeline model
 --------------
@@ -129,6 +148,14 @@ Properties
      - a word that a state does not expect (a frame at A)
      - error
    * - messages
+     - while both ends are up, B's expected number lies in A's window and
+       the GRANT that A holds is not ahead of B's offer
+     - invariants
+   * - messages
+     - an expected number outside the window at link-up only after a cold
+       restart
+     - assertion
+   * - messages
      - the link comes up, and each VC keeps delivering, VC 1 also when VC 0
        has stopped
      - liveness after the faults stop, and deadlock detection
@@ -153,9 +180,11 @@ What the models leave out
 
 Frame contents and CRCs are not modelled, only their identity. The message
 model has one data direction. A's receiver and B's transmitter carry no
-frames, and A sends no FCTs. COLD is modelled only at the start, where both
-ends begin from the cleared state, and an external reset of one end in
-traffic is not modelled. The 1-word channel of ``make model`` never holds two
+frames, and A sends no FCTs. Only one external reset is modelled, of A, while
+both ends are up and no INIT of A's is on the wire. B never sends COLD, so
+A's handling of a COLD from B is not checked. A restart while B is not up,
+or with an INIT of A's still on the wire, is left out because the model then
+fails (see Findings and decisions). The 1-word channel of ``make model`` never holds two
 words in one direction at once. The 2-word configuration
 (``make model-deep``) was not run to completion. The pipeline model checks the
 transmitter alone and takes the credit check as given (it is checked in the
@@ -165,8 +194,14 @@ handshake of the RTL and its registered credit and free-entry tests are not
 modelled. The loss and return of the link are one event, in which the
 release up to the far end's expected number takes effect at once.
 
-The whole pipeline model, with both VCs and its liveness pass, runs past the
-five-minute budget. ``make model`` therefore runs it twice: with both VCs and
+The whole message model runs past the five-minute budget (20,679,712 states
+in 355 s with 2 threads on a shared machine). ``make model`` therefore runs
+it twice: without the cold restart (``COLD_RESTART`` 0, the model of the
+earlier records), and with it but without the consumer of VC 0 that stops
+for good (``CONSUMER_STOP`` 0). The liveness of VC 1 while VC 0 has stopped
+is then shown only without the restart. The whole pipeline model, with both
+VCs and its liveness pass, also runs past the budget. ``make model`` runs it
+twice as well: with both VCs and
 the liveness properties set true (``CHECK_LIVENESS`` 0), which keeps every
 assertion, invariant and the deadlock check, and with one VC and everything.
 With one VC the check that a frame is sent with its own VC cannot fail, so
@@ -176,10 +211,14 @@ shown only by ``make model-full``.
 Results
 -------
 
-These figures come from ``make -C murphi model``, ``make -C murphi
-fault-check`` and ``make -C murphi model-full`` with rumur v2025.02.02-1 and 2
-threads, run on 2026-12-21 and recorded in the second model run record of
-that date. The machine was shared with other jobs, so the times are longer
+The rows without the cold restart come from ``make -C murphi model``,
+``make -C murphi fault-check`` and ``make -C murphi model-full`` with rumur
+v2025.02.02-1 and 2 threads, run on 2026-12-21 and recorded in the second
+model run record of that date. The rows of the cold restart, and the new
+figures of the cut-down runs, come from ``make -C murphi model fault-check``
+run once with the present model. The whole message model was run once by
+hand with the same settings, not through ``model-full``, and the whole
+pipeline model was not run again. The machine was shared with other jobs, so the times are longer
 than the models alone would take.
 
 The passing runs of the first record gave the same state counts when
@@ -194,9 +233,18 @@ run to run.
      - States
      - Time
      - Result
-   * - link_messages
+   * - link_messages without the cold restart (``link_messages-warm``)
      - 2,053,824
-     - 36 s
+     - 25 s
+     - no error
+   * - link_messages with the cold restart, consumer stop off
+       (``link_messages-cold``)
+     - 10,339,856
+     - 174 s
+     - no error
+   * - link_messages whole
+     - 20,679,712
+     - 355 s
      - no error
    * - retry_pipeline, both VCs, liveness off
      - 3,354,226
@@ -222,6 +270,19 @@ run to run.
      - 1,777,024
      - 35 s
      - liveness "link comes up" violated
+   * - link_messages, COLD taken only while not up (the rule of the data
+       link before its repair)
+     - 43,963
+     - 1 s
+     - expected number of B outside A's window
+   * - link_messages, COLD with SEEN kept by an up end
+     - 1,469,569
+     - 7 s
+     - expected number of B outside A's window
+   * - link_messages, COLD cleared by a port reset of B
+     - 9,261
+     - 0 s
+     - expected number of B outside A's window
    * - retry_pipeline, builder stall off
      - 93,313
      - 4 s
@@ -270,15 +331,44 @@ ACK(2) releases in its last cycle is followed at once by a start of frame 1
 from the stale ``send``, outside the window. The staged model found no other
 error, and no deadlock.
 
-An expected number outside the window never arrives, so its handling
-(ignore, count, cold start) is not exercised by the models.
+An expected number outside the window never arrives without an external
+reset. After a cold restart of A it arrives when A is taken down again by a
+port reset after its own cold start and before B has made its own, because
+B's INITs still carry the expected number from before the restart. Staying
+down with COLD set, which the partner does, passes the model.
+
+A cold restart of A while both ends are up needs three rules to pass.
+
+* B must keep a COLD that arrives while it is up. The INIT without SEEN that
+  takes B to seen is the only COLD that B sees when A goes up before its next
+  INIT (one INIT from A, two from B that take A up, and A's answer, without
+  COLD, to B's third). With COLD taken only while not up, B goes up warm with
+  its old expected number and credit.
+* B must not keep the COLD of an INIT with SEEN that arrives while it is up.
+  That INIT is A finishing the cold start that B has made already, because A
+  sends INIT every interval until it is up. Kept, it makes B's next entry to
+  up a cold start of B alone, for example after a port reset of A, and B then
+  expects SEQ 0 while A goes on from its window.
+* B must keep its COLD through its own port reset. Otherwise a port reset of
+  B after A's cold start and before B's entry to up lets B go up warm on A's
+  answer.
+
+A restart while B is not up is not safe. In the trace found, A's port reset
+leaves an INIT without SEEN on the wire, A is then reset cold, and that INIT
+takes B to seen without COLD. B's next two INITs take A up, so A goes up
+before any INIT of its own reached B, and B goes up warm on A's answer. A
+restart while B is seen for any other reason gives the same trace. The link
+layer specification does not prevent it, and the model leaves these cases
+out.
 
 Scenario files
 --------------
 
 Every counterexample is kept as a scenario in ``tests/cases/link/`` for the
 link partner and the data-link testbench, except the trace of the variant
-without the wait after a release, which has no scenario yet. A scenario is a
+without the wait after a release and the traces of the cold restart, which
+have no scenario yet. The cold restart is played at port level instead
+(``cold_restart_up`` and ``cold_restart_warm`` in the Link lanes document). A scenario is a
 text file with one event per line, and ``#`` starts a comment. Sizes are in
 words of the full design.
 

@@ -10,6 +10,9 @@ const
   COUNT_MOD : 4;
   GRANT_AHEAD : 3;
   QUEUE_DEPTH : 1;
+  -- set to 0 by the cut-down runs of make model
+  COLD_RESTART : 1;
+  CONSUMER_STOP : 1;
   VC_COUNT : 2;
   VC_CAPACITY : 1;
 
@@ -17,6 +20,9 @@ const
   FCT_REFRESH : 1;
   RETAIN_EXPECTED : 1;
   INIT_ANSWER : 1;
+  COLD_IN_ANY_STATE : 1;
+  UP_IGNORES_SEEN_COLD : 1;
+  RETAIN_FAR_COLD : 1;
 
 type
   seq_t : 0..SEQ_MOD-1;
@@ -41,6 +47,7 @@ type
     seq : seq_t;
     seen : boolean;
     up : boolean;
+    cold : boolean;
   end;
 
   queue_t : record
@@ -59,6 +66,8 @@ var
 
   -- end A, transmitter
   a_link : link_t;
+  a_cold : boolean;
+  restarted : boolean;
   oldest : seq_t;
   outstanding : window_t;
   resend : window_t;
@@ -68,8 +77,10 @@ var
 
   -- end B, receiver and VC buffer consumer
   b_link : link_t;
+  b_far_cold : boolean;
   expected : seq_t;
   committed : array [vc_t] of count_t;
+  received : array [vc_t] of count_t;
   moved : array [vc_t] of boolean;
   reply : reply_t;
   nack_hold : boolean;
@@ -106,6 +117,28 @@ begin
   return (count + COUNT_MOD - 1) % COUNT_MOD;
 end;
 
+-- count 0 of a new epoch at A. a count of B's is kept relative so that B's
+-- received count sits at held(v), so A's 0 lies received(v) below that.
+function cold_origin(v : vc_t) : count_t;
+begin
+  return (held(v) - received[v] + COUNT_MOD) % COUNT_MOD;
+end;
+
+function init_on_wire() : boolean;
+begin
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < a_to_b.count & a_to_b.slots[i].kind = INIT then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
+function in_window(number : seq_t) : boolean;
+begin
+  return (number - oldest + SEQ_MOD) % SEQ_MOD <= outstanding;
+end;
+
 -- channel
 
 procedure push(var q : queue_t; m : message_t);
@@ -132,7 +165,7 @@ begin
   undefine q.slots;
 end;
 
-procedure send_init(var q : queue_t; number : seq_t; state : link_t);
+procedure send_init(var q : queue_t; number : seq_t; state : link_t; cold : boolean);
 var m : message_t;
 begin
   undefine m;
@@ -140,6 +173,7 @@ begin
   m.seq := number;
   m.seen := state != DOWN;
   m.up := state = UP;
+  m.cold := cold;
   push(q, m);
 end;
 
@@ -148,7 +182,7 @@ end;
 procedure answer_init(var q : queue_t; number : seq_t);
 begin
   if q.count < QUEUE_DEPTH then
-    send_init(q, number, UP);
+    send_init(q, number, UP, false);
   endif;
 end;
 
@@ -191,10 +225,32 @@ begin
   resend := 0;
 end;
 
+-- A cold start ignores the far end's expected number, which belongs to the
+-- sequence numbers from before the reset. A warm entry with a number outside
+-- the window can follow a cold restart when B has not made its own cold start
+-- yet. A then stays down and reports COLD, so that both ends start cold.
 procedure a_up(number : seq_t);
 begin
+  if !a_cold & !in_window(number) then
+    assert restarted "expected number outside the window without a cold restart";
+    a_link := DOWN;
+    a_cold := true;
+    return;
+  endif;
+
   a_link := UP;
-  release(number);
+  if a_cold then
+    oldest := 0;
+    outstanding := 0;
+    undefine retry;
+    for v : vc_t do
+      sent[v] := cold_origin(v);
+      grant[v] := cold_origin(v);
+    end;
+    a_cold := false;
+  else
+    release(number);
+  endif;
   resend := 0;
 end;
 
@@ -217,10 +273,42 @@ begin
   end;
 end;
 
-procedure b_up();
+-- B's cold start restarts its received count at 0 and takes it off its
+-- offered credit. B's counts are relative to the received count, so instead
+-- every count of A's moves up by the count dropped, and B's stay as they are.
+procedure b_cold_start();
+var shift : count_t;
+begin
+  expected := 0;
+  for v : vc_t do
+    shift := received[v];
+    sent[v] := (sent[v] + shift) % COUNT_MOD;
+    grant[v] := (grant[v] + shift) % COUNT_MOD;
+    for i := 0 to WINDOW - 1 do
+      if i < outstanding & retry[i].vc = v then
+        retry[i].index := (retry[i].index + shift) % COUNT_MOD;
+      endif;
+    end;
+    for i := 0 to QUEUE_DEPTH - 1 do
+      if i < a_to_b.count & a_to_b.slots[i].kind = FRAME & a_to_b.slots[i].vc = v then
+        a_to_b.slots[i].tag := (a_to_b.slots[i].tag + shift) % 2;
+      endif;
+      if i < b_to_a.count & b_to_a.slots[i].kind = FCT & b_to_a.slots[i].vc = v then
+        b_to_a.slots[i].grant := (b_to_a.slots[i].grant + shift) % COUNT_MOD;
+      endif;
+    end;
+    received[v] := 0;
+  end;
+end;
+
+procedure b_up(cold : boolean);
 begin
   b_link := UP;
   reply := NO_REPLY;
+  if cold then
+    b_cold_start();
+  endif;
+  b_far_cold := false;
   for v : vc_t do
     note_fct(v, true);
   end;
@@ -240,7 +328,7 @@ rule "A sends INIT"
   a_link != UP & a_to_b.count < QUEUE_DEPTH
 ==>
 begin
-  send_init(a_to_b, 0, a_link);
+  send_init(a_to_b, 0, a_link, a_cold);
 end;
 
 rule "A resends frame"
@@ -341,7 +429,7 @@ rule "B sends INIT"
   b_link != UP & b_to_a.count < QUEUE_DEPTH
 ==>
 begin
-  send_init(b_to_a, expected, b_link);
+  send_init(b_to_a, expected, b_link, false);
 end;
 
 rule "B sends ACK or NACK"
@@ -400,7 +488,7 @@ ruleset v : vc_t do
 end;
 
 rule "B consumer of VC 0 stops for good"
-  !halted
+  CONSUMER_STOP = 1 & !halted
 ==>
 begin
   halted := true;
@@ -428,6 +516,9 @@ begin
         assert held(m.vc) < capacity(m.vc) "VC buffer overflow";
         assert m.tag = committed[m.vc] % 2 "frame delivered twice or out of order";
         committed[m.vc] := (committed[m.vc] + 1) % COUNT_MOD;
+        if COLD_RESTART = 1 then
+          received[m.vc] := (received[m.vc] + 1) % COUNT_MOD;
+        endif;
         expected := (expected + 1) % SEQ_MOD;
         reply := SEND_ACK;
         nack_hold := false;
@@ -446,6 +537,14 @@ begin
     endif;
 
   case INIT:
+    -- The old rule took COLD only while not up, so the INIT that tells an up
+    -- end of a restart left no mark. COLD with SEEN at an up end is the far
+    -- end finishing the cold start that this end has made already, and kept
+    -- it would make the next warm entry to up a cold start at this end only.
+    if m.cold & (b_link != UP
+                 | (COLD_IN_ANY_STATE = 1 & (!m.seen | UP_IGNORES_SEEN_COLD = 0))) then
+      b_far_cold := true;
+    endif;
     if b_link = UP then
       if !m.seen then
         b_down(SEEN);
@@ -453,7 +552,7 @@ begin
         answer_init(b_to_a, expected);
       endif;
     elsif b_link = SEEN & m.seen then
-      b_up();
+      b_up(b_far_cold);
     else
       b_link := SEEN;
     endif;
@@ -496,6 +595,9 @@ rule "port reset of B"
 begin
   flush(a_to_b);
   b_down(DOWN);
+  if RETAIN_FAR_COLD = 0 then
+    b_far_cold := false;
+  endif;
   if RETAIN_EXPECTED = 0 then
     expected := 0;
   endif;
@@ -517,6 +619,28 @@ begin
   a_down(DOWN);
 end;
 
+-- External reset of A, once, while both ends are up and no INIT of A's is on
+-- the wire. A loses its retained state and reports COLD until it is next up,
+-- and the words already on the wire to B still arrive. B can then leave up
+-- only on an INIT that carries COLD, and A cannot go up before B has left.
+rule "cold restart of A"
+  COLD_RESTART = 1 & !calm & !restarted & a_link = UP & b_link = UP & !init_on_wire()
+==>
+begin
+  restarted := true;
+  flush(b_to_a);
+  a_link := DOWN;
+  a_cold := true;
+  oldest := 0;
+  outstanding := 0;
+  resend := 0;
+  undefine retry;
+  for v : vc_t do
+    sent[v] := cold_origin(v);
+    grant[v] := cold_origin(v);
+  end;
+end;
+
 rule "faults stop"
   !calm
 ==>
@@ -531,6 +655,8 @@ begin
   flush(b_to_a);
 
   a_link := DOWN;
+  a_cold := false;
+  restarted := false;
   oldest := 0;
   outstanding := 0;
   resend := 0;
@@ -541,12 +667,14 @@ begin
   end;
 
   b_link := DOWN;
+  b_far_cold := false;
   expected := 0;
   reply := NO_REPLY;
   nack_hold := false;
   halted := false;
   for v : vc_t do
     committed[v] := 0;
+    received[v] := 0;
     moved[v] := false;
   end;
   undefine fct_due;
@@ -562,6 +690,15 @@ invariant "credit never exceeds the VC buffer"
 
 invariant "retry buffer within its window"
   resend <= outstanding;
+
+-- a warm entry to up after a cold restart of A leaves B's numbers and offered
+-- credit in the old epoch, and these two fail
+invariant "expected number of B inside A's window while both are up"
+  (a_link = UP & b_link = UP) -> in_window(expected);
+
+invariant "GRANT held by A never ahead of B's offer while both are up"
+  (a_link = UP & b_link = UP)
+  -> forall v : vc_t do (capacity(v) - grant[v] + COUNT_MOD) % COUNT_MOD < GRANT_AHEAD end;
 
 -- progress is demanded only once the faults have stopped, because a path
 -- through a reset would otherwise excuse any lost credit.

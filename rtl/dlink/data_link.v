@@ -193,15 +193,19 @@ module data_link (
         initializing <= state_next != UP & ~word_rst;
         seen_or_up   <= (state_next == SEEN | state_next == UP) & ~word_rst;
 
-        if (state != UP & control_init & init_cold)
+        // A COLD is kept until the next entry to UP, through a port reset
+        // too. While up, only an INIT without SEEN, from a far end that has
+        // restarted, carries a COLD to keep: one with SEEN comes from a far
+        // end finishing the cold start that this end has already made.
+        if (control_init & init_cold & (state != UP | ~init_seen) & ~word_rst)
             far_cold <= 1'b1;
-        if (entering)
+        if (entering & ~word_rst)
             far_cold <= 1'b0;
 
-        if (word_rst) begin
-            state    <= LANES_DOWN;
+        if (word_rst)
+            state <= LANES_DOWN;
+        if (word_hard_rst)
             far_cold <= 1'b0;
-        end
     end
 
     // cold flag until the next time up, held off during the port reset

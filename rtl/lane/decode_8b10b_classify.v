@@ -81,13 +81,13 @@ module decode_8b10b_classify (
     assign alternate_after_negative = x == 5'd17 || x == 5'd18 || x == 5'd20;
     assign alternate_after_positive = x == 5'd11 || x == 5'd13 || x == 5'd14;
 
-    // sub-block balance
-    assign six_positive    = ones_6b(six) == 3'd4;
-    assign six_negative    = ones_6b(six) == 3'd2;
+    // sub-block balance: more ones than zeros, or more zeros than ones
+    assign six_positive    = ones_6b(six) > 3'd3;
+    assign six_negative    = ones_6b(six) < 3'd3;
     assign six_high_first  = six == 6'b111000;
     assign six_low_first   = six == 6'b000111;
-    assign four_positive   = ones_4b(four) == 3'd3;
-    assign four_negative   = ones_4b(four) == 3'd1;
+    assign four_positive   = ones_4b(four) > 3'd2;
+    assign four_negative   = ones_4b(four) < 3'd2;
     assign four_high_first = four == 4'b1100;
     assign four_low_first  = four == 4'b0011;
 

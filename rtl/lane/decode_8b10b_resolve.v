@@ -23,10 +23,14 @@ module decode_8b10b_resolve (
     output wire rd_out
 );
 
-    // disparity after each sub-block, rd 1 is positive
-    wire rd_middle = six_positive ? 1'b1 : six_negative ? 1'b0 : rd_in;
+    // disparity after each sub-block, rd 1 is positive (IEEE 802.3, 36.2.4.4):
+    // positive after more ones than zeros and after 000111 or 0011, negative
+    // after more zeros than ones and after 111000 or 1100, else unchanged
+    wire rd_middle = (six_positive | six_low_first) ? 1'b1 :
+                     (six_negative | six_high_first) ? 1'b0 : rd_in;
 
-    assign rd_out = four_positive ? 1'b1 : four_negative ? 1'b0 : rd_middle;
+    assign rd_out = (four_positive | four_low_first) ? 1'b1 :
+                    (four_negative | four_high_first) ? 1'b0 : rd_middle;
 
     wire six_error = six_positive ? rd_in :
                      six_negative ? !rd_in :

@@ -21,7 +21,8 @@ TAP_SYMBOLS ?= 1024
 all: code crossing smoke
 
 code:
-	$(VERILATOR) --top-module code_tb -Mdir $(BUILD)/code $(RTL)/lane/encode_8b10b.v $(wildcard $(RTL)/lane/decode_8b10b*.v) code_tb.sv
+	$(VERILATOR) --top-module code_tb -Mdir $(BUILD)/code $(RTL)/lane/encode_8b10b.v $(wildcard $(RTL)/lane/decode_8b10b*.v) \
+	    $(RTL)/lane/lane_rx.v code_tb.sv
 	$(BUILD)/code/Vcode_tb
 
 crossing:

@@ -185,6 +185,11 @@ module link_partner #(
     partner_reset(handle, int'(cold), $realtime, duration);
   endtask
 
+  // cold reset with a single INIT before the far end takes the partner up
+  task automatic cold_restart(real duration);
+    partner_cold_restart(handle, $realtime, duration);
+  endtask
+
   function automatic void set_skew(bit [1:0] lane, real value);
     skew[lane] = value;
   endfunction

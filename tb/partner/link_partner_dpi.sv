@@ -19,6 +19,7 @@ package link_partner_dpi;
   import "DPI-C" function void partner_init_interval(int handle, int words);
   import "DPI-C" function int partner_fault(int handle, string name);
   import "DPI-C" function void partner_reset(int handle, int cold, real now, real duration);
+  import "DPI-C" function void partner_cold_restart(int handle, real now, real duration);
 
   import "DPI-C" function int partner_pop(int handle, int vc, output int word);
   import "DPI-C" function longint partner_count(int handle, string name);

@@ -217,6 +217,17 @@ void Partner::reset(bool cold, double time, double duration)
     cold_pending = true;
 }
 
+// One INIT with COLD and SEEN clear, then the longest interval that stays
+// inside the link specification's 128 word periods, so that an up far end,
+// which sends INIT every 25.6 word periods, takes the partner up before its
+// next INIT. Its first INIT of its own after that is the answer.
+void Partner::cold_restart(double time, double duration)
+{
+    reset(true, time, duration);
+    restart_interval = 120;
+    counts["cold_restarts"]++;
+}
+
 // transmit side
 
 uint64_t Partner::transmit_word(double time)
@@ -352,7 +363,7 @@ void Partner::next_word(uint32_t &data, uint8_t &kflags)
             int flags = (state == LinkState::seen ? 1 : 0) | (cold_pending ? 2 : 0);
             control_word(RM_INIT, expected, flags, data, kflags);
             counts["inits_sent"]++;
-            init_countdown = init_interval;
+            init_countdown = restart_interval > 0 ? restart_interval : init_interval;
         }
     } else if (answer_pending) {
         control_word(RM_INIT, expected, 1 | 4, data, kflags);
@@ -526,7 +537,6 @@ void Partner::link_down(LinkState next)
     if (state == LinkState::up)
         counts["link_downs"]++;
     state = next;
-    far_cold = false;
     init_countdown = 0;
     answer_pending = false;
     pending_ack = -1;
@@ -557,6 +567,7 @@ void Partner::go_up()
 
     cold_pending = false;
     far_cold = false;
+    restart_interval = 0;
     answer_pending = false;
     pending_ack = -1;
     nack_blocked = false;
@@ -564,6 +575,7 @@ void Partner::go_up()
         rx_vcs[vc].fct_pending = true;
         credits[vc].fct_time = now;
         credits[vc].late = false;
+        credits[vc].first_grant = -1;
     }
     progress_time = now;
 
@@ -897,16 +909,22 @@ void Partner::receive_control(int type, int field1, int field2)
         receive_init(field1, field2);
     } else if (type == RM_ACK) {
         counts["acks_received"]++;
-        release(field1, Release::ack);
+        if (!release(field1, Release::ack))
+            counts["acks_out_of_window"]++;
     } else if (type == RM_NACK) {
         counts["nacks_received"]++;
-        if (release(field1, Release::nack) && fault != Fault::no_retry && !retry.empty())
+        bool inside = release(field1, Release::nack);
+        if (!inside)
+            counts["acks_out_of_window"]++;
+        if (inside && fault != Fault::no_retry && !retry.empty())
             resend_from(field1);
     } else if (type == RM_FCT) {
         counts["fcts_received"]++;
         TxCredit &credit = credits[field1];
         credit.fct_time = now;
         credit.late = false;
+        if (credit.first_grant < 0)
+            credit.first_grant = field2;
         if (((field2 - credit.grant) & 255) < 128)
             credit.grant = field2;
         else
@@ -926,7 +944,7 @@ void Partner::receive_init(int far_value, int flags)
             log("INIT without SEEN while up, the far end has restarted");
             link_down(LinkState::seen);
             far_expected = far_value;
-            far_cold = far_cold_flag;
+            far_cold = far_cold || far_cold_flag;
         } else if (!far_up || fault == Fault::answer_up) {
             if (fault != Fault::no_answer)
                 answer_pending = true;
@@ -940,7 +958,8 @@ void Partner::receive_init(int far_value, int flags)
     far_cold = far_cold || far_cold_flag;
     if (state == LinkState::down) {
         state = LinkState::seen;
-        init_countdown = 0;
+        if (restart_interval == 0)
+            init_countdown = 0;
         log("far end seen, it expects " + std::to_string(far_value));
         if (!(far_seen && fault == Fault::down_up))
             return;
@@ -1108,7 +1127,7 @@ int64_t Partner::counter(const std::string &counter_name) const
         "code_violations", "error_words", "bit_errors_injected", "credit_waits", "grants_ignored", "fcts_sent",
         "fcts_received", "fct_refresh_late", "inits_sent", "inits_received", "inits_ignored", "init_answers", "link_ups",
         "link_downs", "retrains", "deskews", "deskew_slips", "clock_losses", "cold_starts", "warm_resets", "cold_resets",
-        "protocol_errors",
+        "cold_restarts", "acks_out_of_window", "protocol_errors",
     };
     for (const char *name_known : known)
         if (counter_name == name_known)
@@ -1142,6 +1161,8 @@ int64_t Partner::vc_counter(int vc, const std::string &counter_name) const
         return (int64_t)rx_vcs[vc].committed;
     if (counter_name == "credit")
         return credit_available(vc);
+    if (counter_name == "first_grant")
+        return credits[vc].first_grant;
     return -1;
 }
 

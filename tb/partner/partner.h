@@ -92,6 +92,7 @@ struct TxCredit {
     uint32_t sent = 0;          // modulo 16,384
     double fct_time = 0;
     bool late = false;
+    int first_grant = -1;       // of the first FCT since the last link-up
 };
 
 struct RxVc {
@@ -136,6 +137,7 @@ public:
     void set_init_interval(int words);
     void set_fault(Fault fault);
     void reset(bool cold, double now, double duration);
+    void cold_restart(double now, double duration);
     void send_init(int flags);
     void hold_acks(bool value) { acks_held = value; }
 
@@ -223,6 +225,7 @@ private:
     std::deque<int> forced_inits;
     double reset_until = -1;
     int init_interval = 16;
+    int restart_interval = 0;   // in place of init_interval until the next link-up
     int init_countdown = 0;
 
     // receiver

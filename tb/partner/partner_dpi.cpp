@@ -129,6 +129,11 @@ void partner_reset(int handle, int cold, double now, double duration)
     at(handle).reset(cold != 0, now, duration);
 }
 
+void partner_cold_restart(int handle, double now, double duration)
+{
+    at(handle).cold_restart(now, duration);
+}
+
 int partner_pop(int handle, int vc, int *word)
 {
     vc_ok(vc);

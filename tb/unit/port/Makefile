@@ -8,7 +8,9 @@ TAP_SYMBOLS ?= 32
 
 LANE := $(wildcard $(REPO)/rtl/lane/lane_*.v) $(REPO)/rtl/lane/encode_8b10b.v \
         $(wildcard $(REPO)/rtl/lane/decode_8b10b*.v)
-DLINK := $(addprefix $(REPO)/rtl/dlink/,data_link.v dlink_rx.v dlink_vc_buffers.v dlink_control_crc.v dlink_crc.vh)
+# another data_link.v can be given to build an earlier version beside the bench
+DATA_LINK ?= $(REPO)/rtl/dlink/data_link.v
+DLINK := $(DATA_LINK) $(addprefix $(REPO)/rtl/dlink/,dlink_rx.v dlink_vc_buffers.v dlink_control_crc.v dlink_crc.vh)
 # the retry buffer as synthesis builds it, from DP16KD cells
 RETRY := $(addprefix $(REPO)/tb/prims/,ebr/dlink_tx_ebr.vlt ebr/dlink_tx_ebr.v DP16KD.v)
 COMMON := $(wildcard $(REPO)/rtl/common/*.v)
@@ -19,7 +21,9 @@ PARTNER_CXX := $(REPO)/tb/partner/partner.cpp $(REPO)/tb/partner/partner_dpi.cpp
 BENCH := $(abspath port_unit_tb.sv)
 
 TESTS := bring_up traffic_fast traffic_slow lane_errors credit clock_drop port_reset_ack port_reset_commit port_reset_register \
-         cold_reset playback_tx
+         cold_reset playback_tx cold_restart_up cold_restart_warm
+# run and shown, not counted, until the design passes them
+KNOWN_MISSES :=
 JOBS ?= 2
 
 # power-up values on registers, open cell outputs, and bench bookkeeping in blocking
@@ -30,7 +34,7 @@ LINT_WAIVERS := -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-PINCONNECTEMPTY -Wno-INI
 .PHONY: test fault build clean
 
 test: build
-	sh run_tests.sh $(BINARY) $(BUILD)/logs $(JOBS) $(TESTS)
+	KNOWN_MISSES="$(KNOWN_MISSES)" sh run_tests.sh $(BINARY) $(BUILD)/logs $(JOBS) $(TESTS)
 
 # the reader's expectation of VC 3 word 200 has one bit flipped, so the clean traffic run must fail on it
 fault: build

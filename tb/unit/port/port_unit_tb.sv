@@ -244,6 +244,19 @@ module port_unit_tb;
 
   // link events for the log
   logic [3:0] state_last = '0;
+  longint design_ups_seen = 0;
+  logic link_up_last = 1'b0;
+
+  longint cold_inits_while_up = 0;
+
+  always @(posedge word_clk) begin
+    link_up_last <= link_up;
+    if (link_up && !link_up_last)
+      design_ups_seen++;
+    if (link_up && rx_valid && !rx_error && rx_k[0] && rx_data[7:0] == 8'hFB && rx_data[17:16] == 2'b11)
+      cold_inits_while_up++;
+  end
+
   int log_events = 0;
 
   always @(posedge word_clk) begin
@@ -966,6 +979,129 @@ module port_unit_tb;
     final_checks("cold_reset");
   endtask
 
+  // the far end's restart as the Link layer specification, section Link initialization, and Data link
+  // transmitter, section Initialization, describe it: the partner loses its retained state while both ends are
+  // up, sends one INIT with COLD, is taken up by the design's next two INITs and answers the third
+  function automatic bit first_grants_seen();
+    for (int vc = 0; vc < 8; vc++)
+      if (partner_vc_count(partner.handle, vc, "first_grant") < 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_both_up_after(longint design_ups, real deadline_us);
+    while (!(link_up && partner_link_up(partner.handle) != 0 && design_ups_seen > design_ups) &&
+           $realtime < deadline_us * 1000.0)
+      #100;
+  endtask
+
+  task automatic test_cold_restart_up();
+    longint frames_before;
+    longint errors_before;
+    longint inits_before;
+    longint answers_before;
+    longint ups_before;
+    longint words;
+    real restart_time;
+    words = 2000;
+    void'($value$plusargs("words=%d", words));
+    wait_link_up(limit_us, "cold_restart_up");
+
+    // 2,000 words on VC 3 in frames of 112, all read and acknowledged
+    partner_source(partner.handle, 3, 1, 0.0, 112, 0.0, words);
+    while (!(partner_vc_count(partner.handle, 3, "words_acknowledged") == words && delivered[3] == words) &&
+           $realtime < limit_us * 1000.0)
+      #500;
+    #2000;
+    frames_before = longint'(frames_rx);
+    errors_before = longint'(protocol_errors);
+    figure("design frames_rx and GRANT of VC 3 before the restart", $sformatf("%0d, %0d", frames_before,
+           16 + words / 64));
+    check(frames_before == (words + 111) / 112, $sformatf("cold_restart_up: design accepted %0d frames before the restart",
+          frames_before));
+
+    // the restart, with the next words of the stream behind it
+    inits_before = partner_count(partner.handle, "inits_sent");
+    answers_before = partner_count(partner.handle, "init_answers");
+    ups_before = design_ups_seen;
+    restart_time = $realtime;
+    partner.cold_restart(1000.0);
+    partner_add_words(partner.handle, 3, 1000);
+    partner_source(partner.handle, 5, 1, 0.0, 64, 0.0, 500);
+    if (limit_us > now_us() + 400.0)
+      limit_us = now_us() + 400.0;
+    wait_both_up_after(ups_before, limit_us);
+    check(link_up && partner_link_up(partner.handle) != 0 && design_ups_seen > ups_before,
+          "cold_restart_up: both ends up again");
+    figure("link up again", $sformatf("%0.2f us after the restart", ($realtime - restart_time) / 1000.0));
+    check(partner_count(partner.handle, "inits_sent") - inits_before == 2 &&
+          partner_count(partner.handle, "init_answers") - answers_before == 1,
+          $sformatf("cold_restart_up: partner sent %0d INITs, %0d of them answers, after the restart",
+                    partner_count(partner.handle, "inits_sent") - inits_before,
+                    partner_count(partner.handle, "init_answers") - answers_before));
+
+    // first FCT of every VC after the cold start
+    while (!first_grants_seen() && $realtime < limit_us * 1000.0)
+      #100;
+    for (int vc = 0; vc < 8; vc++)
+      check(partner_vc_count(partner.handle, vc, "first_grant") == 16,
+            $sformatf("cold_restart_up: first FCT of VC %0d after the restart carries GRANT %0d, expected 16", vc,
+                      partner_vc_count(partner.handle, vc, "first_grant")));
+
+    wait_delivered("cold_restart_up");
+    report_design();
+    check(longint'(frames_rx) > frames_before, $sformatf("cold_restart_up: design frames_rx %0d, %0d before the restart",
+          frames_rx, frames_before));
+    check(partner_count(partner.handle, "acks_out_of_window") == 0,
+          $sformatf("cold_restart_up: %0d ACK or NACK values outside the partner's window",
+                    partner_count(partner.handle, "acks_out_of_window")));
+    check(longint'(protocol_errors) == errors_before,
+          $sformatf("cold_restart_up: design protocol_errors %0d", protocol_errors));
+    check(partner_count(partner.handle, "cold_starts") >= 2, "cold_restart_up: partner made its cold start");
+    final_checks("cold_restart_up");
+  endtask
+
+  // The partner restarts cold with its usual INIT interval, so a second INIT with SEEN and COLD reaches the design
+  // after it is up. A warm restart of the partner follows, and neither end reports COLD in that initialization.
+  task automatic test_cold_restart_warm();
+    longint ups_before;
+    longint starts_before;
+    wait_link_up(limit_us, "cold_restart_warm");
+    start_sources(8'h28, 1000, 0.0);
+    while (!(partner_sources_done(partner.handle) != 0 && delivered[3] + delivered[5] == 2000) &&
+           $realtime < limit_us * 1000.0)
+      #500;
+    #2000;
+    ups_before = design_ups_seen;
+    partner.reset_link(1, 1000.0);
+    partner_add_words(partner.handle, 3, 1000);
+    if (limit_us > now_us() + 600.0)
+      limit_us = now_us() + 600.0;
+    wait_both_up_after(ups_before, limit_us);
+    check(link_up && partner_link_up(partner.handle) != 0, "cold_restart_warm: both ends up after the cold reset");
+    while (!(partner_sources_done(partner.handle) != 0 && delivered[3] == 2000) && $realtime < limit_us * 1000.0)
+      #500;
+    #2000;
+    figure("INITs with SEEN and COLD received by the design while up", $sformatf("%0d", cold_inits_while_up));
+    check(cold_inits_while_up > 0, "cold_restart_warm: an INIT with SEEN and COLD reached the design while up");
+
+    ups_before = design_ups_seen;
+    starts_before = partner_count(partner.handle, "cold_starts");
+    partner.reset_link(0, 1000.0);
+    partner_add_words(partner.handle, 3, 1000);
+    partner_add_words(partner.handle, 5, 1000);
+    wait_both_up_after(ups_before, limit_us);
+    check(link_up && partner_link_up(partner.handle) != 0, "cold_restart_warm: both ends up after the warm reset");
+    check(partner_count(partner.handle, "cold_starts") == starts_before,
+          "cold_restart_warm: partner went up warm after its warm reset");
+    wait_delivered("cold_restart_warm");
+    report_design();
+    check(partner_count(partner.handle, "acks_out_of_window") == 0,
+          $sformatf("cold_restart_warm: %0d ACK or NACK values outside the partner's window",
+                    partner_count(partner.handle, "acks_out_of_window")));
+    final_checks("cold_restart_warm");
+  endtask
+
   task automatic test_playback_tx();
     longint words;
     words = 3000;
@@ -1021,6 +1157,10 @@ module port_unit_tb;
       test_cold_reset();
     else if (test_name == "playback_tx")
       test_playback_tx();
+    else if (test_name == "cold_restart_up")
+      test_cold_restart_up();
+    else if (test_name == "cold_restart_warm")
+      test_cold_restart_warm();
     else
       check(0, {"no test named ", test_name});
 

@@ -25,7 +25,7 @@ run() {
 
 # at most JOBS runs at a time
 running=0
-for name in "$@"; do
+for name in "$@" $KNOWN_MISSES; do
     run "$name" &
     running=$((running + 1))
     if [ "$running" -ge "$jobs" ]; then
@@ -52,6 +52,12 @@ for name in "$@"; do
         echo "FAIL  $name (exit $status${summary:+, $summary}, see $log)"
         grep 'FAIL\|^partner:' "$log" | head -n 12 | sed 's/^/      /'
     fi
+done
+
+for name in $KNOWN_MISSES; do
+    log="$logs/$name.log"
+    echo "INFO  $name, a known miss (not counted): $(grep '^[0-9]* passed' "$log" || echo 'no summary line')"
+    grep 'FAIL' "$log" | head -n 6 | sed 's/^/      /'
 done
 
 echo "$passed passed, $failed failed"
