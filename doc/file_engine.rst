@@ -327,8 +327,9 @@ The scheduler visits one die per three idle cycles in round-robin order. It
 issues for a die whose target has no operation under way, whose channel has
 no command waiting and is not in reset, and which has work, in this order:
 
-1. a RESET (``cmd_op`` 4) when the die is recovering, after power-up or a
-   channel reset,
+1. a RESET (``cmd_op`` 4) when the die is recovering, after power-up, a
+   channel reset, or a completion with status 2 of any other operation (see
+   "Completions"),
 2. the resumption of a suspended erase, or a read or program that may run
    during it (see "Erase suspend"),
 3. the head of the read queue (``cmd_op`` 1, row = block x 64 + page, slot),
@@ -406,6 +407,16 @@ Completions
        gives the die up (see "Stopped and failed dies")
 
 A completion for a die with no operation under way is taken and ignored.
+
+Status 2 can come from a time-out, after which the target's state is unknown
+("ONFI channel", section Operations). So a completion with status 2 of any
+operation other than RESET (a read, program, erase, resume, suspend,
+relocation erase or erase ahead, direct or not) also marks the die as
+recovering, and the die gets a RESET before any other command, as after a
+channel reset (see "Channel reset"). The completion keeps its outcome from
+the table. The RESET ends an erase that was suspended on the die, so the
+head keeps its erase flag and the erase is issued again from the start, and
+an erase ahead is issued again.
 
 The 21 cycles after a read are the switch's bound on a pool write being
 performed after it was accepted. The channel completes a read once its last
@@ -1189,8 +1200,8 @@ lock of the tables are registered a cycle ahead of their use.
      - ``make -C rtl/file ooc`` (nextpnr-ecp5 0.11, ``--placer static``)
 
 The figures come from the working tree of 2026-12-22 at 01:21 UTC, built with
-the top level's parameters (``ERASE_SUSPEND`` 1, ``ERASE_AHEAD`` 16), which
-``make -C rtl/file synth`` now sets. The figures before erase ahead (4,637
+``ERASE_SUSPEND`` 1 and ``ERASE_AHEAD`` 16, which ``make -C rtl/file synth``
+sets. The top level builds the engine with ``ERASE_AHEAD`` 0. The figures before erase ahead (4,637
 LUT4, 6,281 TRELLIS_COMB, 141.38 to 147.97 MHz) were taken with the defaults
 (both 0), so the two sets differ by erase suspend as well. They are above the
 2,600 LUTs that the plan gives for the whole file, remap and scrub engine,
@@ -1285,9 +1296,9 @@ and one bit of a window write flipped in the pool.
    * - ``make -C tb/file_smoke smoke-bad``
      - all five faults fail the bench
    * - ``make -C tb/unit/file_engine test fault``
-     - 15 of 15 pass, five of them with ``ERASE_SUSPEND`` = 1 and
-       ``ERASE_AHEAD`` = 16. The planted fault of ``fault`` fails
-       ``placement`` as it must
+     - 19 of 19 pass, two of them with ``ERASE_SUSPEND`` = 1 and five with
+       ``ERASE_SUSPEND`` = 1 and ``ERASE_AHEAD`` = 16. The planted fault of
+       ``fault`` fails ``placement`` as it must
    * - ``make -C rtl/file lint``
      - Verilator ``-Wall`` reports nothing, with the defaults, with
        ``ERASE_SUSPEND`` = 1, and with the top level's parameters
@@ -1307,6 +1318,48 @@ status read, and no other command to a target before its RESET has completed
 with a status other than 2. Both counted 17 RESETs after 4 channel resets and
 no status read. Built with an engine that reads the status after a channel
 reset, both fail with 338 errors, the first "op 3 to die 17 before its reset".
+
+The channel stand-in takes a completion with status 2 of any operation other
+than RESET as a time-out. The target then takes no command but RESET, as after
+power-up and a channel reset. A RESET forgets a suspended erase and leaves its
+block half erased, so a program into that block without a new erase is an
+error. Four tests check the commands of the die concerned from the failing one
+on, and that no other die takes a RESET. Counters, remap entries and flash
+content are checked by the model as in the other tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Status 2 given to
+     - Commands of the die
+   * - ``program_timeout``
+     - program of die 12, block 4, page 2, and the first RESET after it
+     - program 4.2, reset, reset, erase 4032, program 4032.2, program 4032.3
+   * - ``erase_timeout``
+     - erase of die 3, block 4
+     - erase 4, reset, erase 4032, program 4032.0, program 4032.1
+   * - ``suspend_timeout``, ``ERASE_SUSPEND`` = 1
+     - the first program run during a suspended erase (block 5 on die 2,
+       page 3 of block 4)
+     - program 4.3, reset, erase 5, program 5.0, erase 4032, program 4032.3
+   * - ``reset_retry``
+     - the first seven power-up RESETs of die 5
+     - eight RESETs, then erase 4, program 4.0, program 4.1, and DIES_FAILED
+       stays 0
+
+Built with an engine that keeps a die in use after a completion with status 2
+(no RESET before its next command), ``program_timeout``, ``erase_timeout`` and
+``suspend_timeout`` fail, with "die 12 took: program 4.2, erase 4032, program
+4032.2, program 4032.3", "die 3 took: erase 4, erase 4032, program 4032.0,
+program 4032.1" and "die 2 took: program 4.3, resume, program 5.0, erase
+4032, ...". ``program_failure``, ``erase_failure`` and ``erase_ahead_failure``
+fail too, because each has an operation answered with status 2, and
+``reset_retry`` passes, since the retry of a RESET did not change. The read
+time-outs are tested in the read-part bench ("Read path unit tests"). An
+erase ahead answered with status 2 (superblock 4 on die 20 in
+``erase_ahead_failure``) is checked by the stand-in's rule alone, and no test
+answers a suspend or a resume with status 2.
 
 The unit bench builds the engine a third time with the top level's
 parameters. Its model takes an erase of a block with no queued page in it as an

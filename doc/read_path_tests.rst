@@ -23,7 +23,7 @@ ended before its cycle limit.
        tests
    * - ``make -C tb/unit/file_read test``
      - builds ``tb_file_read`` with ``ERASE_SUSPEND`` = 1 into
-       ``build/unit_file_read`` and makes 14 runs of 10 tests
+       ``build/unit_file_read`` and makes 18 runs of 14 tests
    * - ``make -C tb/unit/<unit> fault``
      - runs four tests, each with one planted fault, and fails unless every
        one of them fails
@@ -44,9 +44,9 @@ ended before its cycle limit.
      - 15
      - 15
    * - file engine, read part
-     - 38
-     - 4
-     - 2
+     - 26
+     - 3
+     - 1
 
 A test is selected with ``+test=``, its random seed with ``+seed=`` and a
 planted fault with ``+fault=``. ``+verbose`` prints every request, result,
@@ -547,8 +547,11 @@ recording, so the reads do not depend on the placement rules.
        all data and spare words of the slot at its completion, with bit
        errors and sectors past the limit where a test sets them. The
        contract is checked: one operation per target, suspend only during an
-       erase, RESET first after power-up and after a channel reset, pages of
-       a block programmed in order
+       erase, RESET first after power-up, after a channel reset and after a
+       completion with status 2 of any other operation, pages of a block
+       programmed in order. Status 2 stands for a time-out. A RESET forgets a
+       suspended erase, and a read sent to a target that timed out on a read
+       and has not been reset returns the page of the earlier read
    * - Decoders, two
      - take a slot in 70% of cycles while one is free, decode it after 100
        to 600 cycles from the slot's spare words 30 and 31 (majority as in
@@ -607,7 +610,7 @@ Figures are from ``make -C tb/unit/file_read test``.
        page 1, a marked system block, bad replacements at and above the
        count, a data block that steps over one, a read failing with status
        2, a scan of no block and one past block 4,095
-     - passes, 562 checks, every scan read in order, remap entries, bad marks
+     - passes, 564 checks, every scan read in order, remap entries, bad marks
        and counts as expected
    * - ``relocation``, seeds 1 and 2
      - start, four programs with lost masks in scrub's share of two, reads
@@ -639,8 +642,45 @@ Figures are from ``make -C tb/unit/file_read test``.
        read-only registers, write-only registers reading 0, unlisted and
        misaligned offsets
      - passes, 69 checks
+   * - ``access_timeout``
+     - an access read of die 12 row 19,201 answered with status 2, then an
+       access read of row 19,202 (3 bit errors) of the same die, then an
+       access erase of block 301 answered with status 2 and an access
+       program of its page 0
+     - passes, 188 checks, ACCESS_RESULT 0x00000003 and ACCESS_STATUS bits
+       3:2 of 2 after the first read, READS 1 and READ_FAILURES 1, then die
+       12 took read 300.1, reset, read 300.2, the second read gave
+       ACCESS_RESULT 0x01030000 and the window row 19,202's page, and die 12
+       took erase 301, reset, program 301.0
+   * - ``read_timeout``
+     - a playback read of die 12 answered with status 2 while the next read
+       of the die waits in its queue
+     - passes, 39 checks, kind 3 for the first read, die 12 took read 100.0,
+       reset, read 100.1
+   * - ``suspend_timeout``
+     - a read of another superblock during a suspended recording erase of
+       40,000 cycles, answered with status 2
+     - passes, 37 checks, kind 3 for the read, the die took erase 700,
+       suspend, read 120.0, reset, erase 700, program 700.0 and no resume
+   * - ``relocation_timeout``
+     - a relocation start whose erase of block 4,032 on die 7 is answered
+       with status 2, a read, a second start, then a relocation program
+       answered with status 2 and a read
+     - passes, 43 checks, both operations ended with ``rl_done_status`` 2, die
+       7 took erase 4032, reset, read 100.0, erase 4033, read 100.1, program
+       4033.1, reset, read 100.2
 
-All 14 runs pass.
+All 18 runs pass. Each of the four time-out cases also checks that no other
+die took a RESET after the time-out. Built with an engine that keeps a die in
+use after a completion with status 2 (no RESET before its next command), the
+four time-out cases fail, and so do ``reads`` with its three seeds and
+``scan``, which contain a read answered with status 2. ``access_timeout``
+then reports "op 1 to die 12 before its RESET after a completion with status
+2", "ACCESS_RESULT of the second read is 0x00000000, expected 0x01030000 (3
+bits corrected)", the window words of row 19,201 and "die 12 took: read 300.1,
+read 300.2; expected: read 300.1, reset, read 300.2". ``suspend_timeout``
+reports "die 1 took: erase 700, suspend, read 120.0, resume, program 700.0;
+expected: erase 700, suspend, read 120.0, reset, erase 700, program 700.0".
 
 The playback share went from four slots to six after this bench was written.
 The bench followed with a share of six in its check of the slots held, tags 0

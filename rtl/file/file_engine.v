@@ -1235,6 +1235,20 @@ module file_engine #(
                 if (die_active) begin
                     active[cur_die] <= 1'b0;
                     cur_run <= die_run;
+                    // Status 2 of any other operation can come from a time-out,
+                    // after which the target's state is unknown: the die is
+                    // recovered with RESET before its next operation, and,
+                    // as after a channel reset, an erase that was running or
+                    // suspended on it is issued again from the start. The
+                    // completion keeps its own outcome below.
+                    if (die_run != RUN_RESET && cur_status == 2'd2) begin
+                        recover[cur_die]   <= 1'b1;
+                        tries_we           <= 1'b1;
+                        tries_wd           <= 3'd0;
+                        erase_run[cur_die] <= 1'b0;
+                        suspended[cur_die] <= 1'b0;
+                        ahead_run[cur_die] <= 1'b0;
+                    end
                     case (die_run)
                         RUN_RESET: begin
                             tries_we <= 1'b1;

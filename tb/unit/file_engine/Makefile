@@ -2,8 +2,10 @@ REPO  := $(abspath ../../..)
 BUILD := $(REPO)/build/unit_file
 RTL   := $(REPO)/rtl/file/file_engine.v $(REPO)/rtl/file/file_queue.v
 TB    := standins.sv tb_file_engine.sv
+# The tests expand to about 5 MB of C++, which g++ builds in over ten minutes at
+# -O1 and in under one at -O0. The runs then take two minutes instead of twelve seconds.
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style \
-          --top-module tb_file_engine -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+          --top-module tb_file_engine -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
 # the three builds run side by side, three jobs in all
 MAKEFLAGS += -j3

@@ -20,10 +20,12 @@ run() {
     fi
 }
 
-for name in placement aligned16 program_failure erase_failure channel_reset_tprog channel_reset_datain close registers die_stopped; do
+for name in placement aligned16 program_failure erase_failure channel_reset_tprog channel_reset_datain close registers die_stopped \
+            program_timeout erase_timeout reset_retry; do
     run suspend0 "$name"
 done
 run suspend1 erase_suspend
+run suspend1 suspend_timeout
 
 # erase ahead as the top level builds it, with the failure and reset cases again beside it
 for name in erase_ahead erase_ahead_failure program_failure erase_failure channel_reset_tprog; do

@@ -297,6 +297,11 @@ package standins;
     int t_suspend = 5000;
     int erase_time_of_block[int];
 
+    // programs that run during a suspended erase and time out
+    int timeouts_in_suspend;
+    int timeout_die = -1;
+    int timeout_row;
+
     // injected results, key die x 2^18 + row
     int program_result[longint];
     int erase_result[longint];
@@ -415,6 +420,12 @@ package standins;
           done_at[die] = now + t_datain + draw(t_program, t_program_slow, program_slow_percent);
           status[die] = fb.bad ? 1 : program_result.exists(key) ? program_result[key] : 0;
           if (program_result.exists(key)) program_result.delete(key);
+          if (suspended[die] && timeouts_in_suspend > 0) begin
+            timeouts_in_suspend--;
+            status[die] = 2;
+            timeout_die = die;
+            timeout_row = row_in;
+          end
         end
         OP_ERASE: begin
           if (block < 4 || block > 4095) violation($sformatf("erase of die %0d block %0d", die, block));
@@ -433,6 +444,13 @@ package standins;
         OP_RESET: begin
           if (!need_reset[die]) violation($sformatf("reset of die %0d that needs none", die));
           resets++;
+          // the reset forgets a suspended erase and leaves its block half erased
+          if (suspended[die]) begin
+            fb = flash.at(die, suspend_row[die] >> 6);
+            fb.last_page = 63;
+            for (int p = 0; p < 64; p++) fb.good[p] = 0;
+            suspended[die] = 0;
+          end
           done_at[die] = now + t_status;
           status[die] = 0;
           if (reset_failures[die] > 0) begin
@@ -531,6 +549,8 @@ package standins;
           int die = queue[c].pop_front();
           event_out(1, die, op[die], row[die], slot[die], status[die]);
           if (op[die] == OP_RESET && status[die] != 2) need_reset[die] = 0;
+          // status 2 stands for a time-out, after which the target's state is unknown
+          if (op[die] != OP_RESET && status[die] == 2) need_reset[die] = 1;
           op[die] = -1;
           finished[die] = 0;
         end

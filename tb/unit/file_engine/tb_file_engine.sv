@@ -22,6 +22,7 @@ module tb_file_engine;
   localparam int TABLE_ADDRESS = 'h84;
   localparam int TABLE_DATA = 'h88;
   localparam int DIES_STOPPED = 'h8C;
+  localparam int DIES_FAILED = 'hC4;
 
   bit clk;
   bit rst = 1;
@@ -156,6 +157,14 @@ module tb_file_engine;
   int rm_sb[DIES][64];
   int rm_from[DIES][64];
   int rm_count[DIES];
+
+  // commands taken and completions, in order
+  typedef struct {
+    int kind, die, op, row, status;
+    longint at;
+  } channel_record_t;
+
+  channel_record_t channel_log[$];
 
   initial for (int s = 0; s < SLOTS; s++) slot_page[s] = -1;
 
@@ -318,6 +327,7 @@ module tb_file_engine;
     int index;
     int block = row >> 6;
     int page = row & 63;
+    if (kind != 2) channel_log.push_back('{kind, die, operation, row, status, cycle});
     if (kind == 0) begin
       if (m_dies_stopped[die]) error($sformatf("op %0d to stopped die %0d", operation, die));
       if (operation == OP_PROGRAM) begin
@@ -676,6 +686,7 @@ module tb_file_engine;
     if (!$value$plusargs("test=%s", test_name)) test_name = "placement";
     if (!$value$plusargs("fault=%d", fault)) fault = 0;
     void'($urandom(7));
+    prepare_test(test_name);
     repeat (5) @(negedge clk);
     rst = 0;
     repeat (5) @(posedge clk);

@@ -670,6 +670,148 @@
     summary();
   endtask
 
+  // commands that a die took, as text
+
+  function automatic string command_name(int operation, int row);
+    case (operation)
+      OP_PROGRAM: return $sformatf("program %0d.%0d", row >> 6, row & 63);
+      1: return $sformatf("read %0d.%0d", row >> 6, row & 63);
+      OP_ERASE: return $sformatf("erase %0d", row >> 6);
+      OP_STATUS: return "status";
+      OP_RESET: return "reset";
+      OP_SUSPEND: return "suspend";
+      OP_RESUME: return "resume";
+      default: return $sformatf("op %0d", operation);
+    endcase
+  endfunction
+
+  // the first commands that a die took from a cycle on, every one when limit is 0
+  function automatic string commands_of(int die, longint since, int limit);
+    string text = "";
+    int count = 0;
+    foreach (channel_log[i])
+      if (channel_log[i].kind == 0 && channel_log[i].die == die && channel_log[i].at >= since &&
+          (limit == 0 || count < limit)) begin
+        text = {text, text == "" ? "" : ", ", command_name(channel_log[i].op, channel_log[i].row)};
+        count++;
+      end
+    return text;
+  endfunction
+
+  function automatic longint command_at(int die, int operation, int row);
+    foreach (channel_log[i])
+      if (channel_log[i].kind == 0 && channel_log[i].die == die && channel_log[i].op == operation && channel_log[i].row == row)
+        return channel_log[i].at;
+    error($sformatf("die %0d never took %s", die, command_name(operation, row)));
+    return cycle;
+  endfunction
+
+  function automatic void expect_commands(int die, longint since, int limit, string expected);
+    string seen = commands_of(die, since, limit);
+    if (seen != expected) error($sformatf("die %0d took: %s; expected: %s", die, seen, expected));
+  endfunction
+
+  // a time-out resets its own die and no other
+  function automatic void expect_resets_only(int die, longint since);
+    foreach (channel_log[i])
+      if (channel_log[i].kind == 0 && channel_log[i].op == OP_RESET && channel_log[i].die != die && channel_log[i].at >= since)
+        error($sformatf("reset of die %0d at cycle %0d, only die %0d timed out", channel_log[i].die, channel_log[i].at, die));
+  endfunction
+
+  // a program answered with status 2, whose recovery RESET is answered with status 2 as well
+  task automatic test_program_timeout();
+    longint start = cycle;
+    chans.program_result[row_key(12, 4, 2)] = 2;
+    chans.reset_failures[12] = 1;
+    reg_write(CONTROL, 1);
+    record(0, 'hF00);
+    send(0, 120, 200);
+    drain(3000000);
+    check_end();
+    expect_commands(12, command_at(12, OP_PROGRAM, 4 * 64 + 2), 0,
+                    "program 4.2, reset, reset, erase 4032, program 4032.2, program 4032.3");
+    expect_resets_only(12, start);
+    if (m_program_failures != 1) error($sformatf("%0d program failures, 1 planted", m_program_failures));
+    if (rm_count[12] != 1 || rm_sb[12][0] != 4 || rm_from[12][0] != 2)
+      error($sformatf("die 12 has %0d replacements, expected one for superblock 4 from page 2", rm_count[12]));
+    summary();
+  endtask
+
+  // an erase of a recording block answered with status 2
+  task automatic test_erase_timeout();
+    longint start = cycle;
+    chans.erase_result[row_key(3, 4, 0)] = 2;
+    reg_write(CONTROL, 1);
+    record(0, 'hF10);
+    send(0, 40, 200);
+    drain(3000000);
+    check_end();
+    expect_commands(3, command_at(3, OP_ERASE, 4 * 64), 0, "erase 4, reset, erase 4032, program 4032.0, program 4032.1");
+    expect_resets_only(3, start);
+    if (m_erase_failures != 1) error($sformatf("%0d erase failures, 1 planted", m_erase_failures));
+    if (rm_count[3] != 1 || rm_sb[3][0] != 4 || rm_from[3][0] != 0)
+      error($sformatf("die 3 has %0d replacements, expected one for superblock 4 from page 0", rm_count[3]));
+    summary();
+  endtask
+
+  // a program run during a suspended erase times out, and the RESET that follows forgets the suspended erase
+  task automatic test_suspend_timeout();
+    longint start = cycle;
+    int die;
+    chans.t_datain = 800;
+    chans.program_slow_percent = 0;
+    chans.t_erase = 20000;
+    chans.erase_slow_percent = 0;
+    reg_write(CONTROL, 1);
+    record(1, 'hF21);
+    send(1, 96, 100);
+    drain(1000000);
+
+    chans.erase_time_of_block[5] = 100000;
+    chans.timeouts_in_suspend = 1;
+    record(0, 'hF20);
+    send(0, 4, 10);
+    repeat (3000) @(posedge clk);
+    send(1, 96, 2000);
+    drain(4000000);
+    check_end();
+    die = chans.timeout_die;
+    if (die < 0) begin
+      error("no program ran during a suspended erase");
+      return;
+    end
+    $display("die %0d took: %s", die, commands_of(die, start, 0));
+    // the erase starts again as operation 2, with no resume before it
+    expect_commands(die, command_at(die, OP_PROGRAM, chans.timeout_row), 6,
+                    {command_name(OP_PROGRAM, chans.timeout_row), ", reset, erase 5, program 5.0, erase 4032, ",
+                     command_name(OP_PROGRAM, 4032 * 64 + (chans.timeout_row & 63))});
+    expect_resets_only(die, start);
+    if (m_program_failures != 1) error($sformatf("%0d program failures, 1 planted", m_program_failures));
+    summary();
+  endtask
+
+  // power-up RESETs of die 5 answered seven times with status 2, one short of giving the die up
+  task automatic test_reset_retry();
+    int resets[DIES];
+    foreach (channel_log[i]) if (channel_log[i].kind == 0 && channel_log[i].op == OP_RESET) resets[channel_log[i].die]++;
+    for (int d = 0; d < DIES; d++)
+      if (resets[d] != (d == 5 ? 8 : 1)) error($sformatf("%0d power-up resets of die %0d, expected %0d", resets[d], d, d == 5 ? 8 : 1));
+    reg_expect(DIES_FAILED, 0, '1, "DIES_FAILED");
+    reg_expect(STATUS, 0, 'hA00, "STATUS bits 9 and 11");
+    reg_write(CONTROL, 1);
+    record(0, 'hF30);
+    send(0, 40, 200);
+    drain(3000000);
+    check_end();
+    expect_commands(5, 0, 0, "reset, reset, reset, reset, reset, reset, reset, reset, erase 4, program 4.0, program 4.1");
+    summary();
+  endtask
+
+  // stand-in settings that must be in place before the power-up RESETs
+  function automatic void prepare_test(string name);
+    if (name == "reset_retry") chans.reset_failures[5] = 7;
+  endfunction
+
   task automatic run_test(string name);
     bit [31:0] status;
     // the tables take writes only once the power-up resets are done
@@ -688,6 +830,10 @@
       "erase_ahead": test_erase_ahead();
       "erase_ahead_failure": test_erase_ahead_failure();
       "ahead_first_round": test_ahead_first_round();
+      "program_timeout": test_program_timeout();
+      "erase_timeout": test_erase_timeout();
+      "suspend_timeout": test_suspend_timeout();
+      "reset_retry": test_reset_retry();
       default: error($sformatf("no test named %s", name));
     endcase
   endtask

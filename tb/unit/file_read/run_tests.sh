@@ -25,7 +25,8 @@ run() {
     grep '^figure' "$log" | sed 's/^figure /      /'
 }
 
-for name in reads shares decoder access scan relocation reset_map stuck_target suspend_read registers; do
+for name in reads shares decoder access scan relocation reset_map stuck_target suspend_read registers \
+            access_timeout read_timeout suspend_timeout relocation_timeout; do
     run $name
 done
 run reads +seed=2

@@ -309,6 +309,9 @@ module tb_file_read;
   longint t_done_at[DIES];
   bit t_need_reset[DIES];
   bit t_need_recover[DIES];
+  bit t_timed_out[DIES];
+  int t_stale_row[DIES];
+  int t_fill_row[DIES];
   bit t_suspended[DIES];
   int t_suspended_row[DIES];
   longint t_suspended_left[DIES];
@@ -353,6 +356,7 @@ module tb_file_read;
   initial for (int d = 0; d < DIES; d++) begin
     t_op[d] = -1;
     t_need_reset[d] = 1;
+    t_stale_row[d] = -1;
   end
 
   function automatic void violation(string message);
@@ -430,7 +434,8 @@ module tb_file_read;
       violation($sformatf("op %0d to die %0d while op %0d is under way", op, die, t_op[die]));
     if (t_need_reset[die] && op != OP_RESET) violation($sformatf("op %0d to die %0d before its first RESET", op, die));
     else if (t_need_recover[die] && op != OP_RESET)
-      violation($sformatf("op %0d to die %0d before its RESET after a channel reset", op, die));
+      violation($sformatf("op %0d to die %0d before its RESET after %s", op, die,
+                          t_timed_out[die] ? "a completion with status 2" : "a channel reset"));
     case (op)
       OP_PROGRAM: begin
         FlashPage p = new();
@@ -456,6 +461,8 @@ module tb_file_read;
           slot_read_die[slot] = die;
           slot_read_row[slot] = row;
         end
+        // a target left busy by a read that timed out still holds that read's page
+        t_fill_row[die] = t_need_recover[die] && t_stale_row[die] >= 0 ? t_stale_row[die] : row;
         t_status[die] = read_status.exists(row_key(die, row)) ? read_status[row_key(die, row)] : 0;
         t_done_at[die] = cycle + random_range(read_time_min, read_time_max);
       end
@@ -499,17 +506,21 @@ module tb_file_read;
   function automatic void operation_done(int die);
     int c = die % 8;
     int op = t_op[die];
-    if (op == OP_READ && t_status[die] == 0 && t_slot[die] < SLOTS) fill_read(die, t_row[die], t_slot[die]);
+    if (op == OP_READ && t_status[die] == 0 && t_slot[die] < SLOTS) fill_read(die, t_fill_row[die], t_slot[die]);
     if (op == OP_READ && t_slot[die] < SLOTS) slot_read_failed[t_slot[die]] = t_status[die] != 0;
     if (op == OP_ERASE && t_status[die] == 0) begin
       int block = t_row[die] / 64;
       for (int page = 0; page < 64; page++) flash.delete(row_key(die, block * 64 + page));
       highest_page.delete(die * 4096 + block);
     end
-    if ((op == OP_STATUS || op == OP_RESET) && t_status[die] != 2) begin
+    if (op == OP_RESET && t_status[die] != 2) begin
       t_need_recover[die] = 0;
-      if (op == OP_RESET) t_need_reset[die] = 0;
+      t_need_reset[die] = 0;
+      t_timed_out[die] = 0;
+      t_stale_row[die] = -1;
     end
+    // a status read ends the recovery of a channel reset, never that of a time-out
+    if (op == OP_STATUS && t_status[die] != 2 && !t_timed_out[die]) t_need_recover[die] = 0;
     cq_target[c].push_back(die / 8);
     cq_status[c].push_back(t_status[die]);
     t_completing[die] = 1;
@@ -526,6 +537,7 @@ module tb_file_read;
             t_op[die] = -1;
             t_completing[die] = 0;
             t_need_recover[die] = 1;
+            t_timed_out[die] = 0;
           end
         cq_target[c].delete();
         cq_status[c].delete();
@@ -540,6 +552,12 @@ module tb_file_read;
         if (t_op[die] == OP_READ && t_slot[die] < SLOTS) slot_read_done[t_slot[die]] = cycle;
         if (t_op[die] == OP_READ) read_completions++;
         if (t_op[die] == OP_PROGRAM && t_status[die] == 0 && t_slot[die] < SLOTS) slot_programmed[t_slot[die]] = 1;
+        // status 2 stands for a time-out, after which the target's state is unknown
+        if (t_op[die] != OP_RESET && cq_status[c][0] == 2) begin
+          t_need_recover[die] = 1;
+          t_timed_out[die] = 1;
+          if (t_op[die] == OP_READ) t_stale_row[die] = t_row[die];
+        end
         t_op[die] = -1;
         t_completing[die] = 0;
         void'(cq_target[c].pop_front());
@@ -993,6 +1011,8 @@ module tb_file_read;
       t_op[d] = -1;
       t_completing[d] = 0;
       t_need_recover[d] = 0;
+      t_timed_out[d] = 0;
+      t_stale_row[d] = -1;
     end
     for (int c = 0; c < 8; c++) begin
       cq_target[c].delete();

@@ -658,6 +658,182 @@
     check_no_slots();
   endtask
 
+  // commands that a die took, as text
+
+  function automatic string command_name(operation_t entry);
+    case (entry.op)
+      OP_PROGRAM: return $sformatf("program %0d.%0d", entry.row / 64, entry.row % 64);
+      OP_READ: return $sformatf("read %0d.%0d", entry.row / 64, entry.row % 64);
+      OP_ERASE: return $sformatf("erase %0d", entry.row / 64);
+      OP_STATUS: return "status";
+      OP_RESET: return "reset";
+      OP_SUSPEND: return "suspend";
+      OP_RESUME: return "resume";
+      default: return $sformatf("op %0d", entry.op);
+    endcase
+  endfunction
+
+  function automatic string commands_of(int die, longint since);
+    string text = "";
+    foreach (op_log[i])
+      if (op_log[i].die == die && op_log[i].at >= since) text = {text, text == "" ? "" : ", ", command_name(op_log[i])};
+    return text;
+  endfunction
+
+  function automatic void expect_commands(int die, longint since, string expected_text);
+    string seen = commands_of(die, since);
+    check(seen == expected_text, $sformatf("die %0d took: %s; expected: %s", die, seen, expected_text));
+  endfunction
+
+  // a time-out resets its own die and no other
+  function automatic void expect_resets_only(int die, longint since);
+    int others = 0;
+    foreach (op_log[i]) if (op_log[i].op == OP_RESET && op_log[i].die != die && op_log[i].at >= since) others++;
+    check(others == 0, $sformatf("%0d resets of other dies after die %0d timed out", others, die));
+  endfunction
+
+  // an access read of die 12 times out while the target stays busy, then a second access read of the die
+  task automatic test_access_timeout();
+    bit [31:0] result;
+    int slot;
+    int word;
+    longint start;
+    wait_recovered(200000);
+    put_page(12, 19201, make_page(12, 19201, 300, 1, 4'h0, 8'h18));
+    put_page(12, 19202, make_page(12, 19202, 300, 2, 4'h0, 8'h18));
+    read_status[row_key(12, 19201)] = 2;
+    read_flips[row_key(12, 19202)] = 3;
+    start = cycle;
+
+    access(1, 12, 19201);
+    reg_expect(ACCESS_RESULT, 32'h3, '1, "ACCESS_RESULT of the read that timed out");
+    reg_expect(ACCESS_STATUS, 'hA, 'hF, "ACCESS_STATUS of the read that timed out");
+    reg_expect(READS, 1, '1, "READS after the time-out");
+    reg_expect(READ_FAILURES, 1, '1, "READ_FAILURES after the time-out");
+
+    access(1, 12, 19202);
+    slot = access_slot();
+    reg_expect(ACCESS_STATUS, 'h2, 'hF, "ACCESS_STATUS of the second read");
+    reg_read(ACCESS_RESULT, result);
+    check(result == 32'h0103_0000, $sformatf("ACCESS_RESULT of the second read is 0x%08h, expected 0x01030000 (3 bits corrected)", result));
+    if (slot >= 0)
+      check(slot_matches(slot, 1, word), $sformatf("access slot word %0d is not the corrected page of row 19,202", word));
+    reg_write(WINDOW_ADDRESS, 0);
+    for (int w = 0; w < 4; w++) begin
+      bit [63:0] expected_word = pattern(12, 19202, w);
+      reg_expect(WINDOW_LOW, expected_word[31:0], '1, $sformatf("WINDOW_LOW of word %0d", w));
+      reg_expect(WINDOW_HIGH, expected_word[63:32], '1, $sformatf("WINDOW_HIGH of word %0d", w));
+    end
+    reg_expect(READS, 2, '1, "READS after the second read");
+    reg_expect(READ_FAILURES, 1, '1, "READ_FAILURES after the second read");
+    expect_commands(12, start, "read 300.1, reset, read 300.2");
+    expect_resets_only(12, start);
+
+    // a direct erase answered with status 2, then a direct program of the block
+    erase_status[row_key(12, 301 * 64)] = 2;
+    start = cycle;
+    access(4, 12, 301 * 64);
+    reg_expect(ACCESS_STATUS, 'hA, 'hF, "ACCESS_STATUS of the erase that timed out");
+    access(3, 12, 301 * 64);
+    reg_expect(ACCESS_STATUS, 'h2, 'hF, "ACCESS_STATUS of the program after it");
+    expect_commands(12, start, "erase 301, reset, program 301.0");
+    expect_resets_only(12, start);
+
+    access(5, 0, 0);
+    repeat (200) @(posedge clk);
+    check_no_slots();
+  endtask
+
+  // a playback read that times out with the next read of its die already queued
+  task automatic test_read_timeout();
+    longint start;
+    wait_recovered(200000);
+    map_superblock(100, 5, 'h100);
+    preload(100, 100, 4'h0);
+    read_status[row_key(12, 100 * 64)] = 2;
+    start = cycle;
+    request(0, 100, 7);
+    request(0, 100, 39);
+    wait_clients(200000);
+    check(results[0] == 2 && failed_results[0] == 1, $sformatf("%0d results, %0d failed, expected 2 and 1", results[0], failed_results[0]));
+    check(last_status[0] == 0, $sformatf("result 0x%08h of the read after the time-out", last_status[0]));
+    reg_expect(READS, 2, '1, "READS");
+    reg_expect(READ_FAILURES, 1, '1, "READ_FAILURES");
+    expect_commands(12, start, "read 100.0, reset, read 100.1");
+    expect_resets_only(12, start);
+    check_no_slots();
+  endtask
+
+  // a read of another superblock times out during a suspended erase, and the erase starts again
+  task automatic test_suspend_timeout();
+    bit [31:0] data;
+    int offset;
+    longint start;
+    wait_recovered(200000);
+    map_superblock(120, 0, 'h120);
+    preload(120, 200, 4'h0);
+    erase_time = 40000;
+    reg_write(NEXT_SUPERBLOCK, 700);
+    reg_write(STREAM, ('h78 << 16) | 1);
+    reg_write(CONTROL, 1);
+    page_queue_stream.push_back(0);
+    while (record_slots.size() < 1) @(posedge clk);
+    table_read(0, 700, data);
+    offset = data[20:16];
+    map_offset[700] = offset;
+    start = cycle;
+    while (count_ops(OP_ERASE, offset, 700 * 64, 0) == 0 && cycle - start < 100000) @(posedge clk);
+    repeat (500) @(posedge clk);
+    read_status[row_key(offset, 120 * 64)] = 2;
+    request(0, 120, offset);
+    wait_clients(200000);
+    check(failed_results[0] == 1 && last_status[0] == 32'h3, $sformatf("read during the suspend gave 0x%08h", last_status[0]));
+    while (engine_slots() > 0 && cycle - start < 300000) @(posedge clk);
+    reg_write(CONTROL, 0);
+    // after the RESET the erase is issued again from the start, never resumed
+    expect_commands(offset, start, "erase 700, suspend, read 120.0, reset, erase 700, program 700.0");
+    expect_resets_only(offset, start);
+    check(flash.exists(row_key(offset, 700 * 64)), "page 0 of superblock 700 not programmed after the erase");
+    check_no_slots();
+  endtask
+
+  // a relocation erase and a relocation program answered with status 2
+  task automatic test_relocation_timeout();
+    int status;
+    int slot;
+    longint start, program_start;
+    wait_recovered(200000);
+    map_superblock(100, 5, 'h100);
+    preload(100, 100, 4'h0);
+    erase_status[row_key(7, 4032 * 64)] = 2;
+    start = cycle;
+    relocate(0, 7, 100, 0, 0, 0, status);
+    check(status == 2, $sformatf("start whose erase timed out ended with %0d", status));
+    request(0, 100, 2);
+    wait_clients(200000);
+    check(last_status[0][1:0] == 0, $sformatf("read of die 7 after the time-out gave 0x%08h", last_status[0]));
+
+    // the relocation ended, so a new start takes the next replacement
+    relocate(0, 7, 100, 0, 0, 0, status);
+    check(status == 0, $sformatf("second start ended with %0d", status));
+    keep_slots[1] = 1;
+    request(1, 100, 34);
+    while (kept_slots[1].size() < 1 && cycle - start < 400000) @(posedge clk);
+    slot = kept_slots[1].pop_front();
+    keep_slots[1] = 0;
+    program_status[row_key(7, 4033 * 64 + 1)] = 2;
+    program_start = cycle;
+    relocate(1, 7, 100, 1, slot, 4'h0, status);
+    check(status == 2, $sformatf("program that timed out ended with %0d", status));
+    request(0, 100, 66);
+    wait_clients(200000);
+    relocate(3, 7, 100, 0, 0, 0, status);
+    check(status == 0, $sformatf("abandon ended with %0d", status));
+    expect_commands(7, start, "erase 4032, reset, read 100.0, erase 4033, read 100.1, program 4033.1, reset, read 100.2");
+    expect_resets_only(7, start);
+    check_no_slots();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "reads": test_reads();
@@ -670,6 +846,10 @@
       "stuck_target": test_stuck_target();
       "suspend_read": test_suspend_read();
       "registers": test_registers();
+      "access_timeout": test_access_timeout();
+      "read_timeout": test_read_timeout();
+      "suspend_timeout": test_suspend_timeout();
+      "relocation_timeout": test_relocation_timeout();
       default: error($sformatf("no test named %s", name));
     endcase
   endtask
