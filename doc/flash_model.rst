@@ -124,6 +124,10 @@ and ``:`` between fields, for example ``factory_bad=0:17/2:4000``.
    * - ``erase_fail``
      - none
      - erases that fail, ``target:block`` entries
+   * - ``slow_read``
+     - none
+     - reads that stay busy longer than tR, ``target:row:us`` entries (see
+       Fault injection)
    * - ``fatal``
      - 0
      - 1 ends the simulation with ``$fatal`` at the first flagged check
@@ -205,6 +209,16 @@ erase fails when its block is bad, when it is listed, or when a draw at the
 configured rate says so. The block is then grown bad, and every later program
 and erase of it fails. A failed program stores the page with every sixteenth
 byte inverted, which no sector code can correct.
+
+A read listed under ``slow_read`` keeps R/B# low for the listed time in
+microseconds instead of tR. The time is not multiplied by ``time_scale``, so a
+testbench that scales the array times can still hold a target busy past the
+controller's own time-out. An entry serves the next read of its row and is
+then removed. RESET is accepted during any read ("Flash devices", section
+Commands) and ends it. The page register then holds no data, and R/B# rises
+tWB plus the tRST of a reading target ("Flash devices", section Array times,
+scaled) after the FFh cycle. Such a read counts under ``aborted_reads`` and not
+under ``reads``.
 
 Read errors are applied when tR ends, to the copy of the page in the target's
 page register and never to the stored page. Forced errors come first, at
@@ -325,8 +339,10 @@ injections. ``flash_count(-1, name)`` sums them over the channels, except
      - blocks marked factory bad
    * - ``program_failures``, ``erase_failures``, ``grown_bad_blocks``
      - failed operations and blocks that became bad
-   * - ``aborted_programs``, ``aborted_erases``
+   * - ``aborted_reads``, ``aborted_programs``, ``aborted_erases``
      - operations ended by RESET
+   * - ``slow_reads``
+     - reads held busy by a ``slow_read`` entry
    * - ``bits_flipped``, ``bits_flipped_codeword``, ``erased_page_flips``
      - read errors in all, those inside codewords, and those on erased pages
    * - ``forced_bit_injections``
@@ -349,15 +365,17 @@ is a behavioural driver with mode 0 and mode 5 strobe timing, not the channel
 RTL. The good run initializes both of its two channels in mode 0, switches them
 to mode 5, and then checks READ ID, GET FEATURES, the parameter page and its
 CRC, interleaved erases and programs on four targets with their R/B# delays and
-busy times, a read back of every page, status while busy, a RESET and an RE#
-pulse with every CE# high that change nothing (the RE# pulses fall in the
-middle of a page read, whose data must continue at the same column), 24 and 25
-forced errors with their classification, a page loaded with ``flash_load_page``
-whose code-strength field says t = 32, so that 30 forced errors in one sector
-are correctable, a factory bad block, an injected program failure that grows a
-bad block, a read and a program during a suspended erase, random errors on the
-second channel and the totals across channels. It ends with no check flagged by
-the model.
+busy times, a read back of every page, status while busy, a slow read of 40 us
+that is not scaled, a slow read ended by RESET 5 us after its confirm (ready
+tWB plus the scaled tRST after FFh, and the next read returns its own row), a
+RESET and an RE# pulse with every CE# high that change nothing (the RE# pulses
+fall in the middle of a page read, whose data must continue at the same
+column), 24 and 25 forced errors with their classification, a page loaded with
+``flash_load_page`` whose code-strength field says t = 32, so that 30 forced
+errors in one sector are correctable, a factory bad block, an injected program
+failure that grows a bad block, a read and a program during a suspended erase,
+random errors on the second channel and the totals across channels. It ends
+with no check flagged by the model.
 
 Each bad run then drives one fault and passes only if the model flags it under
 the expected counter. There is one for every counter in the checks table except
@@ -372,7 +390,7 @@ the following.
    * - Run
      - Result
    * - good run
-     - 102 passed, 0 failed
+     - 112 passed, 0 failed
    * - bad runs (47)
      - every one flagged
    * - fatal and comparison runs
@@ -384,7 +402,11 @@ The checks of the deselected strobes were seen to fail once, on the model
 as it was before it ignored them. That model flagged ``write_no_target`` and
 ``read_no_target``, counted neither strobe and then flagged ``tRHW`` five
 times, because the deselected RE# pulses stayed in its timing history, so
-the good run ended with 97 passed and 2 failed.
+the good run ended with 97 passed and 2 failed. The checks of the slow read
+were seen to fail once, on a copy of the model that multiplied the listed
+time by ``time_scale``. The read was busy for 400 ns instead of 40 us, so the
+target was already ready when the RESET came, and the good run ended with 109
+passed and 3 failed.
 
 Two behaviours of Verilator 5.046 were met while writing the self-test, and a
 testbench that drives the model should avoid both. A computed delay that comes

@@ -535,6 +535,45 @@ as fast as credit allows unless the table says otherwise.
        0x02 and 0x02, the played file arrives word for word with the playback
        counters equal to what CLOSE and PLAY reported, and the second LIST
        shows stream 2's file alone
+   * - ``access_timeout``
+     - no streams. Rows 19,201 and 19,202 of die 12 (channel 4, target 1)
+       loaded with pages 0 and 1 of stream 16, and row 19,201 held busy for
+       400 us by the flash model (``slow_read``). An access read (command 1)
+       of row 19,201, then one of row 19,202 issued once the first has
+       ended, inside the 400 us
+     - the first read times out after the channel's 250 us: ACCESS_STATUS
+       bits 3:2 read 2, ACCESS_RESULT 0x00000003, and channel 4 TIMEOUTS,
+       READS and READ_FAILURES rise by 1. A RESET (FFh) reaches the target
+       after the time-out and before the READ of row 19,202, which ends with
+       status 0 and result 0, and pool words 0, 1, 256 and 511 of the access
+       slot hold row 19,202's data ("ONFI channel", section Operations)
+   * - ``reg_aliases``
+     - no streams. A page with 5 errors in sector 0 decoded by an access
+       read, so PEAK_SECTOR is 5. Reads and writes of 0x4100, 0x4104,
+       0x411C, 0x4200, 0x4610, 0x4800, 0x4A1C, 0x4F00 and 0x4FFC, of one
+       address past the end of the port 1, switch, scrub, channel and
+       playback blocks (0x0300, 0x1100, 0x2200, 0x3800, 0x5100) and of
+       0x0FFC, 0x6000 and 0xFFFC
+     - every one of those accesses ends with status 0x81 and PEAK_SECTOR
+       still reads 5. The eight decoder registers answer with 0x80, 0x4020
+       and 0x40FC with 0x81, and a write of PEAK_SECTOR itself clears it
+       (Register map, Sector decoders section Registers)
+   * - ``cold_restart_up``
+     - stream 3 alone with 2,000 words (FRAMES_RX 32, GRANT 47 for VC 3).
+       Partner 0 then restarts cold for 1 us with ``cold_restart``: one INIT
+       with COLD and without SEEN takes the design from up to seen, and the
+       partner goes to seen and then up on the design's two INITs with SEEN
+       and answers the next one with SEEN and UP, without COLD. After the
+       design is up, 1,000 more words of stream 3, and the file played on
+       port 0 VC 7
+     - the partner sends one INIT before it is up. The design takes the far
+       end's COLD from an INIT received while up: the first FCT of every VC
+       after the restart carries GRANT 16, the 1,000 new words are
+       acknowledged within 2 ms, FRAMES_RX rises by the frames that the
+       partner saw acknowledged, no ACK or NACK falls outside the partner's
+       window, and the file of 3,000 words is exact in flash and played back
+       word for word (Link layer specification, section Link initialization,
+       and "Data link", section Initialization)
 
 Placed events
 ~~~~~~~~~~~~~
@@ -1301,6 +1340,47 @@ page is partial, of which a program and one read of 4,352 bytes at 50 MT/s
 are most, and about 1 ms for four full pages, because a close of an empty
 open page waits 200 us and the search needs four reads.
 
+Repaired faults
+~~~~~~~~~~~~~~~
+
+``access_timeout``, ``reg_aliases`` and ``cold_restart_up`` were run on the
+working tree and on the design of commit 9eb0143, whose ``rtl`` was taken
+with ``git archive`` into a separate folder and built with the testbench,
+flash model and link partner of this version. Each fails on 9eb0143 and
+passes on the working tree. The whole short suite of 28 tests passed in
+22 min 35 s with three tests at a time (``JOBS=3``), the three new ones in
+81 to 89 s each. The check of the partner's INIT counts in
+``cold_restart_up`` was added after that run, and the test was run again
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - 9eb0143
+     - Working tree
+   * - ``access_timeout``
+     - fails, 3 of 39 checks. No RESET reached the target between the
+       time-out and the READ of row 19,202, the flash model flagged 00h and
+       30h as ``command_while_busy``, and the slot held row 19,201's data
+       ("4 of 4 pool words of the access slot differ from row 19202")
+     - passes. The slow read ended with ACCESS_STATUS 0x0000000A and
+       ACCESS_RESULT 0x00000003, FFh and EFh followed the time-out at
+       4,890.4 us, and the READ of row 19,202 came at 4,928.3 us. The flash
+       model counted 1 slow read and 1 read ended by RESET
+   * - ``reg_aliases``
+     - fails, 17 of 75 checks. Reads and writes in 0x4100 to 0x4F00 ended
+       with 0x80 (0x4100 read 0x00001800, the decoders' STATUS), 0x4FFC
+       ended with 0x81, and the write of 0x411C cleared PEAK_SECTOR
+     - passes. Every address outside the blocks ended with 0x81, PEAK_SECTOR
+       kept 5
+   * - ``cold_restart_up``
+     - fails, 5 of 46 checks. The first FCT of VC 3 carried GRANT 47, none
+       of the 1,000 new words was acknowledged, FRAMES_RX stayed at 32 and
+       the partner received 492 ACKs outside its window
+     - passes. First GRANT 16 on every VC, FRAMES_RX from 32 to 48 with 16
+       frames acknowledged, the file of 3,000 words played back exact
+
 Design-review rows
 ~~~~~~~~~~~~~~~~~~
 
@@ -1345,6 +1425,15 @@ Design-review rows
 
 Not covered
 -----------
+
+* ``access_timeout`` times out one access read. A time-out of a program,
+  erase or suspend, and of a read of playback or scrub, is not run at the
+  top level.
+* ``reg_aliases`` tries one address past the end of each block that is not
+  another block's base, and a few addresses in 0x4100 to 0x4FFF, not every
+  address of the map.
+* ``cold_restart_up`` restarts partner 0 only, with port 0 recording one
+  stream and no playback under way during the restart.
 
 * The sys domain (switch, file engine and the register block of the
   channels) and ``cpu_clk`` are reset only by the external reset and the core

@@ -90,7 +90,7 @@ module reg_fabric #(
             8'h02:       target = DOMAIN_PORT1;
             8'h1?, 8'h2?, 8'h3?, 8'h5?:
                          target = DOMAIN_SYS;
-            8'h4?:       target = DOMAIN_ECC;
+            8'h40:       target = DOMAIN_ECC;
             default:     target = 3'd7;
         endcase
     end

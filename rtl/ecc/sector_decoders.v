@@ -165,9 +165,10 @@ module sector_decoders #(
 
     wire        write      = reg_request[48];
     wire [7:0]  address    = reg_request[39:32];
-    wire        peak_clear = reg_valid && !answered && write && address == 8'h1C;
+    wire        in_block   = reg_request[47:40] == 8'h40;
+    wire        peak_clear = reg_valid && !answered && write && in_block && address == 8'h1C;
     wire [1:0]  record_kind = record[18:17];
-    wire        unused_request = &{1'b0, reg_request[47:40], reg_request[31:0]};
+    wire        unused_request = &{1'b0, reg_request[31:0]};
 
     always @(posedge ecc_clk) begin
         if (record_valid) begin
@@ -199,8 +200,8 @@ module sector_decoders #(
         end
     end
 
-    // offsets 0x00 to 0x1C, word aligned
-    wire       listed = address[7:5] == 3'd0 && address[1:0] == 2'd0;
+    // offsets 0x00 to 0x1C of the block at 0x4000, word aligned
+    wire       listed = in_block && address[7:5] == 3'd0 && address[1:0] == 2'd0;
     reg [31:0] read_data;
 
     always @(*)

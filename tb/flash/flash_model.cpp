@@ -202,6 +202,8 @@ void Channel::configure(const std::string& settings)
             list(value, 3, [&](int t, int b, int p) { add_program_fail(t, b * pages_per_block + p); });
         else if (key == "erase_fail")
             list(value, 2, [&](int t, int b, int) { add_erase_fail(t, b); });
+        else if (key == "slow_read")
+            list(value, 3, [&](int t, int row, int us) { slow_reads[{t, row}] = int64_t(us) * ps_per_us; });
         else if (key == "fatal")
             fatal = std::stoi(value) != 0;
         else if (key == "power_on_mode") {
@@ -699,6 +701,8 @@ void Channel::latch_command(int index, uint8_t code, int64_t now)
                 b.last_page = std::max(b.last_page, row % pages_per_block);
             }
         }
+        if (t.busy && t.op == Op::read)
+            bump("aborted_reads");
         bool erasing = t.busy && (t.op == Op::erase || t.op == Op::suspend);
         if (erasing || t.suspended) {
             duration = scaled(500);
@@ -830,7 +834,16 @@ void Channel::confirm_read(int index, int64_t now)
     t.fail = false;
     t.out = Out::data;
     t.register_valid = false;
-    start(index, Op::read, now, scaled(25));
+
+    // a listed slow read keeps its own time, unscaled, and is used once
+    int64_t duration = scaled(25);
+    auto slow = slow_reads.find({index, row});
+    if (slow != slow_reads.end()) {
+        duration = slow->second;
+        slow_reads.erase(slow);
+        bump("slow_reads");
+    }
+    start(index, Op::read, now, duration);
 }
 
 void Channel::confirm_program(int index, int64_t now)

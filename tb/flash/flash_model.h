@@ -157,6 +157,7 @@ private:
     std::set<std::pair<int, int>> factory_drawn;
     std::set<std::pair<int, int>> program_fail_rows;
     std::set<std::pair<int, int>> erase_fail_blocks;
+    std::map<std::pair<int, int>, int64_t> slow_reads;
 
     std::mt19937_64 time_random;
     std::mt19937_64 fail_random;

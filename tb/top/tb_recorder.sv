@@ -63,6 +63,7 @@ module tb_recorder;
   localparam logic [15:0] PORT_BASE = 16'h0100;
   localparam logic [15:0] PORT_STATUS = 16'h00;
   localparam logic [15:0] PORT_CRC_ERRORS = 16'h20;
+  localparam logic [15:0] PORT_FRAMES_RX = 16'h24;
   localparam logic [15:0] PORT_NACK_TX = 16'h30;
   localparam logic [15:0] PORT_PROTOCOL_ERRORS = 16'h3C;
   localparam logic [15:0] PORT_CLOCK_LOSSES = 16'h40;
@@ -90,7 +91,14 @@ module tb_recorder;
   localparam logic [15:0] SCRUB_RELOCATION_FAILURES = 16'h2128;
   localparam logic [15:0] SCRUB_LAST_RELOCATION = 16'h2130;
   localparam logic [15:0] FILE_ERASE_FAILURES = 16'h206C;
+  localparam logic [15:0] FILE_ACCESS_ADDRESS = 16'h2090;
   localparam logic [15:0] FILE_ACCESS_COMMAND = 16'h2094;
+  localparam logic [15:0] FILE_ACCESS_STATUS = 16'h2098;
+  localparam logic [15:0] FILE_ACCESS_RESULT = 16'h209C;
+  localparam logic [15:0] FILE_WINDOW_ADDRESS = 16'h20A0;
+  localparam logic [15:0] FILE_WINDOW_LOW = 16'h20A4;
+  localparam logic [15:0] FILE_WINDOW_HIGH = 16'h20A8;
+  localparam logic [15:0] CHANNEL_TIMEOUTS = 16'h10;
   localparam logic [15:0] SCRUB_PAGES_READ = 16'h2118;
   localparam logic [15:0] SCRUB_BITS_CORRECTED = 16'h211C;
   localparam logic [15:0] SCRUB_SECTORS_UNCORRECTABLE = 16'h2120;
@@ -146,11 +154,33 @@ module tb_recorder;
     return target;
   endfunction
 
+  // commands of one watched target, each with its time and, for a read confirm, its row
+  int watch_channel = -1;
+  int watch_target = -1;
+  logic [7:0] watch_address [5];
+  logic [7:0] watch_code [$];
+  real watch_time [$];
+  int watch_row [$];
+
+  task automatic watch_cycle(int channel, int target, logic cle, logic ale, logic [7:0] dq);
+    if (channel != watch_channel || target != watch_target)
+      return;
+    if (cle && !ale) begin
+      watch_code.push_back(dq);
+      watch_time.push_back($realtime);
+      watch_row.push_back(dq == 8'h30 && address_cycles[channel][target] == 5 ?
+                          int'({watch_address[4], watch_address[3], watch_address[2]}) : -1);
+    end else if (ale && !cle && address_cycles[channel][target] < 5) begin
+      watch_address[address_cycles[channel][target]] = dq;
+    end
+  endtask
+
   task automatic pin_cycle(int channel, logic [3:0] ce_n, logic cle, logic ale, logic [7:0] dq);
     int target;
     target = selected_target(ce_n);
     if (target < 0)
       return;
+    watch_cycle(channel, target, cle, ale, dq);
     if (cle && !ale) begin
       data_input[channel][target] = dq == 8'h80;
       if (dq != 8'h70) begin
@@ -190,6 +220,20 @@ module tb_recorder;
   `FLASH_CHANNEL(7)
 
   wire [31:0] ready_pins = {f7_rb_n, f6_rb_n, f5_rb_n, f4_rb_n, f3_rb_n, f2_rb_n, f1_rb_n, f0_rb_n};
+
+  // First R/B# fall of the watched target. The pin is polled, because a
+  // process sensitive to the whole vector missed the fall in Verilator 5.046.
+  real watch_fall_time = -1.0;
+
+  task automatic watch_ready_pin();
+    fork
+      while (watch_fall_time < 0.0) begin
+        #5;
+        if (!ready_pins[4 * watch_channel + watch_target])
+          watch_fall_time = $realtime;
+      end
+    join_none
+  endtask
 
   // host port and configuration flash
   logic spi_sck = 1'b0;
@@ -2646,6 +2690,296 @@ module tb_recorder;
           $sformatf("LIST shows %0d files, the first 0x%04x", listed_files, listed_number[0]));
   endtask
 
+  // one access command on a die, polled until ACCESS_STATUS shows it ended
+  task automatic access_command(int die, int row, int command, output logic [31:0] status,
+                                output logic [31:0] result);
+    real deadline;
+    reg_write(FILE_ACCESS_ADDRESS, (32'(die) << 18) | 32'(row));
+    reg_write(FILE_ACCESS_COMMAND, 32'(command));
+    deadline = $realtime + timeout_us * 1000.0;
+    status = 32'h1;
+    while (status[0] && $realtime < deadline) begin
+      #5000;
+      reg_read(FILE_ACCESS_STATUS, status);
+    end
+    check(!status[0], $sformatf("access command %0d of die %0d row %0d ended within %0.0f us", command, die, row,
+                                timeout_us));
+    reg_read(FILE_ACCESS_RESULT, result);
+  endtask
+
+  // An access read of die 12 (channel 4, target 1) whose target stays busy
+  // for 400 us, past the channel's read time-out of 250 us, and a read of the
+  // next row issued while that target would still be busy. The time-out
+  // leaves the target's state unknown, so a RESET must reach it before the
+  // second read, which must return its own row.
+  task automatic test_access_timeout();
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] timeouts;
+    logic [31:0] reads;
+    logic [31:0] failures;
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    int channel;
+    int target;
+    int die;
+    int source;
+    int slow_row;
+    int next_row;
+    int reset_seen;
+    int read_seen;
+    int mismatches;
+    int words [4] = '{0, 1, 256, 511};
+    real timed_out;
+    channel = 4;
+    target = 1;
+    die = 12;
+    source = 16;
+    slow_row = 19_201;
+    next_row = 19_202;
+    check(flash_count(channel, "resets") >= 4, "every target of channel 4 was reset at power-up");
+
+    // two pages of one stream, so that each row has its own data
+    sb_stream(source, 'h1F0);
+    sb_load_page(channel, target, slow_row, source, 0, slow_row / 64, 8'h18, 32'h4000_0000);
+    sb_load_page(channel, target, next_row, source, 1, next_row / 64, 8'h18, 32'h4000_0001);
+    flash_configure(channel, $sformatf("slow_read=%0d:%0d:400", target, slow_row));
+    watch_channel = channel;
+    watch_target = target;
+    watch_ready_pin();
+
+    reg_read(CHANNEL_BASE + 16'(channel) * 16'h0100 + CHANNEL_TIMEOUTS, timeouts);
+    reg_read(FILE_READS, reads);
+    reg_read(FILE_READ_FAILURES, failures);
+
+    // the slow read times out
+    access_command(die, slow_row, 1, status, result);
+    timed_out = $realtime;
+    figure("slow read of row 19,201", $sformatf("R/B# low from %0.3f us, status 0x%08x and result 0x%08x read %0.1f us later",
+                                                watch_fall_time / 1000.0, status, result,
+                                                (timed_out - watch_fall_time) / 1000.0));
+    check(status[3:2] == 2'd2, $sformatf("ACCESS_STATUS bits 3:2 read %0d after the time-out, 2 expected",
+                                         status[3:2]));
+    check(result == 32'h0000_0003, $sformatf("ACCESS_RESULT 0x%08x after the time-out, 0x00000003 expected", result));
+    reg_read(CHANNEL_BASE + 16'(channel) * 16'h0100 + CHANNEL_TIMEOUTS, value);
+    check(value - timeouts == 1, $sformatf("channel 4 TIMEOUTS rose by %0d, 1 expected", value - timeouts));
+    reg_read(FILE_READS, value);
+    check(value - reads == 1, $sformatf("READS rose by %0d, 1 expected", value - reads));
+    reg_read(FILE_READ_FAILURES, value);
+    check(value - failures == 1, $sformatf("READ_FAILURES rose by %0d, 1 expected", value - failures));
+
+    // the next row, issued before the 400 us of the slow read have passed
+    check(watch_fall_time > 0.0 && $realtime < watch_fall_time + 400_000.0,
+          $sformatf("read of row %0d issued %0.1f us after R/B# fell, inside the 400 us", next_row,
+                    ($realtime - watch_fall_time) / 1000.0));
+    access_command(die, next_row, 1, status, result);
+    check(status[3:2] == 2'd0, $sformatf("ACCESS_STATUS bits 3:2 read %0d for row %0d, 0 expected", status[3:2],
+                                         next_row));
+    check(result == 32'h0000_0000, $sformatf("ACCESS_RESULT 0x%08x for row %0d, a clean decoded page expected", result,
+                                             next_row));
+
+    // a RESET between the slow read's confirm and the next read's confirm
+    reset_seen = -1;
+    read_seen = -1;
+    foreach (watch_code[index]) begin
+      if (watch_code[index] == 8'h30 && watch_row[index] == next_row && read_seen < 0)
+        read_seen = index;
+      if (watch_code[index] == 8'hFF && read_seen < 0 && watch_time[index] > watch_fall_time)
+        reset_seen = index;
+    end
+    foreach (watch_code[index])
+      $display("channel %0d target %0d: command %02Xh at %0.3f us%s", channel, target, watch_code[index],
+               watch_time[index] / 1000.0, watch_row[index] >= 0 ? $sformatf(", row %0d", watch_row[index]) : string'(""));
+    check(read_seen >= 0, $sformatf("a READ of row %0d reached the target", next_row));
+    check(reset_seen >= 0, $sformatf("a RESET (FFh) reached the target after the time-out and before the read of row %0d",
+                                     next_row));
+
+    // the slot holds row 19,202, words 2w and 2w + 1 of stream page 1
+    mismatches = 0;
+    foreach (words[index]) begin
+      reg_write(FILE_WINDOW_ADDRESS, 32'(words[index]));
+      reg_read(FILE_WINDOW_LOW, low);
+      reg_read(FILE_WINDOW_HIGH, high);
+      if (low != stream_word(source, 1024 + 2 * words[index]) || high != stream_word(source, 1025 + 2 * words[index]))
+        begin
+        mismatches++;
+        $display("pool word %0d reads 0x%08x%08x, row %0d holds 0x%08x%08x", words[index], high, low, next_row,
+                 stream_word(source, 1025 + 2 * words[index]), stream_word(source, 1024 + 2 * words[index]));
+      end
+    end
+    check(mismatches == 0, $sformatf("%0d of 4 pool words of the access slot differ from row %0d", mismatches,
+                                     next_row));
+    reg_write(FILE_ACCESS_COMMAND, 5);
+
+    figure("flash model slow reads, reads ended by RESET", $sformatf("%0d, %0d", flash_count(channel, "slow_reads"),
+                                                                     flash_count(channel, "aborted_reads")));
+    check(flash_count(channel, "slow_reads") == 1, "the slow read was issued once");
+  endtask
+
+  // one host access whose status byte must be the given one
+  task automatic expect_access(bit write, logic [15:0] address, logic [7:0] expected);
+    logic [31:0] value;
+    logic [7:0] status;
+    reg_access(write, address, 32'h0000_0000, value, status);
+    check(status == expected, $sformatf("%s of 0x%04x ended with status 0x%02x%s, 0x%02x expected",
+                                        write ? string'("write") : string'("read"), address, status,
+                                        !write && status == 8'h80 ? $sformatf(" and data 0x%08x", value) : string'(""),
+                                        expected));
+  endtask
+
+  // The decoders answer 0x4000 to 0x40FF only. Addresses in 0x4100 to 0x4FFF
+  // and one address past the end of every other block that is not a block
+  // base are outside every block, so reads and writes end with a bus error.
+  task automatic test_reg_aliases();
+    logic [15:0] outside [] = '{16'h4100, 16'h4104, 16'h411C, 16'h4200, 16'h4610, 16'h4800, 16'h4A1C, 16'h4F00,
+                                16'h4FFC, 16'h0300, 16'h1100, 16'h2200, 16'h3800, 16'h5100, 16'h0FFC, 16'h6000,
+                                16'hFFFC};
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] peak;
+    int die;
+    int row;
+
+    // every decoder register still answers
+    for (int offset = 0; offset < 32; offset += 4)
+      expect_access(0, DECODER_STATUS + 16'(offset), 8'h80);
+    reg_read(DECODER_STATUS, status);
+    check(status[15:8] == 8'd24, $sformatf("decoder STATUS 0x%08x shows T_MAX 24", status));
+    expect_access(0, 16'h4020, 8'h81);
+    expect_access(0, 16'h40FC, 8'h81);
+
+    // a page with 5 errors in sector 0 decoded through the access slot, so PEAK_SECTOR is 5
+    die = 3;
+    row = 19_201;
+    sb_stream(16, 'h1F0);
+    sb_load_page(die, 0, row, 16, 0, row / 64, 8'h18, 32'h4000_0000);
+    sb_inject(die, 0, row, 0, 5);
+    reg_write(DECODER_PEAK_SECTOR, 0);
+    access_command(die, row, 1, status, result);
+    reg_write(FILE_ACCESS_COMMAND, 5);
+    reg_read(DECODER_PEAK_SECTOR, peak);
+    figure("access read with 5 errors in sector 0", $sformatf("ACCESS_RESULT 0x%08x, PEAK_SECTOR %0d", result, peak));
+    check(result[1:0] == 2'd0 && result[23:16] == 8'd5 && peak == 5,
+          $sformatf("the access read decoded 5 bits (ACCESS_RESULT 0x%08x, PEAK_SECTOR %0d)", result, peak));
+
+    foreach (outside[index]) begin
+      expect_access(0, outside[index], 8'h81);
+      expect_access(1, outside[index], 8'h81);
+    end
+
+    // a write to an alias of PEAK_SECTOR must not clear it
+    reg_read(DECODER_PEAK_SECTOR, peak);
+    check(peak == 5, $sformatf("PEAK_SECTOR reads %0d after writes outside the block, 5 expected", peak));
+    expect_access(0, DECODER_PEAK_SECTOR, 8'h80);
+    expect_access(1, DECODER_PEAK_SECTOR, 8'h80);
+    reg_read(DECODER_PEAK_SECTOR, peak);
+    check(peak == 0, $sformatf("PEAK_SECTOR reads %0d after its own write", peak));
+  endtask
+
+  // Port 0 is up and stream 3 (VC 3) has recorded 2,000 words when partner 0
+  // restarts cold. Its one INIT, with COLD and without SEEN, takes the design
+  // from up to seen. The partner goes to seen on the design's first INIT with
+  // SEEN and up, with a cold start, on the second, without an INIT of its own
+  // in between, so the design's only report of COLD is the INIT that reached
+  // it while up. The partner's answer to the design's next INIT (SEEN and UP,
+  // without COLD) takes the design up, which must then be a cold start too.
+  task automatic test_cold_restart_up();
+    logic [31:0] frames_before;
+    logic [31:0] frames_after;
+    logic [31:0] value;
+    longint acknowledged_before;
+    longint ups_before;
+    longint inits_before;
+    longint inits_sent;
+    longint answers_before;
+    longint frames_acked;
+    longint out_of_window;
+    longint words;
+    real deadline;
+    int first_grant [8];
+    int missing;
+    int handle;
+    int new_words;
+    handle = partner0.handle;
+    new_words = 1000;
+    streams = 16'h0008;
+    stream_words[3] = 2000;
+    start_recording();
+    wait_sources(timeout_us);
+    #20000;
+    reg_read(port_register(0, PORT_FRAMES_RX), frames_before);
+    // the partner holds GRANT x 64 - SENT words of credit, and SENT is the words sent since its last cold start
+    figure("before the restart", $sformatf("FRAMES_RX %0d, GRANT held for VC 3 %0d, design expects SEQ %0d",
+                                           frames_before, (partner_vc_count(handle, 3, "credit") +
+                                                           partner_vc_count(handle, 3, "words_sent")) / 64,
+                                           dut.link[0].link_layer.expected));
+
+    // cold restart of the far end
+    ups_before = partner_count(handle, "link_ups");
+    inits_before = partner_count(handle, "inits_sent");
+    answers_before = partner_count(handle, "init_answers");
+    acknowledged_before = partner_vc_count(handle, 3, "words_acknowledged");
+    frames_acked = partner_count(handle, "frames_acknowledged");
+    out_of_window = partner_count(handle, "acks_out_of_window");
+    partner0.cold_restart(1000.0);
+    deadline = $realtime + 1_000_000.0;
+    while (partner_count(handle, "link_ups") == ups_before && $realtime < deadline)
+      #10;
+    inits_sent = partner_count(handle, "inits_sent") - inits_before;
+    check(partner_count(handle, "link_ups") > ups_before, "the partner came up again within 1 ms");
+    check(inits_sent == 1, $sformatf("the partner sent %0d INITs before it came up, 1 expected", inits_sent));
+
+    // the first FCT of each VC after the partner's link-up
+    missing = 8;
+    while ($realtime < deadline && missing > 0) begin
+      #100;
+      missing = 0;
+      for (int vc = 0; vc < 8; vc++)
+        missing += partner_vc_count(handle, vc, "first_grant") < 0;
+    end
+    foreach (first_grant[vc])
+      first_grant[vc] = int'(partner_vc_count(handle, vc, "first_grant"));
+    figure("first FCT GRANT of VCs 0 to 7 after the restart", $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d",
+           first_grant[0], first_grant[1], first_grant[2], first_grant[3], first_grant[4], first_grant[5],
+           first_grant[6], first_grant[7]));
+    for (int vc = 0; vc < 8; vc++)
+      check(first_grant[vc] == 16, $sformatf("the first FCT of VC %0d after the restart carries GRANT %0d, 16 expected",
+                                             vc, first_grant[vc]));
+    figure("partner cold starts", $sformatf("%0d", partner_count(handle, "cold_starts")));
+    reg_read(port_register(0, PORT_STATUS), value);
+    check(value[2], $sformatf("port 0 up after the restart (STATUS 0x%08x)", value));
+    check(partner_count(handle, "inits_sent") - inits_before == 2 &&
+          partner_count(handle, "init_answers") - answers_before == 1,
+          $sformatf("the partner sent %0d INITs, %0d of them answers, 2 and 1 expected",
+                    partner_count(handle, "inits_sent") - inits_before,
+                    partner_count(handle, "init_answers") - answers_before));
+
+    // new words of stream 3 after the restart
+    partner_add_words(handle, 3, new_words);
+    deadline = $realtime + 2_000_000.0;
+    while (partner_vc_count(handle, 3, "words_acknowledged") < acknowledged_before + new_words && $realtime < deadline)
+      #1000;
+    words = partner_vc_count(handle, 3, "words_acknowledged") - acknowledged_before;
+    reg_read(port_register(0, PORT_FRAMES_RX), frames_after);
+    frames_acked = partner_count(handle, "frames_acknowledged") - frames_acked;
+    out_of_window = partner_count(handle, "acks_out_of_window") - out_of_window;
+    figure("after the restart", $sformatf("%0d of %0d new words acknowledged, FRAMES_RX %0d, %0d frames acknowledged",
+                                          words, new_words, frames_after, frames_acked));
+    figure("ACKs and NACKs outside the partner's window after the restart", $sformatf("%0d", out_of_window));
+    check(words == new_words, $sformatf("%0d of %0d words sent after the restart acknowledged within 2 ms", words,
+                                        new_words));
+    check(frames_after - frames_before == 32'(frames_acked) && frames_acked > 0,
+          $sformatf("FRAMES_RX rose by %0d, the partner saw %0d frames acknowledged", frames_after - frames_before,
+                    frames_acked));
+    check(out_of_window == 0, $sformatf("the partner received %0d ACK or NACK outside its window", out_of_window));
+
+    // the whole file in flash, then played back on the restarted port
+    close_and_drain(timeout_us);
+    play_file(3, 0, 7, words);
+    wait_played(3, 0, 7, words, timeout_us);
+  endtask
+
   initial begin
     int corrupt;
     string commands;
@@ -2715,6 +3049,12 @@ module tb_recorder;
       test_bad_blocks();
     else if (test_name == "host_commands")
       test_host_commands();
+    else if (test_name == "access_timeout")
+      test_access_timeout();
+    else if (test_name == "reg_aliases")
+      test_reg_aliases();
+    else if (test_name == "cold_restart_up")
+      test_cold_restart_up();
     else
       check(0, {"unknown test ", test_name});
     finish_test();

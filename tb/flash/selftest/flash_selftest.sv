@@ -316,6 +316,7 @@ module flash_selftest;
   task automatic run_good();
     logic [7:0] value;
     int outside, flips, flips_before, flips_after, total_flips;
+    real busy_wait;
     longint correctable, uncorrectable, counted;
     logic [15:0] crc;
 
@@ -366,6 +367,46 @@ module flash_selftest;
     expect_status(0, 0, 8'h80, "status while erasing");
     wait_ready(0, 0);
     expect_status(0, 0, 8'hE0, "status after erase");
+
+    // a slow read keeps its listed time, unscaled, once
+    flash_configure(0, "slow_read=2:641:40");
+    read_page(0, 2, 10 * 64 + 1, 0, PAGE);
+    check(rise_time[0][2] - fall_time[0][2] > 39_999.0 && rise_time[0][2] - fall_time[0][2] < 40_001.0,
+          $sformatf("slow read busy %0.3f ns, expected 40 us", rise_time[0][2] - fall_time[0][2]));
+    flips = compare_page(0, 2, 10 * 64 + 1, outside, -1);
+    check(flips == 0, $sformatf("slow read: %0d bits differ", flips));
+    read_page(0, 2, 10 * 64 + 1, 0, PAGE);
+    expect_busy(0, 2, 25, 25, "read after the slow read");
+    check(flash_count(0, "slow_reads") == 1, "slow reads counted");
+
+    // RESET during a slow read ends it after tRST, and the next read returns its own row
+    flash_configure(0, "slow_read=2:640:40");
+    counted = flash_count(0, "resets");
+    select(0, 2);
+    write_cycle(0, 1, 8'h00);
+    for (int i = 0; i < 2; i++) write_cycle(0, 2, 8'h00);
+    send_row(0, 10 * 64);
+    write_cycle(0, 1, 8'h30);
+    end_write(0);
+    deselect(0);
+    #5000;
+    check(!ready_level[0][2], "target busy 5 us into the slow read");
+    // tWB is that of mode 5, in which the target takes FFh
+    busy_wait = wb_limit + 5 * SCALE * 1000;
+    timing_mode(0);
+    command(0, 2, 8'hFF);
+    wait_ready(0, 2);
+    check(rise_time[0][2] - confirm_time[0][2] == busy_wait,
+          $sformatf("RESET of a read ready %0.3f ns after FFh, %0.3f expected", rise_time[0][2] - confirm_time[0][2],
+                    busy_wait));
+    check(flash_count(0, "aborted_reads") == 1 && flash_count(0, "resets") == counted + 1,
+          "the RESET aborted the read");
+    set_features(0, 2, 8'h05);
+    timing_mode(5);
+    expect_status(0, 2, 8'hE0, "status after the aborted read");
+    read_page(0, 2, 10 * 64 + 1, 0, PAGE);
+    flips = compare_page(0, 2, 10 * 64 + 1, outside, -1);
+    check(flips == 0, $sformatf("read after the aborted read: %0d bits differ", flips));
 
     // strobes with every CE# high reach no target
     counted = flash_count(0, "resets");
