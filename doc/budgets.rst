@@ -73,9 +73,14 @@ bytes takes 97.9 us. Recording at 160 MB/s is 39,063 pages/s, which is 170 MB/s
 on the channels with parity and spare. Playback of 40 MB/s is 9,766 pages/s and
 scrub of 16 MB/s is 3,906 pages/s, together 59.5 MB/s. The channels carry
 229.5 MB/s against 8 x 44.4 MB/s x 70% = 249 MB/s, so each channel is busy 65%
-of the time. The 12.5 ns low and 7.5 ns high setting (50 MT/s, 280 MB/s at 70%)
-stays available in the TIMING register for a board whose strobe distortion is
-shown to be small enough.
+of the time, and 8% of the channels' rate is left where the requirements'
+50 MT/s (280 MB/s at 70%) would leave 22%. The required 50 MT/s is missed:
+its 20 ns cycle is exactly the mode 5 tWC and tRC minimum, so no strobe
+pattern keeps a margin against jitter, and the 12.5 ns low and 7.5 ns high
+setting also misses tWH and tREH by 0.15 ns once the assumed distortion is
+counted (Flash interface timing, section Strobe widths). That setting stays
+available in the TIMING register for a board whose strobe distortion and
+jitter are shown to be small enough.
 
 Die load
 --------

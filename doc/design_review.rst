@@ -51,8 +51,10 @@ DR-11 to DR-16 come from a second reading of the plan and the requirements.
      - high
      - Two 10 ns cycles per transfer give WE# and RE# a 10.0 ns low time
        against the 10 ns minimum, so any fall and rise skew breaks tWP and tRP.
-     - ODDRX1F strobes on the 200 MHz ``fio_clk``, 12.5 ns low and 7.5 ns
-       high, with a 10 ns high setting.
+     - ODDRX1F strobes on the 200 MHz ``fio_clk``, 12.5 ns low and 10 ns
+       high by default (44.4 MT/s). The 7.5 ns high setting (50 MT/s) is
+       selectable by register but misses tWH, tREH, tWC and tRC in Flash
+       interface timing, so the required 50 MT/s is not met.
      - flash model pin checks in the channel unit test ``strobes`` (both
        strobe settings, 140 checks pass), doc/flash_timing.rst
      - closed

@@ -44,7 +44,7 @@ Units
    * - Sector decoder
      - 2
      - ``ecc_clk``
-     - not written yet
+     - decoder.rst
    * - File, remap and scrub engine
      - 1
      - ``sys_clk``
@@ -56,7 +56,7 @@ Units
    * - Control processor, SPI host port, registers
      - 1
      - ``cpu_clk``
-     - registers.rst
+     - processor.rst, registers.rst
 
 Specification
 -------------
@@ -68,6 +68,7 @@ Specification
    page
    units
    registers
+   interface
    clocks
    pins
    floorplan
