@@ -94,10 +94,9 @@ Release checks
 --------------
 
 The release checks run on the whole top level outside CI, because each
-takes from minutes to hours. The runs below were made on 2026-12-21 on the
-files of commit 46fd0d8 together with the check files of this section,
-except the routed crossing check, which needs a routed netlist and used
-that of place and route run 7 (commit 9a36794).
+takes from minutes to hours. The runs below were made on 2026-12-23 on the
+RTL of commit 1a4264c, whose netlist is that of place and route run 11, and
+line coverage on the tree of commit 3332383, which has the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -106,27 +105,34 @@ that of place and route run 7 (commit 9a36794).
      - Command
      - Result
      - Run
+   * - Place and route, seeds 1 to 4
+     - ``make pnr-seeds``
+     - every seed misses ``sys_clk`` (82.0 to 89.1 MHz) and ``fio_clk``
+       (119.0 to 163.1 MHz), seeds 2 and 3 a ``word_clk``; 0 hold violations
+       reported; the target fails
+     - run 11
    * - Crossing check of the synthesized top level
      - ``make synth``, then ``make -C tests/crossings design``
      - 239 passed, 0 failed
-     - 46fd0d8
+     - run 11
    * - Crossing check with routed delays
-     - ``make -C tests/crossings design-routed``
-     - 261 passed, 0 failed on A seeds 3 and 4; 259 passed, 2 failed on B
-       seeds 1 and 2 (phase toggle 2.70 and 2.72 ns against 1.9 ns)
-     - run 7, 9a36794
+     - ``make -C tests/crossings design-routed ROUTED=build/top/seedN/report.json``
+     - 287 passed, 2 failed on seeds 1 to 3 (phase toggle 3.12 to 3.38 ns
+       against 1.9 ns); 283 passed, 6 failed on seed 4
+     - run 11
    * - Four-state run
      - ``make xcheck``
      - 29 passed, 0 failed; the planted fault fails
-     - 46fd0d8
+     - 1a4264c
    * - Smoke test on the synthesized netlist
      - ``make netlist-smoke``
-     - passes, 34 checks and 524 scoreboard checks, as on the RTL
-     - 46fd0d8
+     - passes, 524 scoreboard checks, 32 pages compared; the planted block
+       RAM fault fails (build 736 s, run 653 s)
+     - run 11
    * - Line coverage of ``rtl/`` by the short tests
      - ``make coverage``
-     - 81.9% against 90%, missed
-     - 46fd0d8
+     - 91.3% of 6,297 lines against 90%, the 28 short tests passing
+     - 3332383
 
 Crossing check
 ~~~~~~~~~~~~~~
@@ -257,6 +263,11 @@ compiles them at ``-O1``, the start-up code at ``-O0``.
      - 16 min 46 s for 3,685 us
      - PASS, 34 passed and 0 failed, 32 pages programmed and compared, 524
        scoreboard checks and 0 failed, 12,000 words acknowledged per port
+   * - ``smoke`` on the netlist of run 11 (1a4264c)
+     - 736 s
+     - 653 s for 3,685 us
+     - PASS, 32 pages programmed and compared, 524 scoreboard checks and 0
+       failed
    * - ``smoke`` on the RTL of 46fd0d8, for comparison (coverage build)
      - 5 min
      - 1 min 56 s for 3,685 us
@@ -265,7 +276,10 @@ compiles them at ``-O1``, the start-up code at ``-O0``.
 The netlist run gives the figures of the RTL run (links up at 2,670 us, 32
 pages, no protocol or CRC error). Only the smoke test has run on the
 netlist, so the reset tests, whose forces do not reach it, and the read-path
-tests have not. The check takes about 90 minutes, so it stays outside CI.
+tests have not. The check takes 20 to 90 minutes, so it stays outside CI. It
+did not build on the testbench of b0b6c6c to 3332383 until the shim tied
+the buses that synthesis dropped 256 bits wide, because the bench indexes
+``dut.cmd_valid``.
 
 Line coverage
 ~~~~~~~~~~~~~
@@ -281,11 +295,11 @@ generated main, so ``tests/coverage/write_at_exit.cpp`` writes the data at
 exit. The flags of ``tb/top/Makefile`` are copied into
 ``tests/coverage/Makefile`` and must follow any change there.
 
-The run on 46fd0d8 passed 17 of 17 short tests in 16 min 21 s (21 min with
-the build) and reached 81.9%, 5,050 of 6,165 lines, which misses the target.
-``make -C tests/coverage report-fault`` feeds the report the data of
-``smoke`` alone and a test without data, and fails on both (67.9% for
-``smoke``).
+The run on 3332383 passed the 28 short tests in 1,639 s, four at a time on
+a machine shared with place-and-route runs, and reached 91.3%, 5,751 of 6,297
+lines, which meets the target. ``make -C tests/coverage report-fault`` feeds
+the report the data of ``smoke`` alone and a test without data, and fails on
+both.
 
 .. list-table::
    :header-rows: 1
@@ -295,41 +309,41 @@ the build) and reached 81.9%, 5,050 of 6,165 lines, which misses the target.
      - Lines
      - Coverage
    * - ``rtl/channel``
-     - 725
+     - 730
      - 752
-     - 96.4%
+     - 97.1%
    * - ``rtl/common``
-     - 125
-     - 131
-     - 95.4%
+     - 144
+     - 150
+     - 96.0%
    * - ``rtl/cpu``
-     - 224
+     - 338
      - 396
-     - 56.6%
+     - 85.4%
    * - ``rtl/ctrl``
-     - 274
      - 325
-     - 84.3%
+     - 344
+     - 94.5%
    * - ``rtl/dlink``
-     - 661
-     - 755
-     - 87.5%
+     - 660
+     - 756
+     - 87.3%
    * - ``rtl/ecc``
-     - 602
-     - 624
-     - 96.5%
+     - 614
+     - 628
+     - 97.8%
    * - ``rtl/file``
-     - 947
-     - 1,622
-     - 58.4%
+     - 1,444
+     - 1,711
+     - 84.4%
    * - ``rtl/lane``
      - 622
-     - 640
-     - 97.2%
+     - 642
+     - 96.9%
    * - ``rtl/playback``
-     - 448
-     - 482
-     - 92.9%
+     - 452
+     - 480
+     - 94.2%
    * - ``rtl/switch``
      - 409
      - 425
@@ -339,11 +353,11 @@ the build) and reached 81.9%, 5,050 of 6,165 lines, which misses the target.
      - 13
      - 100.0%
    * - all
-     - 5,050
-     - 6,165
-     - 81.9%
+     - 5,751
+     - 6,297
+     - 91.3%
 
-The least covered files, and what the short tests leave out in them:
+The least covered files:
 
 .. list-table::
    :header-rows: 1
@@ -361,38 +375,27 @@ The least covered files, and what the short tests leave out in them:
      - 7 of 17
      - 41.2%
      - the same, for the division by the generator
-   * - ``rtl/cpu/cfg_spi_master.v``
-     - 14 of 32
-     - 43.8%
-     - every transfer, since the idle program uses no flash
-   * - ``rtl/file/scrub_engine.v``
-     - 165 of 341
-     - 48.4%
-     - its registers and every walk, since no short test enables scrub
-   * - ``rtl/cpu/cpu_core.v``
-     - 173 of 316
-     - 54.7%
-     - every instruction but the idle loop's jump, traps and CSRs
-   * - ``rtl/file/file_engine.v``
-     - 768 of 1,267
-     - 60.6%
-     - table access, relocation, the factory scan, scrub returns and most
-       register reads
-   * - ``rtl/cpu/cpu_subsystem.v``
-     - 17 of 25
-     - 68.0%
-     - the processor's own register writes
    * - ``rtl/switch/secded72.vh``
      - 20 of 29
      - 69.0%
      - the table function, which only computes constants
+   * - ``rtl/cpu/cpu_core.v``
+     - 262 of 316
+     - 82.9%
+     - not listed line by line
+   * - ``rtl/file/file_engine.v``
+     - 1,120 of 1,348
+     - 83.1%
+     - not listed line by line
+   * - ``rtl/file/scrub_engine.v``
+     - 310 of 349
+     - 88.8%
+     - not listed line by line
 
-Without the constant functions of ``dlink_crc.vh`` the figure is 82.8%. The
-processor runs its idle program in every short test, and the read-path tests
-that would reach the file engine's relocation and scrub (``relocate_lost``,
-``bad_blocks``, ``unknown_strength``, ``three_flows``) are pending and not in
-the short suite, so the target cannot be met by the short tests as they
-stand.
+The short suite now runs the golden firmware in every test and holds the
+read-path tests (``relocate_lost``, ``bad_blocks``, ``unknown_strength``,
+``three_flows``), which reach the processor, relocation and scrub that the
+run on 46fd0d8 (81.9%, 17 tests) left out.
 
 Place-and-route targets
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -39,9 +39,9 @@ Other targets, run outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | runs the Murphi models (Debian package rumur, compiled with -O2 -mcx16) |
-| `make pnr` | places and routes the whole top level with the committed seed (1) and `--placer static`, writes `summary.md` and `placement.png`, packs the bitstream, and fails if a clock misses or the run passes its time limit (`PNR_TIME_LIMIT`, 4 h) |
-| `make pnr-seeds` | the same for seeds 1 to 4 side by side |
-| `make images` | golden and primary images and the configuration-flash layout |
+| `make pnr` | places and routes the whole top level with the committed seed (1), `--placer static` and the EBR regions of the floorplan (`FLOORPLAN_REGIONS=all` adds the logic regions), writes `summary.md` and `placement.png`, and fails if a clock misses setup or hold (from the report and the log after routing) or the run passes its time limit (`PNR_TIME_LIMIT`, 4 h); the bitstream is packed only when every clock is met |
+| `make pnr-seeds` | seeds 1 to 4 side by side, each to its end, then `scripts/pnr_judge.py`, which reports all four and fails unless the committed seed and at least one other meet every clock |
+| `make images` | golden and primary images, each placed, routed and judged as `make pnr` does, and the configuration-flash layout; an image that misses a clock is not packed |
 | `make -C tb/top long long-assumed long-allmax` | full-length top-level runs (`long_assumed` and `long_allmax` are three_flows at the assumed and at every maximum array time) |
 | `make -C tb/top short COMMANDS=firmware` | the short suite with every file command sent to the firmware through the HOST registers |
 | `make xcheck`, `make netlist-smoke`, `make coverage` | four-state Icarus run, smoke test on the synthesized netlist, line coverage |
@@ -58,11 +58,13 @@ says otherwise.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
+| Interface specification | written | the external interfaces, resets, and about 60 cases where requests meet on one address or resource with their outcome; rules read from the RTL or the firmware are marked, and five undecided cases are listed | doc/interface.rst |
 | Reference model | met | 193 checks pass; t+1 to 3t errors all detected over 2,000 trials per row | `make -C model tests`, doc/model.rst |
-| Protocol models | met | link_messages 2.05M states; retry_pipeline, staged as the RTL, 3.35M states (safety) and 0.55M (one VC); six fault variants fail | runs/2026-12-21-model-2.md |
+| Protocol models | met | link_messages 2.05M states without and 10.3M with a cold restart of one end (20.7M whole, 355 s, outside the five-minute budget); retry_pipeline, staged as the RTL, 3.35M states (safety) and 0.55M (one VC); nine fault variants fail | doc/protocol_models.rst, runs/2026-12-21-model-2.md |
 | Flash model, link partner | met | self-tests pass, every bad run flagged; strobes while every CE# is high are ignored, so no power-up waiver is left | doc/flash_model.rst, doc/link_partner.rst |
 | Pin plan | met | 218 of 259 pins, every port with LOCATE and IO_TYPE | `make -C tests/pins test`, doc/pins.rst |
-| Top-level short suite | met | 25 tests pass with the golden firmware loaded in every one, and the five bad runs of the fault checks fail on their own checks (clean-checkout CI run below) | doc/testbench.rst, CI run below |
+| Top-level short suite | met | 28 tests pass with the golden firmware loaded in every one, and the five bad runs of the fault checks fail on their own checks (clean-checkout CI run below) | doc/testbench.rst, CI run below |
+| Repaired faults | met | each has a test that fails on 9eb0143 and passes on 1a4264c: a far end that restarts cold while this end is up (message model with three fault variants, port tests `cold_restart_up` and `cold_restart_warm`, top-level `cold_restart_up`); a read after a channel time-out gets RESET first (eight unit cases, top-level `access_timeout`); decoder registers answer 0x4000 to 0x40FF only (`reg_aliases`); 8b/10b running disparity (all 4,096 decoder cases and a lane case in `tb/lane_smoke code`); release timing targets that fail (`tests/flow`, 23 cases) | doc/lanes.rst, doc/protocol_models.rst, doc/file_engine.rst, doc/read_path_tests.rst, doc/testbench.rst, doc/verification.rst |
 | Recording path, top level | met | smoke, lane errors, 16 aligned streams, clock drop, port and domain resets with a read in the first cycle after each, program failure, erase_suspend, channel_reset_tprog, channel_reset_datain, port_reset_commit, reg_clock_loss; every programmed page bit-exact with the model | doc/testbench.rst |
 | Read path, top level | met at scaled array times | every recorded file played back word for word while recording continues (playback_all), bit errors to and past the limit with the registers equal to the model's plan (bit_errors), playback_port_reset, ecc_reset_decoding, bad_blocks, unknown_strength (DR-06), relocate_lost (DR-10), metadata_lost | doc/testbench.rst |
 | Three flows at once, scaled array times | met | recording 167.9, playback 41.9 to 42.0, scrub 16.8 to 17.5 MB/s (offered 168, 42 and 16.8) at 0 to 24 errors per sector, pool 48 of 48 | runs/2026-12-22-flows-2.md |
@@ -81,14 +83,15 @@ says otherwise.
 | Lanes at 167 MHz | met | receive core 177.1 to 178.5 MHz | doc/lanes.rst |
 | Data link at 167 / 133 MHz | met | word_clk 175.3 to 188.9 MHz, sys_clk 141.6 to 148.8 MHz (before the INIT interval change) | doc/datalink.rst, "Implementation" |
 | Channel with encoder at 133 MHz | met | 144.5, 137.0, 139.7 MHz | doc/channel.rst |
+| Flash channel rate | missed | 44.4 MT/s per channel (22.5 ns cycle, TIMING bit 0 at its reset value 1, which neither the firmware nor the top-level tests clear), 249 MB/s for eight channels at 70% against the required 50 MT/s and 280 MB/s; every top-level rate in this table was measured at 44.4 MT/s | doc/flash_timing.rst, doc/budgets.rst |
 | Whole device without the read path | met | every clock met on seeds 1 to 4 (run 4) and 1 and 2 with the final floorplan (run 5), netlist of 6b9f565 | runs/2026-12-21-pnr-4.md, runs/2026-12-21-pnr-5.md |
-| Whole device with every unit | missed | run 9 (EBR regions only, seeds 1 and 3 routed): sys_clk 90.8 and 93.4 MHz against 100, fio_clk 171.0 and 138.7 against 200 on the strobe phase flag, p0_word_clk met at 137.3 and 137.5 since the registered port-register read, every other clock met; run 8 with logic regions: no seed left strict legalization; best sys_clk 97.1 (run 6) | runs/2026-12-22-pnr-9.md, runs/2026-12-22-pnr-8.md, runs/2026-12-21-pnr-6.md, runs/2026-12-21-pnr-7.md |
+| Whole device with every unit | missed | run 11 (netlist of 1a4264c, `make pnr-seeds`, EBR regions only, all four seeds routed): sys_clk 86.3, 87.3, 89.1, 82.0 MHz against 100 and fio_clk 138.0 to 163.1 against 200 on every seed, word_clk 119.5 and 122.8 against 125 on seeds 2 and 3, every other clock met, 0 hold violations in the log; the release bar is missed and `make pnr-seeds` fails. Best sys_clk 97.1 (run 6, with channel regions) | runs/2026-12-23-pnr-11.md, runs/2026-12-22-pnr-9.md, runs/2026-12-21-pnr-6.md |
 | Planted faults | met | 16 active rows, all caught; F002 equivalent | doc/planted_faults.rst |
-| Crossing check | met on the synthesized top | 239 passed, 0 failed with every unit (46fd0d8); routed on run 7: seeds 3 and 4 pass, 7B seeds 1 and 2 fail the strobe phase toggle (2.70 and 2.72 ns against 1.9) | doc/crossings.rst |
-| Four-state run | met | 29 of 29 control pin groups never X or Z from 2 to 20 us; the planted fault is caught | doc/verification.rst, "Release checks" |
-| Netlist smoke test | met | smoke passes on the synthesized netlist of 46fd0d8 (34 checks, 32 pages compared); build 70 min, run 17 min | doc/verification.rst |
-| Line coverage | missed | 81.9% of 6,165 lines against 90% (short suite of 46fd0d8) | doc/verification.rst |
-| CI | passes, over the 20-minute aim | a copy of the tree of dcb70ba outside git ran `.ci/run` in 37 min 21 s on a machine shared with four place-and-route seeds and a long simulation, and passed every check but planted-faults, whose runner needs a git checkout; the clean-checkout run of dcb70ba passed planted-faults and the other checks that had ended when this README was written. The clean-checkout run of 1e199e8 on an idle machine took 15 min 58 s | `.ci/run` |
+| Crossing check | met on the synthesized top, missed routed | 239 passed, 0 failed on the netlist of run 11; routed on run 11: seeds 1 to 3 fail the strobe phase toggle (3.12 to 3.38 ns against 1.9), seed 4 also two DQ crossings (4.38 and 4.78 ns against 4.0) | doc/crossings.rst, runs/2026-12-23-pnr-11.md |
+| Four-state run | met | 29 of 29 control pin groups never X or Z from 2 to 20 us on the RTL of run 11 (1a4264c); the planted fault is caught | doc/verification.rst, "Release checks" |
+| Netlist smoke test | met | smoke passes on the synthesized netlist of run 11 (1a4264c), 524 scoreboard checks, 32 pages compared; build 736 s, run 653 s | doc/verification.rst, runs/2026-12-23-pnr-11.md |
+| Line coverage | met | 91.3% of 6,297 lines against 90%, the 28 short tests of 3332383, all passing | doc/verification.rst |
+| CI | passes | the clean-checkout `.ci/run` of 3332383 passed 19 of 19 checks in 14 min 50 s, on a machine shared with four place-and-route seeds and the coverage run | `.ci/run` |
 
 ## Known issues
 
@@ -96,24 +99,25 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Reason |
 |---|---|
-| Whole device with every unit | Best figures: sys_clk 97.1 MHz (run 6, golden image, seed 1, with the channel regions) and 93.4 MHz on the current netlist (run 9, seed 3, EBR regions only, where fio_clk then misses at 138.7 MHz on the strobe phase flag); p0_word_clk meets since the port-register read is registered (137.5 MHz, run 9). The sys_clk paths are the page hand-off between the two decoders and a channel's target state behind its completion slice, mostly wire; registering the hand-off and moving the slice into the channel are the next fixes. The design takes 91% of the logic sites: 68,455 LUTs against the requirements' 52,500 (channels 18,832 against 15,600, ports 14,212 against 11,000, decoders 11,357 LUT4 against 9,400, switch 11,423 against 7,500, file engine 5,275 against 2,600 with scrub), and the 32-bit code, about 3,000 more cells, would not fit as is. At that fill the static placer's strict legalization ends or not depending on the netlist and the seed (run 8: no seed of 1 to 6 ended with the logic regions, nor commit 46fd0d8 alone), and the heap placer finds no legal site for a strobe register. The paths that limited runs 6 and 7 are registered (port-register read, channel command and completion slices, decoder page count), unmeasured on a whole-device run with the logic regions. Candidates for a smaller design are in run 8. Four placement attempts (runs 6, 7, 8, 9) missed |
+| Whole device with every unit | Run 11 on the current netlist (1a4264c): sys_clk 82.0 to 89.1 MHz and fio_clk 119.0 to 163.1 MHz on all four seeds, word_clk misses on two, so `make pnr-seeds` fails. Best sys_clk 97.1 MHz (run 6, golden image, seed 1, with the channel regions). The sys_clk paths are a channel's command hold and target state spread between its pins and the middle of the die, and the page hand-off between the two decoders through its synchronous reset, 9 to 11 ns of wire; fio_clk misses on the strobe phase flag without channel regions. Registering the decoder hand-off, moving the completion slice into the channel and channel regions that the static placer can legalize are the next fixes, not made. The design takes 92% of the logic sites: 68,885 LUTs (57,411 LUT4 and 5,737 CCU2C of two LUTs each) against the requirements' 52,500 (channels 18,832 against 15,600, ports 14,212 against 11,000, decoders 11,357 LUT4 against 9,400, switch 11,423 against 7,500, file engine 5,275 against 2,600 with scrub, run 8), and the 32-bit code, about 3,000 more cells, would not fit as is. At that fill the static placer's strict legalization did not end with the logic regions (run 8), and the heap placer finds no legal site for a strobe register. Five placement attempts (runs 6, 7, 8, 9, 11) missed |
+| Flash channel rate | 50 MT/s is missed: its 20 ns cycle is exactly the mode 5 tWC and tRC minimum, so no strobe pattern keeps a margin against jitter, and the 12.5 ns low, 7.5 ns high setting also misses tWH and tREH by 0.15 ns with the assumed 0.65 ns strobe distortion. The 10 ns high default gives 44.4 MT/s, 8 x 44.4 MB/s x 70% = 249 MB/s against the 229.5 MB/s of writes, reads and parity, 8% to spare where the requirements keep 22% (Flash interface timing, Strobe widths; Budgets, Flash channels). Only a synchronous (NV-DDR) interface would give more, and it is not built |
 | Three flows at the assumed array times | `long_assumed` on b0b6c6c: playback 6.3 and scrub 5.4 MB/s, because recording pages filled the pool and reads waited for slots. Erase ahead and six pages of read-ahead are now built but were not in the run; a reserve of pool slots for the read clients, with the pool budget derived again, is the next change and is not built |
 | Erase ahead when streams start with recording | erase ahead is built in the file engine and off in the top level (`ERASE_AHEAD` 0): the firmware enables recording only while a file records, so the streams start with recording, and run 2B then gave 122.1 MB/s, because first pages of the open round wait behind erases ahead of the next round. A fix (no erase ahead on a die while a first page of the open round is due there) passed its new unit case and two benches but not the whole unit suite in the session, so it is not in; the case `ahead_first_round` is run and shown as a known miss by the file-engine bench. The top level records at 140.4 MB/s at the assumed array times (run 1) |
 | Every program and erase at its maximum | 16 files of 1 MiB give at most 67 MB/s, because each opens a superblock whose 16 erases per die take 160 ms at 10 ms each; the budget's 132 MB/s holds for full blocks. A limit of the flash, recorded |
 | CI suite and the firmware | the golden firmware runs in every CI test, but the CI suite sends the file commands of most tests to the registers, because the whole suite with firmware commands takes about twice as long (9,320 s of test time against 4,817 s); `host_commands` and the firmware fault checks run in CI, and `make -C tb/top short COMMANDS=firmware` passed 19 of 19 outside CI (runs/2026-12-22-firmware-1.md). bad_blocks fails in firmware mode: FORMAT's system-area save takes longer than the 20 ms command limit |
-| Line coverage | 81.9% against 90%: the processor runs little of its code in the short suite (cpu 56.6%), the file engine's relocation, table access and scan are reached by few tests (58.4%), and constant functions (CRC, encoder tables) count as lines never run |
-| Routed crossing check | run only on run 7's routed netlists; the strobe phase toggle exceeds its 1.9 ns bound without the channel regions (run 7B), and `make pnr` does not run the routed check |
+| Routed crossing check | run by hand on run 11's routed netlists, not by `make pnr`: the strobe phase toggle exceeds its 1.9 ns bound on every seed without the channel regions (3.12 to 4.24 ns), and seed 4 also two DQ crossings |
 | Lost metadata record | a page whose sector 3 is past the limit is sent whole when its last-page flag reads clear, and used as read when it reads set, so such a page can send short or end a file early; the error plan keeps sector 3 within the limit, so only `metadata_lost` plays such pages |
-| Firmware, boot rule and images (DR-14) | `boot_unconfirmed` passes against a behavioural configuration engine written here; the device's own configuration engine is not simulated (doc/configuration.rst). `make images` failed on the primary at seed 1 (strict legalization); the primary routed by hand on seed 2 (sys_clk 82.9 MHz) |
+| Firmware, boot rule and images (DR-14) | `boot_unconfirmed` passes against a behavioural configuration engine written here; the device's own configuration engine is not simulated (doc/configuration.rst). `make images` now judges each image as `make pnr` does and was not run on the current netlist; it would fail, as the top level misses sys_clk |
 | Retry buffer DP16KD cells at the top level | simulated with the project's own DP16KD model (yosys has only a black box) in the port-level test, the data-link smoke and the netlist smoke test; the RTL top-level bench builds the retry buffer from behavioural RTL |
 | Deskew | confirmed only when lanes are within 7 symbols; a far end that sends INIT more often than every 15 word periods never deskews (the link specification sets no shortest interval) |
-| Hold times | nextpnr-ecp5 reports setup only; hold is not checked (doc/floorplan.rst) |
+| Hold times | judged from nextpnr's own count of hold (min time) violations in its log after routing: 0 on every seed of runs 10 and 11. nextpnr prints that count only when it is not zero, and printed no hold line at any stage, so it is not shown that its min-delay check covers this device's paths |
 | Reset copies | each unit's reset copy asserts one clock edge after its synchronizer, so after a clock restart a unit sees one edge without reset |
 | Clock start-up sequence | implemented; its order and step lengths come from the Lattice high-speed I/O note as recalled, not read here |
 | Channel reset recovery | every die of a reset channel gets RESET; the top-level channel_reset_tprog no longer meets a cut erase setup, so the fix is shown by the file-engine unit test only |
 | Slow link recovery | the end that comes up first has its resends and FCTs discarded by the far end still in seen, so recovery waits for the acknowledgment time-out or FCT refresh (up to about 41 us) |
-| Cold start in traffic | not modelled in Murphi and not tested |
+| Cold start | one cold restart of one end, while both are up, is modelled and tested (port and top level). A restart while the other end is not up can still end with that end up warm: if the restarted end goes up on two INITs before any INIT of its own, with COLD, has arrived, its answer carries no COLD. The Link layer specification does not prevent it and the model leaves it out. The transmitter counts an expected number outside its window (`window_error`) but does not send INIT with COLD as the Link layer specification asks |
 | File engine | scan of a whole device takes about 32 s with one access slot; a die out of replacements hangs an access or relocation already queued on it; no unit test covers reads during an erase ahead |
 | Scrub | remembers a block with an unknown-strength page for one walk only and uses a replacement block each later walk; its pace check allows 5 cycles of slack |
-| CI time | with 25 top-level tests, the firmware in each and the file-engine bench's erase-ahead build, `.ci/run` took 37 min on a loaded machine, against the 20-minute aim; the top-level suite and the file-engine bench are the longest checks |
+| Time-out recovery tests | the top level times out an access read only; program, erase and suspend time-outs and reads of playback and scrub after a time-out are unit cases, and a suspend or resume that answers status 2 has no case of its own. The top-level bench polls the watched R/B# pin every 5 ns, because a process on the whole R/B# vector did not see its fall in Verilator 5.046 (cause not found) |
+| Documents | the interface specification lists five cases that no chapter decides (host writes to registers that the firmware also uses, FORMAT with queued playback extents, two streams with one file number, recording during the scan, the PROGRAMN low time). The register map's rule that counters wrap modulo 2^32 does not hold for the switch's SECDED counters, which stop at all ones; a write of PEAK_USED also clears the SECDED counters, which the register map does not say; after a register crossing times out, later accesses to that clock domain end with a bus error until it answers, which Units and interfaces does not say |
 | Icarus and yosys warnings | Icarus refuses names used before their declaration in four RTL files, so the four-state run simulates edited copies; yosys warns of conflicting drivers on the loop variable of dlink_rx and dlink_tx |
