@@ -467,8 +467,9 @@ critical paths and the routed delay of every net, and no hold figure. Hold
 appears only in the log. The timing summary after routing gives the number
 of hold (min time) violations and the ten worst, and leaves these lines out
 when there are none. ``make pnr`` takes setup from the report and hold from
-that count (Verification, section Place-and-route targets). None of the
-recorded runs was judged on this count. The cases where hold is at risk are
+that count (Verification, section Place-and-route targets). Runs 10 and 11
+were judged on it and printed no hold line, so their count is 0; no run here
+has shown that the count finds a real hold violation on this device. The cases where hold is at risk are
 the ones where the clock arrives late at the capturing register: registers
 on different clock networks (the edge clocks of the lanes against their
 divided clocks, and ``sys_clk`` against ``fio_clk``) and I/O registers
@@ -485,8 +486,9 @@ against fabric registers.
      - met without the read path: seeds 1 to 4 in run 4, and seeds 1 and 2
        in run 5, with 0.5% to spare on ``p0_word_clk`` (run 5, seed 1). Not
        met with the whole design: ``sys_clk`` and ``p0_word_clk`` miss on
-       every seed that completed (runs 6 and 7), and no seed of run 8
-       finished placement
+       every seed that completed (runs 6 and 7), no seed of run 8 finished
+       placement, and every seed of runs 9 to 11 misses ``sys_clk`` and
+       ``fio_clk`` with the EBR regions alone
    * - routed delay of each clock crossing against its bound
      - ``scripts/check_crossings.py`` with ``--routed``, run by hand and
        recorded in the run record: all 38 routed delays within their bounds
@@ -495,6 +497,6 @@ against fabric registers.
        largest delay of each clock pair is also taken from the nextpnr log
    * - hold
      - judged by ``make pnr`` from the violation count in the log after
-       routing, not yet on a run of the whole device
+       routing: 0 on every seed of runs 10 and 11
    * - EBR rows of DR-05
      - checked in each run record from the placed netlist
