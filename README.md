@@ -91,7 +91,7 @@ says otherwise.
 | Four-state run | met | 29 of 29 control pin groups never X or Z from 2 to 20 us on the RTL of run 11 (1a4264c); the planted fault is caught | doc/verification.rst, "Release checks" |
 | Netlist smoke test | met | smoke passes on the synthesized netlist of run 11 (1a4264c), 524 scoreboard checks, 32 pages compared; build 736 s, run 653 s | doc/verification.rst, runs/2026-12-23-pnr-11.md |
 | Line coverage | met | 91.3% of 6,297 lines against 90%, the 28 short tests of 3332383, all passing | doc/verification.rst |
-| CI | passes | the clean-checkout `.ci/run` of 3332383 passed 19 of 19 checks in 14 min 50 s, on a machine shared with four place-and-route seeds and the coverage run | `.ci/run` |
+| CI | passes | the clean-checkout `.ci/run` of ad4d0b0 passed 19 of 19 checks in 11 min 54 s on an idle machine (top-level 28 of 28 in 528 s); that of 3332383, the same code, took 14 min 50 s beside four place-and-route seeds and the coverage run | `.ci/run` |
 
 ## Known issues
 
