@@ -302,12 +302,19 @@ retrains that the port-level test showed within 6 us of link entry came from
 the deskew, which could confirm the lanes on the ends of different INIT
 periods (Link lanes, section Deskew).
 
-COLD is sent from an external reset until the next time up. A COLD received
-is kept until the next entry to UP, through a port reset too. While the link
-is up, only the COLD of an INIT without SEEN is kept, because that INIT comes
-from a far end that has restarted. An INIT with SEEN and COLD that arrives
-while up comes from a far end finishing the cold start that this end has
-already made, so it is answered and otherwise ignored. When either end
+COLD is sent from an external reset, or from a window error while up (an
+expected number outside the transmitter's window, ``window_error`` of
+``dlink_tx``), until the next time up. A window error while up also takes the
+link from UP to DOWN, so the INITs that follow carry COLD with SEEN clear.
+A COLD received is kept until the next entry to UP, through a port reset too.
+Each entry to UP records whether it was warm, with no COLD at either end
+(``entered_warm``). While the link is up, the COLD of an INIT without SEEN is
+always kept. An INIT with SEEN and COLD is kept, and takes the link from UP to
+SEEN, only after a warm entry, because the far end must then have been reset
+since. After a cold entry it comes from a far end finishing the cold start
+that this end has already made, so it is answered and otherwise ignored.
+``entered_warm`` is retained like the COLD flags and cleared by
+``word_hard_rst``. When either end
 reports COLD, the transition to UP clears SEQ, ``oldest``, the expected
 number, SENT and the GRANT held, discards a frame still being built, and
 subtracts each VC's received words from its offered credit. The GRANT held

@@ -274,10 +274,13 @@ only as an answer.
    * - up
      - SEEN clear
      - go to seen, because the far end has restarted
-   * - up
+   * - up, entered warm
+     - SEEN and COLD set
+     - go to seen, because the far end has been reset
+   * - up, other cases
      - SEEN set, UP clear
      - answer with one INIT with SEEN and UP set
-   * - up
+   * - up, other cases
      - SEEN and UP set
      - ignore
 
@@ -288,13 +291,25 @@ end up was lost. An answer never causes another answer, so INITs cannot
 circulate between two up ends. A down end that receives INIT with SEEN set
 does not go up, because that INIT may have been sent before the end was reset.
 
+An end entered up cold when either end reported COLD at that entry, and warm
+otherwise. An INIT with SEEN and COLD that reaches an end which entered cold
+comes from a far end finishing the same cold start, so its COLD is ignored.
+After a warm entry, the far end can report COLD only if it has been reset
+since, so the end goes to seen and keeps the COLD, and both ends make the cold
+start.
+
 An expected number from the far end that lies outside the transmitter's window
-cannot occur while the retained state is intact. If it is received, the end
-ignores it, counts it and sends INIT with COLD set, so that both ends make a
-cold start.
+cannot occur while the retained state is intact. If it is received, whether in
+an ACK, a NACK or the INIT that takes the end up, the end ignores it, counts
+it, goes down and sets its own COLD, so that its INITs carry COLD with SEEN
+clear and both ends make a cold start. This is the only recovery when one
+end's retained state has been lost and the other end has not received its
+COLD, for example when a reset end goes up on the far end's INITs before its
+own INIT with COLD has arrived there.
 
 COLD is set by an end whose retained state has been cleared by an external
-reset since it was last up. When either end reports COLD, both ends discard
+reset, or which has received an expected number outside its transmitter's
+window, since it was last up. When either end reports COLD, both ends discard
 their retry buffers (the frames are counted as lost), set their sequence and
 expected numbers to 0, and set their SENT counts and the GRANT that their
 transmitter holds for each VC to 0, and every receiver subtracts

@@ -96,6 +96,7 @@ module data_link (
     reg  [3:0] state_next;
     reg        my_cold = 1'b1;
     reg        far_cold = 1'b0;
+    reg        entered_warm = 1'b0;
     reg        answer_due = 1'b0;
     reg        up = 1'b0;
     reg        initializing = 1'b0;
@@ -113,6 +114,7 @@ module data_link (
     wire [2:0]  control_vc, control_flags;
     wire        link_enter;
     wire        cold_start;
+    wire        frame_first, frame_resent, ack_timeout, window_error;
 
     dlink_rx receiver (
         .clk            (word_clk),
@@ -159,9 +161,11 @@ module data_link (
             state_next = LANES_DOWN;
         else if (state == LANES_DOWN)
             state_next = DOWN;
+        else if (state == UP & window_error)
+            state_next = DOWN;
         else if (control_init) begin
             if (state == UP) begin
-                if (~init_seen)
+                if (~init_seen | init_cold & entered_warm)
                     state_next = SEEN;
             end else if (state == SEEN & init_seen)
                 state_next = UP;
@@ -194,23 +198,34 @@ module data_link (
         seen_or_up   <= (state_next == SEEN | state_next == UP) & ~word_rst;
 
         // A COLD is kept until the next entry to UP, through a port reset
-        // too. While up, only an INIT without SEEN, from a far end that has
-        // restarted, carries a COLD to keep: one with SEEN comes from a far
-        // end finishing the cold start that this end has already made.
-        if (control_init & init_cold & (state != UP | ~init_seen) & ~word_rst)
+        // too. While up, an INIT with SEEN and COLD comes from a far end
+        // finishing the cold start that this end made on entry, unless the
+        // entry was warm: then the far end has been reset since, and the
+        // COLD is kept and this end goes to SEEN. The COLD of an INIT
+        // without SEEN is always kept.
+        if (control_init & init_cold & (state != UP | ~init_seen | entered_warm) & ~word_rst)
             far_cold <= 1'b1;
-        if (entering & ~word_rst)
-            far_cold <= 1'b0;
+        if (entering & ~word_rst) begin
+            far_cold     <= 1'b0;
+            entered_warm <= ~(my_cold | far_cold | init_cold);
+        end
 
         if (word_rst)
             state <= LANES_DOWN;
-        if (word_hard_rst)
-            far_cold <= 1'b0;
+        if (word_hard_rst) begin
+            far_cold     <= 1'b0;
+            entered_warm <= 1'b0;
+        end
     end
 
-    // cold flag until the next time up, held off during the port reset
+    // Own COLD from an external reset, or from an expected number outside
+    // the transmitter's window while up, until the next time up; held off
+    // during the port reset. The window error also takes the link down, so
+    // that the INITs carry COLD with SEEN clear and both ends start cold.
     always @(posedge word_clk)
         if (word_hard_rst)
+            my_cold <= 1'b1;
+        else if (~word_rst & up & window_error)
             my_cold <= 1'b1;
         else if (~word_rst & link_enter)
             my_cold <= 1'b0;
@@ -220,7 +235,6 @@ module data_link (
     reg  [31:0] control_word = 32'd0;
     reg         control_is_nack = 1'b0;
     wire        control_taken;
-    wire        frame_first, frame_resent, ack_timeout, window_error;
     wire [3:0]  outstanding_frames;
 
     dlink_tx transmitter (
