@@ -307,14 +307,15 @@ expected number outside the transmitter's window, ``window_error`` of
 ``dlink_tx``), until the next time up. A window error while up also takes the
 link from UP to DOWN, so the INITs that follow carry COLD with SEEN clear.
 A COLD received is kept until the next entry to UP, through a port reset too.
-Each entry to UP records whether it was warm, with no COLD at either end
-(``entered_warm``). While the link is up, the COLD of an INIT without SEEN is
-always kept. An INIT with SEEN and COLD is kept, and takes the link from UP to
-SEEN, only after a warm entry, because the far end must then have been reset
-since. After a cold entry it comes from a far end finishing the cold start
-that this end has already made, so it is answered and otherwise ignored.
-``entered_warm`` is retained like the COLD flags and cleared by
-``word_hard_rst``. When either end
+``far_settled`` is set by a warm entry to UP, with no COLD at either end, and
+while up by any ACK, NACK, FCT or frame received, which only an up far end
+sends. A cold entry clears it. While the link is up, the COLD of an INIT
+without SEEN is always kept. An INIT with SEEN and COLD is kept, and takes the
+link from UP to SEEN, only while ``far_settled`` is set, because the far end
+must then have been reset since. Otherwise it comes from a far end finishing
+the cold start that this end has already made, so it is answered and
+otherwise ignored. ``far_settled`` is retained like the COLD flags and cleared
+by ``word_hard_rst``. When either end
 reports COLD, the transition to UP clears SEQ, ``oldest``, the expected
 number, SENT and the GRANT held, discards a frame still being built, and
 subtracts each VC's received words from its offered credit. The GRANT held
@@ -467,7 +468,7 @@ a stale value is never too large. The smoke bench asserts at every first
 source word that the VC's credit covers the frame and that fewer than 8
 frames are held.
 
-.. list-table:: ``make -C rtl/dlink ooc``, three versions (MHz)
+.. list-table:: ``make -C rtl/dlink ooc``, three versions, the present one at commit 1f8fd61 (MHz)
    :header-rows: 1
 
    * - Seed
@@ -480,26 +481,26 @@ frames are held.
    * - 1
      - 117.05
      - 146.48
-     - 175.28
+     - 178.86
      - 143.53
      - 140.65
-     - 142.07
+     - 138.87
    * - 2
      - 114.77
      - 148.59
-     - 182.12
+     - 166.69 (missed)
      - 142.59
      - 145.37
-     - 141.58
+     - 143.37
    * - 3
      - 107.04
      - 149.79
-     - 188.89
+     - 179.21
      - 141.22
      - 142.21
-     - 148.79
+     - 139.96
 
-.. list-table:: Synthesis of ``data_link``, three versions
+.. list-table:: Synthesis of ``data_link``, three versions, the present one at commit 1f8fd61
    :header-rows: 1
 
    * - Cell
@@ -509,11 +510,11 @@ frames are held.
    * - LUT4
      - 2,189
      - 2,280
-     - 2,299
+     - 2,349
    * - TRELLIS_FF
      - 2,546
      - 2,726
-     - 2,831
+     - 2,841
    * - CCU2C
      - 686
      - 759
@@ -527,12 +528,12 @@ frames are held.
      - 20
      - 20
 
-Both clocks meet their targets on all three seeds. The worst ``word_clk``
-paths are now the staged FCT check, from ``control_grant`` through the
-8-to-1 select of the held GRANT and the 8-bit window test into
-``stage_fct_ahead`` (5.70 ns on seed 1, 1.82 ns logic and 3.89 ns routing),
-and the window test of the frame pick, from ``oldest`` through
-``send_outside`` into ``pick_valid`` (5.29 ns on seed 3). ``sys_clk`` is
+Seeds 1 and 3 meet both clocks. Seed 2 meets ``sys_clk`` and misses
+``word_clk`` by less than 0.01 ns (nextpnr reports 166.69 MHz as a fail at
+166.69 MHz) on the control-word fill, from ``scan_due`` through ``fill`` into
+the reset of ``pending_fields`` (6.00 ns, 1.58 ns logic and 4.42 ns
+routing). The worst ``word_clk`` paths of seeds 1 and 3 start at the received
+``control_seq`` and run through the staged window and GRANT checks. ``sys_clk`` is
 limited on every seed by the VC buffer read, from the DP16KD output without
 its register through the one-hot select into ``vc_rd_data`` (7.04 ns on
 seed 1). An intermediate build of the second version showed 131.60 MHz on

@@ -274,7 +274,7 @@ only as an answer.
    * - up
      - SEEN clear
      - go to seen, because the far end has restarted
-   * - up, entered warm
+   * - up, entered warm or far end up since
      - SEEN and COLD set
      - go to seen, because the far end has been reset
    * - up, other cases
@@ -291,12 +291,13 @@ end up was lost. An answer never causes another answer, so INITs cannot
 circulate between two up ends. A down end that receives INIT with SEEN set
 does not go up, because that INIT may have been sent before the end was reset.
 
-An end entered up cold when either end reported COLD at that entry, and warm
+An end enters up cold when either end reports COLD at that entry, and warm
 otherwise. An INIT with SEEN and COLD that reaches an end which entered cold
-comes from a far end finishing the same cold start, so its COLD is ignored.
-After a warm entry, the far end can report COLD only if it has been reset
-since, so the end goes to seen and keeps the COLD, and both ends make the cold
-start.
+comes from a far end finishing the same cold start, so its COLD is ignored,
+unless the far end has sent an ACK, NACK, FCT or frame since that entry. Only
+an up end sends those. After a warm entry, or once the far end has been up
+since the entry, the far end can report COLD only if it has been reset since,
+so the end goes to seen and keeps the COLD, and both ends make the cold start.
 
 An expected number from the far end that lies outside the transmitter's window
 cannot occur while the retained state is intact. If it is received, whether in

@@ -96,7 +96,7 @@ module data_link (
     reg  [3:0] state_next;
     reg        my_cold = 1'b1;
     reg        far_cold = 1'b0;
-    reg        entered_warm = 1'b0;
+    reg        far_settled = 1'b0;
     reg        answer_due = 1'b0;
     reg        up = 1'b0;
     reg        initializing = 1'b0;
@@ -165,7 +165,7 @@ module data_link (
             state_next = DOWN;
         else if (control_init) begin
             if (state == UP) begin
-                if (~init_seen | init_cold & entered_warm)
+                if (~init_seen | init_cold & far_settled)
                     state_next = SEEN;
             end else if (state == SEEN & init_seen)
                 state_next = UP;
@@ -199,22 +199,26 @@ module data_link (
 
         // A COLD is kept until the next entry to UP, through a port reset
         // too. While up, an INIT with SEEN and COLD comes from a far end
-        // finishing the cold start that this end made on entry, unless the
-        // entry was warm: then the far end has been reset since, and the
-        // COLD is kept and this end goes to SEEN. The COLD of an INIT
-        // without SEEN is always kept.
-        if (control_init & init_cold & (state != UP | ~init_seen | entered_warm) & ~word_rst)
+        // finishing the cold start of this end's entry, unless the entry was
+        // warm or the far end has been up since (far_settled): then it has
+        // been reset, the COLD is kept and this end goes to SEEN. The COLD of
+        // an INIT without SEEN is always kept.
+        if (control_init & init_cold & (state != UP | ~init_seen | far_settled) & ~word_rst)
             far_cold <= 1'b1;
-        if (entering & ~word_rst) begin
-            far_cold     <= 1'b0;
-            entered_warm <= ~(my_cold | far_cold | init_cold);
-        end
+        if (entering & ~word_rst)
+            far_cold <= 1'b0;
+
+        // only an up far end sends ACK, NACK, FCT and frames
+        if (entering & ~word_rst)
+            far_settled <= ~(my_cold | far_cold | init_cold);
+        else if (state == UP & (control_ack | control_nack | control_fct | frame_accept | frame_repeat) & ~word_rst)
+            far_settled <= 1'b1;
 
         if (word_rst)
             state <= LANES_DOWN;
         if (word_hard_rst) begin
-            far_cold     <= 1'b0;
-            entered_warm <= 1'b0;
+            far_cold    <= 1'b0;
+            far_settled <= 1'b0;
         end
     end
 
