@@ -468,7 +468,7 @@ a stale value is never too large. The smoke bench asserts at every first
 source word that the VC's credit covers the frame and that fewer than 8
 frames are held.
 
-.. list-table:: ``make -C rtl/dlink ooc``, three versions, the present one at commit 1f8fd61 (MHz)
+.. list-table:: ``make -C rtl/dlink ooc``, three versions, the present one at commit 2e24e79 (MHz)
    :header-rows: 1
 
    * - Seed
@@ -481,26 +481,26 @@ frames are held.
    * - 1
      - 117.05
      - 146.48
-     - 178.86
+     - 170.13
      - 143.53
      - 140.65
-     - 138.87
+     - 141.78
    * - 2
      - 114.77
      - 148.59
-     - 166.69 (missed)
+     - 170.82
      - 142.59
      - 145.37
-     - 143.37
+     - 141.60
    * - 3
      - 107.04
      - 149.79
-     - 179.21
+     - 178.76
      - 141.22
      - 142.21
-     - 139.96
+     - 145.82
 
-.. list-table:: Synthesis of ``data_link``, three versions, the present one at commit 1f8fd61
+.. list-table:: Synthesis of ``data_link``, three versions, the present one at commit 2e24e79
    :header-rows: 1
 
    * - Cell
@@ -510,7 +510,7 @@ frames are held.
    * - LUT4
      - 2,189
      - 2,280
-     - 2,349
+     - 2,294
    * - TRELLIS_FF
      - 2,546
      - 2,726
@@ -528,12 +528,11 @@ frames are held.
      - 20
      - 20
 
-Seeds 1 and 3 meet both clocks. Seed 2 meets ``sys_clk`` and misses
-``word_clk`` by less than 0.01 ns (nextpnr reports 166.69 MHz as a fail at
-166.69 MHz) on the control-word fill, from ``scan_due`` through ``fill`` into
-the reset of ``pending_fields`` (6.00 ns, 1.58 ns logic and 4.42 ns
-routing). The worst ``word_clk`` paths of seeds 1 and 3 start at the received
-``control_seq`` and run through the staged window and GRANT checks. ``sys_clk`` is
+Both clocks meet their targets on all three seeds. The worst ``word_clk``
+paths run from the link state and the buffer hold through the entry decode
+into ``far_settled`` (5.86 ns on seed 2, 1.48 ns logic and 4.38 ns routing),
+and from the builder's ``accepting`` into the enables of SENT (5.88 ns on
+seed 1). ``sys_clk`` is
 limited on every seed by the VC buffer read, from the DP16KD output without
 its register through the one-hot select into ``vc_rd_data`` (7.04 ns on
 seed 1). An intermediate build of the second version showed 131.60 MHz on
