@@ -955,6 +955,86 @@ models, section Findings and decisions).
      - 30 passed, 8 failed: 16 NACK values outside the window, 1,000 words
        of VC 3 and of VC 5 not delivered
 
-With these two tests, ``make -C tb/unit/port test`` passed 13 of 13 tests
-with partner seed 1. The other seeds of the table above were not run with
-them.
+Port level, window errors and a reset during warm initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four tests of ``make -C tb/unit/port test`` play the cold starts of the Link
+layer specification, section Link initialization, that begin without an INIT
+with COLD and SEEN clear. Each starts with both ends up after power-up and
+2,000 words on VC 3 from the partner in frames of 144 words. The design
+accepts them as 14 frames, so its expected number is 14, and its FCTs of VC 3
+reach GRANT 47. The bench records every INIT at the design's lane interface
+in both directions and checks the order of the steps from that record.
+
+``warm_then_reset`` makes a warm reset of the partner, whose INIT with SEEN
+and COLD clear takes the design to seen. The partner goes to seen on the
+design's INIT and sends INIT with SEEN at once, which takes the design up
+warm, and again 16 word periods later, which the design answers. A cold reset
+of the partner of 20 ns starts as that second INIT leaves
+(``partner_reset_on_init``), and the partner sends no INIT for 100 word
+periods after it, so the answer finds it down. The partner then goes to seen,
+sends INIT with SEEN and COLD and goes up cold on the design's next INIT with
+SEEN. The design must leave UP on the INIT with SEEN and COLD before the
+partner is up. The partner must go up with SEQ and expected number 0, every
+first GRANT after its cold start must be 16 and no GRANT may be more than 16
+ahead of the one it holds. The 300 words that follow on VC 3 must be accepted
+as 3 frames and delivered in order, no ACK or NACK may fall outside the
+partner's window and PROTOCOL_ERRORS must not move.
+
+The other three tests give the design an expected number of 64, outside its
+window. ``window_error_cold`` sends ACK(64) from the partner
+(``partner_send_ack``) when the design has sent no frame, so that its window
+holds only SEQ 0. ``window_error_nack`` sends NACK(64) when the design holds
+five frames of 100 words on VC 4 in its retry buffer, all committed by the
+partner, whose ACKs are held back. ``window_error_init`` sends INIT with SEEN
+and expected number 64 (``partner_send_init_expected``) when the design is
+seen after a warm reset of the partner, ahead of the partner's own INIT with
+SEEN. In each test PROTOCOL_ERRORS must rise by exactly one and the design's
+first INIT after the value must carry COLD, with SEEN clear after an ACK or a
+NACK. Every INIT of the design until it is up again must carry COLD, the
+partner must make a cold start without a window error of its own, every first
+GRANT after it must be 16, and 300 more words on VC 3, and 200 on VC 4 from
+the design after the NACK, must be delivered in order. The five frames that
+the cold start discards had been committed, so no word is lost.
+
+In ``window_error_init`` the design is up for two ``word_clk`` cycles on the
+INIT and then down. The partner's own INIT with SEEN arrives 64 ns after that
+and takes the design from down to seen before its first INIT, which therefore
+carries SEEN and COLD. Both ends still start cold, and the test accepts SEEN
+in that INIT.
+
+.. list-table:: Window and warm-reset tests, partner seed 1
+   :header-rows: 1
+
+   * - Test
+     - Present ``data_link``
+     - ``data_link`` of fd648dc
+   * - ``warm_then_reset``
+     - 55 passed, 0 failed
+     - 40 passed, 15 failed: the design stays up warm, its first FCT of VC 3
+       after the partner's cold start carries GRANT 47, and its ACK(14) lies
+       outside the partner's window, so the partner restarts cold and loses
+       two frames (288 words)
+   * - ``window_error_cold``
+     - 52 passed, 0 failed
+     - 39 passed, 13 failed: PROTOCOL_ERRORS rises by one, the design stays up
+       and sends no INIT within 50 us
+   * - ``window_error_nack``
+     - 52 passed, 0 failed
+     - 39 passed, 13 failed, as ``window_error_cold``
+   * - ``window_error_init``
+     - 52 passed, 0 failed
+     - 42 passed, 10 failed: the design goes up warm on the INIT and answers
+       it, and the partner makes no cold start
+
+In ``warm_then_reset`` with the ``data_link`` of fd648dc, the partner's own
+restart on the ACK outside its window ends in a cold start of both ends. With
+the partner fault ``keep_window``, which only ignores such an ACK, the same
+run keeps ``frames_rx`` at 14, counts 36 ACK values outside the partner's
+window and never accepts the 300 words.
+
+With these tests, ``make -C tb/unit/port test`` passed 17 of 17 with partner
+seed 1, and the four tests above passed with seeds 2 to 13 as well. Built
+with ``DATA_LINK`` set to rtl/dlink/data_link.v of fd648dc (from ``git
+show``), the target passed the 13 other tests and failed these four, also
+with seeds 2 to 5. The 13 other tests were run with seed 1 only.

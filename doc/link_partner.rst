@@ -149,8 +149,10 @@ error.
 
 The partner sends ALIGN when it has nothing else to send, and at least one
 ALIGN in every 256 words. Otherwise the order of choice in each word period
-is: an INIT asked for by ``partner_send_init``, an INIT answer, ACK or NACK,
-FCT (round robin over the VCs), the next word of a frame. While not up it
+is: an INIT asked for by ``partner_send_init`` or
+``partner_send_init_expected``, an ACK or NACK asked for by
+``partner_send_ack``, an INIT answer, ACK or NACK, FCT (round robin over the
+VCs), the next word of a frame. While not up it
 sends only INIT and ALIGN. Control words are thus placed between the words of a frame, and
 the VC sources are served round robin, one frame at a time.
 
@@ -170,24 +172,29 @@ all eight FCTs and the acknowledgment time-out restarts. The far end may be up
 already and inside a frame, so data words or an EDF that arrive before the
 next SDF are taken as a frame whose SDF was lost and get one NACK.
 
-The link layer specification leaves these points open, and the partner
-decides them as follows.
+An expected number outside the transmit window, in an ACK, a NACK or the
+INIT that takes the partner up, is ignored, counted in ``out_of_window`` and
+logged as a protocol error. The partner then goes down and sets COLD in its
+INIT words, so that both ends make a cold start (``window_restarts``). Each
+link-up records whether it was warm, with COLD at neither end. After a warm
+entry, an INIT with SEEN and COLD takes the up partner to seen and its COLD is
+kept (``cold_after_warm_entry``), because the far end must have been reset
+since. After a cold entry such an INIT comes from a far end that finishes the
+cold start which the partner has made already, so it is answered like any
+other INIT with SEEN and UP clear. A cold reset clears the record of a warm
+entry.
 
-- An expected number outside the window at link-up is logged as a protocol
-  error. The partner then goes back to down and sets COLD in its INIT words,
-  so that the far end leaves the up state and both ends make a cold start.
-- COLD in an INIT that has SEEN set, received while up, is answered like any
-  other such INIT and starts nothing. Such an INIT comes from a far end that
-  finishes the cold start which the partner has made already, and the
-  protocol models show that keeping it breaks the next warm initialization.
-- A COLD received in the down or seen state, or in the INIT without SEEN that
-  takes the partner from up to seen, is kept until the next link-up, through
-  lost lanes and resets of the partner's data link.
-- At a cold start the transmitter sets the GRANT that it holds for every VC to
-  0, next to SENT. The rebased GRANT of the far end (at most 16) is then ahead
-  of the held one and is taken by the normal rule. Keeping the old GRANT would
-  make the transmitter ignore the lower GRANT and count credit that the far
-  end's buffer does not have.
+At a cold start the transmitter sets SENT and the GRANT that it holds for
+every VC to 0. The rebased GRANT of the far end (at most 16) is then ahead of
+the held one and is taken by the normal rule. The receiver takes the words
+received since its last cold start off its offered credit. Words already read
+out but not yet counted in a GRANT step are added first, so that an empty VC
+buffer is offered as GRANT 16 again.
+
+The link layer specification leaves one point open. A COLD received in the
+down or seen state, or in an INIT that takes the partner from up to seen, is
+kept until the next link-up, through lost lanes and resets of the partner's
+data link.
 
 A received frame is checked in this order: code violations in any of its
 words, CRC-16, repeat (SEQ in the 128 numbers before the expected one, answered
@@ -288,6 +295,11 @@ The planted faults are used by the bad runs of the self-test.
      - an up end never answers INIT
    * - ``keep_grant``
      - a cold start keeps the held GRANT
+   * - ``keep_window``
+     - an ACK or NACK outside the window while up is only ignored and counted
+   * - ``ignore_seen_cold``
+     - an up end answers INIT with SEEN and COLD after a warm entry too, and
+       ignores its COLD
 
 A value outside its range stops the simulation with ``$fatal``. The testbench
 reaches the core through the DPI functions of ``link_partner_dpi``, with the
@@ -351,6 +363,23 @@ instance's ``handle``, and the shim through the tasks of the instance.
      - 0 down, 1 seen, 2 up
    * - ``partner_send_init(h, flags)``
      - send one INIT with the given FLAGS at the next word, in any state
+   * - ``partner_send_init_expected(h, flags, expected)``
+     - as ``partner_send_init``, with the given expected number in place of
+       the receiver's
+   * - ``partner_send_ack(h, nack, expected)``
+     - send one ACK, or NACK when ``nack`` is 1, with the given expected
+       number at the next word, in any state
+   * - ``partner_reset_on_init(h, flags, count, cold, duration, first_init)``
+     - reset the data link, cold when ``cold`` is 1, for ``duration`` ns,
+       starting as the ``count``-th INIT from now whose FLAGS equal ``flags``
+       goes to the lanes. The first INIT waits ``first_init`` word periods
+       (0 to 120) after the end of the reset, unless the partner reaches the
+       seen state first. ``count`` 0 cancels the reset
+   * - ``partner_sequence(h, name)``
+     - ``"next_seq"``, ``"oldest"`` (``next_seq`` when no frame is held),
+       ``"held"`` (frames in the retry buffer), ``"expected"``, or
+       ``"entered_warm"`` (1 when the last link-up was warm), -1 for an
+       unknown name
    * - ``partner_hold_acks(h, hold)``
      - keep ACK and NACK back while ``hold`` is 1
    * - ``partner_report(h)``
@@ -421,6 +450,19 @@ Counters
      - FCT and INIT words
    * - ``init_answers``, ``inits_ignored``
      - INIT sent as an answer, INIT with SEEN and UP received while up
+   * - ``inits_received_cold``
+     - the part of ``inits_received`` with COLD set
+   * - ``cold_after_warm_entry``
+     - INIT with SEEN and COLD that took the partner from up to seen after a
+       warm entry
+   * - ``window_restarts``
+     - times an expected number outside the window took the partner down
+       with COLD
+   * - ``acks_forced``
+     - ACK and NACK words sent by ``partner_send_ack``
+   * - ``grants_beyond_buffer``
+     - FCTs whose GRANT was more than 16 ahead of the held one. They are
+       taken, being less than 128 ahead
    * - ``words_ignored``
      - words other than INIT received while not up
    * - ``link_ups``, ``link_downs``, ``cold_starts``
@@ -459,6 +501,8 @@ Counters
      - drained words in a range of ``partner_check_skip``, not compared
    * - ``grant``
      - the GRANT that the receiver offers
+   * - ``grant_held``
+     - the GRANT that the transmitter holds
    * - ``first_grant``
      - GRANT of the first FCT received for the VC since the last link-up,
        -1 before it
@@ -474,6 +518,18 @@ and ``init_answers`` by 1 since the call, which shows that the far end went
 up on the answer. ``acks_out_of_window`` must stay 0, and every word of the
 source must arrive in order from the first index after those acknowledged
 before the restart.
+
+A reset of the partner in the middle of a warm initialization is played with
+``partner_reset_on_init(h, 1, 2, 1, 20.0, 100)`` followed by
+``partner.reset_link(0, 200.0)``. The partner goes down warm, and a cold reset
+of 20 ns starts as its second INIT with SEEN goes out. An up far end that went
+up on the first one answers the second, and the answer finds the partner
+down, before its first INIT after the reset. The partner goes to seen and
+sends INIT with SEEN and COLD at once. ``cold_resets`` shows that the reset
+was made. An expected number outside the far end's window is sent with
+``partner_send_ack`` (or ``partner_send_init_expected`` while the far end is
+seen). ``window_restarts`` must then stay 0 and ``cold_starts`` must grow by
+one, because only the far end has seen the error.
 
 A frame is released only after the far end has committed it, so every
 acknowledged word of a VC has reached the far end's VC buffer.
@@ -515,7 +571,13 @@ a failure.
        bit, with a stopped clock and a warm reset, and a run in which one VC
        is checked against a wrong stream inside a skipped range only (0
        mismatches, 1,500 skipped) and another partly (500 mismatches, 1,000
-       skipped)
+       skipped). An expected number outside A's window, in an ACK, a NACK or
+       the INIT with SEEN that would take A up after a warm reset of B,
+       must take A down and make both cores start cold with no frame lost, and a warm
+       initialization of B cut short by its cold reset between its second
+       INIT with SEEN and A's answer must take A from up to seen. After both
+       every first GRANT must be 16 and every later word must arrive in
+       order
    * - ``replay``
      - pass
      - the scenarios of ``tests/cases/link`` that the partner can express
@@ -540,6 +602,15 @@ a failure.
    * - ``core_crc``, ``core_duplicate``, ``core_drop``
      - fail
      - planted faults in the core alone
+   * - ``core_keep_window``
+     - fail
+     - A ignores the values outside its window and stays up (4 checks of
+       the window runs fail)
+   * - ``core_ignore_seen_cold``
+     - fail
+     - A stays up warm on B's INIT with SEEN and COLD while B starts cold.
+       A's frames are then repeats at B, B's ACK(0) lies outside A's window,
+       and two frames are lost in A's restart
    * - ``bad_crc``
      - fail
      - port 1 sends a wrong CRC-16, no frame is accepted
@@ -654,11 +725,16 @@ have. The replayer skips them by name and fails if the list changes.
 Results
 ~~~~~~~
 
-With the cold restart, the ``first_grant`` and ``acks_out_of_window``
-counts and a COLD kept through lost lanes and resets, ``make -C tb/partner
-selftest`` gave the expected result in all 20 runs (49 s with the builds).
-The cold restart itself is not run by the self-test. It is run at port level
-by ``cold_restart_up`` (Link lanes, section Verification).
+With the window restart, the record of a warm entry and the credit rebase
+that counts words read since the last GRANT step, ``make -C tb/partner
+selftest`` gave the expected result in all 22 runs (``core`` 129 passed, 29 s
+with the core test rebuilt). The cold restart itself is not run by the
+self-test. It is run at port level by ``cold_restart_up``, and the window
+errors and the reset during a warm initialization by the tests of Link lanes,
+section Port level, window errors and a reset during warm initialization.
+With this core the top-level testbench builds, and its ``cold_restart_up``,
+``smoke`` and ``lane_errors`` passed. The rest of the top-level suite was not
+run with it.
 
 In the run of ``make -C tb/partner selftest`` with the version before, which
 rebuilt every part because the core had changed, all 20 runs gave the

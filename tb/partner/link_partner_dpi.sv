@@ -32,6 +32,11 @@ package link_partner_dpi;
   import "DPI-C" function int partner_link_up(int handle);
   import "DPI-C" function int partner_link_state(int handle);
   import "DPI-C" function void partner_send_init(int handle, int flags);
+  import "DPI-C" function void partner_send_init_expected(int handle, int flags, int expected);
+  import "DPI-C" function void partner_send_ack(int handle, int nack, int expected);
+  import "DPI-C" function void partner_reset_on_init(int handle, int flags, int count, int cold, real duration,
+                                                     int first_init);
+  import "DPI-C" function int partner_sequence(int handle, string name);
   import "DPI-C" function void partner_hold_acks(int handle, int hold);
   import "DPI-C" function int partner_sources_done(int handle);
   import "DPI-C" function void partner_report(int handle);

@@ -80,6 +80,10 @@ Fault fault_from_name(const std::string &name, bool &ok)
         return Fault::no_answer;
     if (name == "keep_grant")
         return Fault::keep_grant;
+    if (name == "keep_window")
+        return Fault::keep_window;
+    if (name == "ignore_seen_cold")
+        return Fault::ignore_seen_cold;
     ok = false;
     return Fault::none;
 }
@@ -185,9 +189,24 @@ void Partner::set_fault(Fault value)
     fault = value;
 }
 
-void Partner::send_init(int flags)
+void Partner::send_init(int flags, int expected_value)
 {
-    forced_inits.push_back(flags);
+    forced_inits.emplace_back(flags, expected_value);
+}
+
+void Partner::send_ack(bool nack, int value)
+{
+    forced_acks.emplace_back(nack ? RM_NACK : RM_ACK, value & 255);
+}
+
+void Partner::reset_on_init(int flags, int count, bool cold, double duration, int first_init)
+{
+    init_reset.armed = count > 0;
+    init_reset.flags = flags & 7;
+    init_reset.count = count;
+    init_reset.cold = cold;
+    init_reset.duration = duration;
+    init_reset.first_init = std::min(std::max(first_init, 0), 120);
 }
 
 void Partner::reset(bool cold, double time, double duration)
@@ -198,6 +217,7 @@ void Partner::reset(bool cold, double time, double duration)
     log(cold ? "cold reset" : "warm reset");
     link_down(LinkState::down);
     forced_inits.clear();
+    forced_acks.clear();
     if (!cold)
         return;
 
@@ -215,6 +235,7 @@ void Partner::reset(bool cold, double time, double duration)
         rx.received = 0;
     }
     cold_pending = true;
+    entered_warm = false;
 }
 
 // One INIT with COLD and SEEN clear, then the longest interval that stays
@@ -355,9 +376,14 @@ void Partner::next_word(uint32_t &data, uint8_t &kflags)
     if (in_reset || align_due) {
         // ALIGN only
     } else if (!forced_inits.empty()) {
-        control_word(RM_INIT, expected, forced_inits.front(), data, kflags);
+        int value = forced_inits.front().second;
+        control_word(RM_INIT, value < 0 ? expected : value & 255, forced_inits.front().first, data, kflags);
         forced_inits.pop_front();
         counts["inits_sent"]++;
+    } else if (!forced_acks.empty()) {
+        control_word(forced_acks.front().first, forced_acks.front().second, 0, data, kflags);
+        forced_acks.pop_front();
+        counts["acks_forced"]++;
     } else if (state != LinkState::up) {
         if (init_countdown <= 0) {
             int flags = (state == LinkState::seen ? 1 : 0) | (cold_pending ? 2 : 0);
@@ -402,6 +428,14 @@ void Partner::next_word(uint32_t &data, uint8_t &kflags)
         words_since_align = 0;
     else
         words_since_align++;
+
+    // the reset starts once this INIT has left for the lanes
+    if (init_reset.armed && kflags == 1 && byte_of(data, 0) == k27_7 &&
+        (int)byte_of(data, 2) == init_reset.flags && --init_reset.count == 0) {
+        init_reset.armed = false;
+        reset(init_reset.cold, now, init_reset.duration);
+        init_countdown = (int)std::ceil(init_reset.duration / word_period) + init_reset.first_init;
+    }
 }
 
 bool Partner::start_frame()
@@ -550,14 +584,12 @@ void Partner::go_up()
 {
     bool cold = cold_pending || far_cold;
     if (!cold && !release(far_expected, Release::init)) {
-        // the retained state no longer matches, so both ends start cold
-        protocol_error("far end expects " + std::to_string(far_expected) + ", outside the window");
-        cold_pending = true;
-        link_down(LinkState::down);
+        window_restart("INIT(" + std::to_string(far_expected) + ") at link-up");
         return;
     }
 
     state = LinkState::up;
+    entered_warm = !cold;
     counts["link_ups"]++;
     log(std::string("link up, far end expects ") + std::to_string(far_expected) + (cold ? ", cold start" : ""));
     if (cold)
@@ -585,6 +617,17 @@ void Partner::go_up()
     rx_suspect_nacked = false;
 }
 
+// the retained state no longer matches the far end's, so both ends start cold
+void Partner::window_restart(const std::string &what)
+{
+    if (state == LinkState::up && fault == Fault::keep_window)
+        return;
+    protocol_error(what + " outside the window, going down with COLD");
+    counts["window_restarts"]++;
+    cold_pending = true;
+    link_down(LinkState::down);
+}
+
 void Partner::cold_start()
 {
     counts["cold_starts"]++;
@@ -603,8 +646,10 @@ void Partner::cold_start()
         credits[vc].sent = 0;
         if (fault != Fault::keep_grant)
             credits[vc].grant = 0;
+        // words read since the last GRANT step count too, or GRANT would stay below the free space
         RxVc &rx = rx_vcs[vc];
-        rx.grant_words -= rx.received;
+        rx.grant_words += rx.freed - rx.received;
+        rx.freed = 0;
         rx.received = 0;
     }
 }
@@ -909,13 +954,17 @@ void Partner::receive_control(int type, int field1, int field2)
         receive_init(field1, field2);
     } else if (type == RM_ACK) {
         counts["acks_received"]++;
-        if (!release(field1, Release::ack))
+        if (!release(field1, Release::ack)) {
             counts["acks_out_of_window"]++;
+            window_restart("ACK(" + std::to_string(field1) + ")");
+        }
     } else if (type == RM_NACK) {
         counts["nacks_received"]++;
         bool inside = release(field1, Release::nack);
-        if (!inside)
+        if (!inside) {
             counts["acks_out_of_window"]++;
+            window_restart("NACK(" + std::to_string(field1) + ")");
+        }
         if (inside && fault != Fault::no_retry && !retry.empty())
             resend_from(field1);
     } else if (type == RM_FCT) {
@@ -925,7 +974,10 @@ void Partner::receive_control(int type, int field1, int field2)
         credit.late = false;
         if (credit.first_grant < 0)
             credit.first_grant = field2;
-        if (((field2 - credit.grant) & 255) < 128)
+        int ahead = (field2 - credit.grant) & 255;
+        if (ahead > vc_buffer_words / 64 && ahead < 128)
+            counts["grants_beyond_buffer"]++;
+        if (ahead < 128)
             credit.grant = field2;
         else
             counts["grants_ignored"]++;
@@ -938,6 +990,8 @@ void Partner::receive_init(int far_value, int flags)
     bool far_seen = flags & 1;
     bool far_cold_flag = flags & 2;
     bool far_up = flags & 4;
+    if (far_cold_flag)
+        counts["inits_received_cold"]++;
 
     if (state == LinkState::up) {
         if (!far_seen) {
@@ -945,6 +999,13 @@ void Partner::receive_init(int far_value, int flags)
             link_down(LinkState::seen);
             far_expected = far_value;
             far_cold = far_cold || far_cold_flag;
+        } else if (far_cold_flag && entered_warm && fault != Fault::ignore_seen_cold) {
+            // after a warm entry only a reset of the far end can bring a COLD
+            log("INIT with SEEN and COLD after a warm entry, the far end has been reset");
+            counts["cold_after_warm_entry"]++;
+            link_down(LinkState::seen);
+            far_expected = far_value;
+            far_cold = true;
         } else if (!far_up || fault == Fault::answer_up) {
             if (fault != Fault::no_answer)
                 answer_pending = true;
@@ -1127,7 +1188,8 @@ int64_t Partner::counter(const std::string &counter_name) const
         "code_violations", "error_words", "bit_errors_injected", "credit_waits", "grants_ignored", "fcts_sent",
         "fcts_received", "fct_refresh_late", "inits_sent", "inits_received", "inits_ignored", "init_answers", "link_ups",
         "link_downs", "retrains", "deskews", "deskew_slips", "clock_losses", "cold_starts", "warm_resets", "cold_resets",
-        "cold_restarts", "acks_out_of_window", "protocol_errors",
+        "cold_restarts", "acks_out_of_window", "protocol_errors", "acks_forced", "inits_received_cold",
+        "cold_after_warm_entry", "window_restarts", "grants_beyond_buffer",
     };
     for (const char *name_known : known)
         if (counter_name == name_known)
@@ -1163,6 +1225,23 @@ int64_t Partner::vc_counter(int vc, const std::string &counter_name) const
         return credit_available(vc);
     if (counter_name == "first_grant")
         return credits[vc].first_grant;
+    if (counter_name == "grant_held")
+        return credits[vc].grant;
+    return -1;
+}
+
+int Partner::sequence(const std::string &sequence_name) const
+{
+    if (sequence_name == "next_seq")
+        return next_seq;
+    if (sequence_name == "oldest")
+        return retry.empty() ? next_seq : retry.front().seq;
+    if (sequence_name == "held")
+        return (int)retry.size();
+    if (sequence_name == "expected")
+        return expected;
+    if (sequence_name == "entered_warm")
+        return entered_warm ? 1 : 0;
     return -1;
 }
 

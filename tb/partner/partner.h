@@ -7,6 +7,7 @@
 #include <random>
 #include <set>
 #include <string>
+#include <utility>
 #include <vector>
 
 uint32_t splitmix32(uint64_t x);
@@ -38,7 +39,10 @@ const int violation_limit = 16;
 
 enum class LinkState { down, seen, up };
 
-enum class Fault { none, crc, duplicate, drop, no_retry, no_credit, answer_up, down_up, no_answer, keep_grant };
+enum class Fault {
+    none, crc, duplicate, drop, no_retry, no_credit, answer_up, down_up, no_answer, keep_grant, keep_window,
+    ignore_seen_cold
+};
 
 // how a frame left the retry buffer
 enum class Release { none, ack, nack, init, lost };
@@ -48,6 +52,16 @@ struct FrameHistory {
     double end_time = -1;       // EDF of the first transmission taken for the lanes
     double release_time = -1;
     Release release = Release::none;
+};
+
+// a reset of the data link started by an INIT that the partner sends
+struct InitReset {
+    bool armed = false;
+    int flags = 0;
+    int count = 0;
+    bool cold = false;
+    double duration = 0;
+    int first_init = 0;         // word periods after the reset before the first INIT
 };
 
 struct Frame {
@@ -138,7 +152,9 @@ public:
     void set_fault(Fault fault);
     void reset(bool cold, double now, double duration);
     void cold_restart(double now, double duration);
-    void send_init(int flags);
+    void send_init(int flags, int expected_value = -1);
+    void send_ack(bool nack, int value);
+    void reset_on_init(int flags, int count, bool cold, double duration, int first_init);
     void hold_acks(bool value) { acks_held = value; }
 
     // testbench access
@@ -149,6 +165,7 @@ public:
     const std::string &error_text(int index) const;
     const FrameHistory &frame_history(int seq) const { return history[seq & 255]; }
     int far_end_expected() const { return far_expected; }
+    int sequence(const std::string &name) const;
     bool link_up() const { return state == LinkState::up; }
     LinkState link_state() const { return state; }
     bool reply_pending() const { return pending_ack >= 0; }
@@ -187,6 +204,7 @@ private:
     bool release(int value, Release how);
     void resend_from(int seq);
     void go_up();
+    void window_restart(const std::string &what);
     void link_down(LinkState next);
     void cold_start();
     void control_word(int type, int field1, int field2, uint32_t &data, uint8_t &kflags);
@@ -222,7 +240,10 @@ private:
     bool far_cold = false;
     bool cold_pending = true;
     bool answer_pending = false;
-    std::deque<int> forced_inits;
+    std::deque<std::pair<int, int>> forced_inits;  // FLAGS, and the expected number or -1 for the receiver's
+    std::deque<std::pair<int, int>> forced_acks;
+    InitReset init_reset;
+    bool entered_warm = false;  // retained, cleared by a cold reset
     double reset_until = -1;
     int init_interval = 16;
     int restart_interval = 0;   // in place of init_interval until the next link-up

@@ -201,6 +201,26 @@ void partner_send_init(int handle, int flags)
     at(handle).send_init(flags & 7);
 }
 
+void partner_send_init_expected(int handle, int flags, int expected)
+{
+    at(handle).send_init(flags & 7, expected & 255);
+}
+
+void partner_send_ack(int handle, int nack, int expected)
+{
+    at(handle).send_ack(nack != 0, expected);
+}
+
+void partner_reset_on_init(int handle, int flags, int count, int cold, double duration, int first_init)
+{
+    at(handle).reset_on_init(flags, count, cold != 0, duration, first_init);
+}
+
+int partner_sequence(int handle, const char *name)
+{
+    return at(handle).sequence(name);
+}
+
 void partner_hold_acks(int handle, int hold)
 {
     at(handle).hold_acks(hold != 0);

@@ -180,6 +180,140 @@ void test_errors()
     run.b.report();
 }
 
+void set_fault(partner::Partner &core, const char *fault)
+{
+    bool ok;
+    if (fault)
+        core.set_fault(partner::fault_from_name(fault, ok));
+}
+
+void add_words(Run &run, uint64_t words)
+{
+    for (int vc = 0; vc < 8; vc++) {
+        run.a.add_words(vc, words);
+        run.b.add_words(vc, words);
+    }
+}
+
+// run until both ends have been up for 100 word periods, at most until the limit
+bool run_until_up(Run &run, double limit)
+{
+    int up_words = 0;
+    while (run.time < limit && up_words < 100) {
+        run.step();
+        up_words = run.a.link_up() && run.b.link_up() ? up_words + 1 : 0;
+    }
+    return up_words >= 100;
+}
+
+void check_first_grants(partner::Partner &core, const std::string &label)
+{
+    bool all = true;
+    for (int vc = 0; vc < 8; vc++)
+        all = all && core.vc_counter(vc, "first_grant") == 16;
+    check(all, label + ": " + core.name + " took GRANT 16 first on every VC after the cold start");
+}
+
+enum class Carrier { ack, nack, init };
+
+// An expected number outside A's window while both ends are idle, in an ACK or NACK while up, or in the INIT that
+// would take A up again after a warm reset of B. A goes down with COLD and both ends make a cold start, so the
+// next words arrive in order.
+void test_window(Carrier carrier, const char *fault)
+{
+    Run run;
+    const uint64_t words = 600;
+    run.configure(words);
+    set_fault(run.a, fault);
+    const char *names[] = {"ACK", "NACK", "INIT"};
+    std::string label = std::string("window ") + names[(int)carrier];
+    if (fault)
+        label += std::string(" with fault ") + fault;
+    bool done = run.run_until_delivered(words, 2e6);
+    for (int i = 0; i < 500; i++)
+        run.step();
+    check(done, label + ": first words delivered");
+
+    int value = (run.a.sequence("next_seq") + 64) & 255;
+    if (carrier == Carrier::init) {
+        // ahead of B's own INIT with SEEN, which A's INIT has still to ask for
+        run.b.reset(false, run.time, 200.0);
+        for (int i = 0; i < 1000 && run.a.link_state() != partner::LinkState::seen; i++)
+            run.step();
+        run.b.send_init(1, value);
+    } else {
+        run.b.send_ack(carrier == Carrier::nack, value);
+    }
+    for (int i = 0; i < 50; i++)
+        run.step();
+    check(run.a.counter("window_restarts") == 1 && run.a.counter("link_downs") == 1,
+          label + ": A went down on the value outside its window");
+    bool up = run_until_up(run, run.time + 100000.0);
+    check(up, label + ": both ends up again");
+    check(run.a.counter("cold_starts") == 2 && run.b.counter("cold_starts") == 2, label + ": both ends started cold");
+    add_words(run, words);
+    done = run.run_until_delivered(2 * words, run.time + 2e6);
+    for (int i = 0; i < 500; i++)
+        run.step();
+    check(done, label + ": second words delivered");
+    expect_exact(run, 2 * words, label);
+    check_first_grants(run.a, label);
+    check(run.b.counter("window_restarts") == 0 && run.a.counter("frames_lost") == 0 &&
+          run.b.counter("frames_lost") == 0, label + ": no other restart, no frame lost");
+    if (!fault || failed) {
+        run.a.report();
+        run.b.report();
+    }
+}
+
+// A warm initialization of B cut short by its cold reset, which falls between B's second INIT with SEEN and A's
+// answer to it. A went up warm, so the COLD of B's next INIT with SEEN takes A to seen and both ends start cold.
+void test_warm_then_reset(const char *fault)
+{
+    Run run;
+    const uint64_t words = 600;
+    run.configure(words);
+    set_fault(run.a, fault);
+    std::string label = "warm then reset";
+    if (fault)
+        label += std::string(" with fault ") + fault;
+    bool done = run.run_until_delivered(words, 2e6);
+    for (int i = 0; i < 500; i++)
+        run.step();
+    check(done, label + ": first words delivered");
+
+    run.b.reset_on_init(1, 2, true, 20.0, 100);
+    run.b.reset(false, run.time, 200.0);
+    for (int i = 0; i < 200 && run.b.counter("cold_resets") == 0; i++)
+        run.step();
+    check(run.b.counter("cold_resets") == 1 && run.a.link_up() && run.a.sequence("entered_warm") == 1,
+          label + ": B reset cold after its second INIT with SEEN, with A up warm");
+    // B's lanes then see the answer while down, before its first INIT after the reset
+    bool up = run_until_up(run, run.time + 100000.0);
+    check(up, label + ": both ends up again");
+    check(run.a.counter("cold_after_warm_entry") == 1 && run.a.counter("cold_starts") == 2 &&
+          run.b.counter("cold_starts") == 2, label + ": A left up on B's COLD and both ends started cold");
+    // B's own VC buffers were emptied by its cold reset, so only new words are compared there
+    for (int vc = 0; vc < 8; vc++) {
+        run.b.set_check(vc, true, vc, (uint32_t)words);
+        run.a.add_words(vc, words);
+    }
+    done = run.run_until_delivered(0, run.time + 2e6);
+    for (int i = 0; i < 500; i++)
+        run.step();
+    bool exact = true;
+    for (int vc = 0; vc < 8; vc++)
+        exact = exact && run.b.vc_counter(vc, "words_delivered") == (int64_t)(2 * words);
+    check(done && exact && run.b.counter("mismatches") == 0, label + ": second words delivered to B in order");
+    check(run.b.counter("window_restarts") == 0 && run.b.counter("acks_out_of_window") == 0 &&
+          run.a.counter("window_restarts") == 0, label + ": no value outside either window");
+    check_first_grants(run.b, label);
+    if (!fault || failed) {
+        run.a.report();
+        run.b.report();
+    }
+}
+
 // words in a skipped range are counted and not compared, and the check goes on after it
 void test_skip()
 {
@@ -205,11 +339,19 @@ int main(int argc, char **argv)
     const char *fault = argc > 1 ? argv[1] : nullptr;
     if (fault) {
         test_clean(fault);
+        test_window(Carrier::ack, fault);
+        test_window(Carrier::nack, fault);
+        test_window(Carrier::init, fault);
+        test_warm_then_reset(fault);
     } else {
         test_stream_function();
         test_clean(nullptr);
         test_errors();
         test_skip();
+        test_window(Carrier::ack, nullptr);
+        test_window(Carrier::nack, nullptr);
+        test_window(Carrier::init, nullptr);
+        test_warm_then_reset(nullptr);
     }
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;

@@ -18,10 +18,12 @@ TOP := $(REPO)/rtl/top/reset_gen.v
 PRIMS := $(addprefix $(REPO)/tb/prims/,EHXPLLL.v ECLKSYNCB.v CLKDIVF.v ODDRX2F.v IDDRX2F.v DELAYF.v DELAYG.v)
 PARTNER := $(REPO)/tb/partner/link_partner_dpi.sv $(REPO)/tb/partner/link_partner.sv
 PARTNER_CXX := $(REPO)/tb/partner/partner.cpp $(REPO)/tb/partner/partner_dpi.cpp
+PARTNER_HEADER := $(REPO)/tb/partner/partner.h
 BENCH := $(abspath port_unit_tb.sv)
 
 TESTS := bring_up traffic_fast traffic_slow lane_errors credit clock_drop port_reset_ack port_reset_commit port_reset_register \
-         cold_reset playback_tx cold_restart_up cold_restart_warm
+         cold_reset playback_tx cold_restart_up cold_restart_warm warm_then_reset window_error_cold \
+         window_error_nack window_error_init
 # run and shown, not counted, until the design passes them
 KNOWN_MISSES :=
 JOBS ?= 2
@@ -52,7 +54,7 @@ build:
 	$(MAKE) $(BINARY)
 
 $(BINARY): $(LANE) $(DLINK) $(REPO)/rtl/dlink/dlink_tx.v $(RETRY) $(COMMON) $(TOP) $(PRIMS) $(PARTNER) $(PARTNER_CXX) \
-          $(BENCH) $(MODEL) Makefile lint.vlt
+          $(PARTNER_HEADER) $(BENCH) $(MODEL) Makefile lint.vlt
 	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -O2 -j 2 -Wall $(LINT_WAIVERS) \
 	    +define+TAP_SYMBOLS=$(TAP_SYMBOLS) -I$(REPO)/rtl/dlink -I$(REPO)/rtl/lane \

@@ -249,12 +249,45 @@ module port_unit_tb;
 
   longint cold_inits_while_up = 0;
 
+  // INITs both ways, the design's last GRANT per VC and its link transitions
+  typedef struct {
+    real time_ns;
+    int  expected;
+    int  flags;
+  } init_record;
+
+  init_record inits_sent [$];
+  init_record inits_received [$];
+  real design_up_times [$];
+  real design_down_times [$];
+  int  fct_grant_sent [8] = '{default: -1};
+
+  function automatic init_record init_of(logic [31:0] word);
+    init_record entry;
+    entry.time_ns = $realtime;
+    entry.expected = int'(word[15:8]);
+    entry.flags = int'(word[23:16]);
+    return entry;
+  endfunction
+
   always @(posedge word_clk) begin
     link_up_last <= link_up;
-    if (link_up && !link_up_last)
+    if (link_up && !link_up_last) begin
       design_ups_seen++;
+      design_up_times.push_back($realtime);
+    end
+    if (!link_up && link_up_last)
+      design_down_times.push_back($realtime);
     if (link_up && rx_valid && !rx_error && rx_k[0] && rx_data[7:0] == 8'hFB && rx_data[17:16] == 2'b11)
       cold_inits_while_up++;
+    if (rx_valid && !rx_error && rx_k == 4'h1 && rx_data[7:0] == 8'hFB)
+      inits_received.push_back(init_of(rx_data));
+    if (tx_valid && tx_ready && tx_k == 4'h1) begin
+      if (tx_data[7:0] == 8'hFB)
+        inits_sent.push_back(init_of(tx_data));
+      if (tx_data[7:0] == 8'hF7)
+        fct_grant_sent[tx_data[10:8]] = int'(tx_data[23:16]);
+    end
   end
 
   int log_events = 0;
@@ -1102,6 +1135,302 @@ module port_unit_tb;
     final_checks("cold_restart_warm");
   endtask
 
+  // INIT flags as text for the log
+  function automatic string flags_text(int flags);
+    string text;
+    text = "";
+    if (flags[0])
+      text = {text, " SEEN"};
+    if (flags[1])
+      text = {text, " COLD"};
+    if (flags[2])
+      text = {text, " UP"};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic void show_inits(int sent_from, int received_from, int limit);
+    for (int index = received_from; index < inits_received.size() && index < received_from + limit; index++)
+      $display("%0.3f us: design receives INIT(%0d), flags%s", inits_received[index].time_ns / 1000.0,
+               inits_received[index].expected, flags_text(inits_received[index].flags));
+    for (int index = sent_from; index < inits_sent.size() && index < sent_from + limit; index++)
+      $display("%0.3f us: design sends INIT(%0d), flags%s", inits_sent[index].time_ns / 1000.0,
+               inits_sent[index].expected, flags_text(inits_sent[index].flags));
+  endfunction
+
+  function automatic bit design_down_between(real from_ns, real to_ns);
+    foreach (design_down_times[index])
+      if (design_down_times[index] > from_ns && design_down_times[index] < to_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit design_up_between(real from_ns, real to_ns);
+    foreach (design_up_times[index])
+      if (design_up_times[index] > from_ns && design_up_times[index] < to_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  // VC 3 from the partner in frames of 144 words, until every word is read and the design offers GRANT for all
+  task automatic record_vc3(longint words, string label);
+    int grant;
+    grant = 16 + int'(words / 64);
+    partner_source(partner.handle, 3, 1, 0.0, 144, 0.0, words);
+    while (!(partner_vc_count(partner.handle, 3, "words_acknowledged") == words && delivered[3] == words &&
+             fct_grant_sent[3] == grant) && $realtime < limit_us * 1000.0)
+      #500;
+    #2000;
+    figure("design frames_rx and FCT GRANT of VC 3 after the first words", $sformatf("%0d, %0d", frames_rx,
+           fct_grant_sent[3]));
+    check(longint'(frames_rx) == (words + 143) / 144 && partner_sequence(partner.handle, "next_seq") == int'(frames_rx),
+          $sformatf("%s: design accepted %0d frames, partner's next SEQ %0d", label, frames_rx,
+                    partner_sequence(partner.handle, "next_seq")));
+    check(fct_grant_sent[3] == grant, $sformatf("%s: design's FCT of VC 3 carries GRANT %0d, expected %0d", label,
+          fct_grant_sent[3], grant));
+  endtask
+
+  // each VC's first GRANT while the partner stays in the link-up that its cold start began
+  task automatic check_first_grants(string label, longint starts_before, real deadline_ns);
+    int grant [8];
+    longint ups;
+    bit waiting;
+    grant = '{default: -1};
+    ups = partner_count(partner.handle, "link_ups");
+    waiting = partner_count(partner.handle, "cold_starts") > starts_before;
+    while (waiting && $realtime < deadline_ns) begin
+      waiting = 0;
+      for (int vc = 0; vc < 8; vc++) begin
+        if (grant[vc] < 0)
+          grant[vc] = int'(partner_vc_count(partner.handle, vc, "first_grant"));
+        if (grant[vc] < 0)
+          waiting = 1;
+      end
+      if (partner_count(partner.handle, "link_ups") != ups || partner_link_up(partner.handle) == 0)
+        waiting = 0;
+      if (waiting)
+        #100;
+    end
+    for (int vc = 0; vc < 8; vc++)
+      check(grant[vc] == 16, $sformatf("%s: first FCT of VC %0d after the cold start carries %s, expected GRANT 16",
+            label, vc, grant[vc] < 0 ? "nothing (no FCT, or no cold start)" : $sformatf("GRANT %0d", grant[vc])));
+  endtask
+
+  // A warm initialization of the partner cut short by its external reset. The design goes up warm on the
+  // partner's first INIT with SEEN and answers the second, and the reset falls between that INIT and the answer.
+  // The partner takes the answer while down, so its COLD reaches the design only in an INIT with SEEN.
+  task automatic test_warm_then_reset();
+    longint words;
+    longint frames_before;
+    longint errors_before;
+    longint starts_before;
+    longint resets_before;
+    longint beyond_before;
+    int sent_mark;
+    int received_mark;
+    int seen [$];
+    int after_answer;
+    real partner_up_time;
+    real deadline;
+    words = 2000;
+    void'($value$plusargs("words=%d", words));
+    wait_link_up(limit_us, "warm_then_reset");
+    record_vc3(words, "warm_then_reset");
+    frames_before = longint'(frames_rx);
+    errors_before = longint'(protocol_errors);
+
+    // warm reset, then a cold one of 20 ns after the second INIT with SEEN, with no INIT for 100 word periods
+    starts_before = partner_count(partner.handle, "cold_starts");
+    resets_before = partner_count(partner.handle, "cold_resets");
+    beyond_before = partner_count(partner.handle, "grants_beyond_buffer");
+    sent_mark = inits_sent.size();
+    received_mark = inits_received.size();
+    partner_reset_on_init(partner.handle, 1, 2, 1, 20.0, 100);
+    partner.reset_link(0, 200.0);
+    partner_add_words(partner.handle, 3, 300);
+    if (limit_us > now_us() + 400.0)
+      limit_us = now_us() + 400.0;
+    deadline = $realtime + 100000.0;
+    while (partner_count(partner.handle, "cold_resets") == resets_before && $realtime < deadline)
+      #20;
+    partner_reset_on_init(partner.handle, 0, 0, 0, 0.0, 0);
+    check(partner_count(partner.handle, "cold_resets") > resets_before,
+          "warm_then_reset: partner reset after its second INIT with SEEN");
+    while (partner_link_up(partner.handle) == 0 && $realtime < deadline)
+      #20;
+    partner_up_time = $realtime;
+    check(partner_link_up(partner.handle) != 0 && partner_count(partner.handle, "cold_starts") > starts_before &&
+          partner_sequence(partner.handle, "next_seq") == 0 && partner_sequence(partner.handle, "expected") == 0,
+          $sformatf("warm_then_reset: partner up with a cold start, SEQ %0d, expected %0d",
+                    partner_sequence(partner.handle, "next_seq"), partner_sequence(partner.handle, "expected")));
+    check_first_grants("warm_then_reset", starts_before, $realtime + 20000.0);
+    #1000;
+    show_inits(sent_mark, received_mark, 10);
+
+    // sequence at the design's lanes
+    foreach (inits_received[index])
+      if (index >= received_mark && inits_received[index].flags == 1)
+        seen.push_back(index);
+    check(seen.size() > 0 && inits_received[received_mark].flags == 0 &&
+          design_down_between(inits_received[received_mark].time_ns, inits_received[seen[0]].time_ns),
+          "warm_then_reset: design left UP on the partner's INIT with SEEN and COLD clear");
+    check(seen.size() >= 2 && seen[1] == seen[0] + 1 &&
+          design_up_between(inits_received[seen[0]].time_ns, inits_received[seen[1]].time_ns),
+          "warm_then_reset: design went up on the partner's first INIT with SEEN, before its second");
+    after_answer = -1;
+    if (seen.size() >= 2)
+      foreach (inits_sent[index])
+        if (index >= sent_mark && after_answer < 0 && inits_sent[index].time_ns > inits_received[seen[1]].time_ns)
+          after_answer = index;
+    check(after_answer >= 0 && inits_sent[after_answer].flags == 5 &&
+          (seen[1] + 1 >= inits_received.size() || inits_sent[after_answer].time_ns <
+           inits_received[seen[1] + 1].time_ns),
+          "warm_then_reset: design answered the second INIT with SEEN and UP");
+    check(seen.size() >= 2 && seen[1] + 1 < inits_received.size() && inits_received[seen[1] + 1].flags == 3,
+          "warm_then_reset: partner's next INIT after its reset has SEEN and COLD");
+
+    // cold start at both ends
+    check(seen.size() >= 2 && seen[1] + 1 < inits_received.size() &&
+          design_down_between(inits_received[seen[1] + 1].time_ns, partner_up_time),
+          "warm_then_reset: design left UP on the INIT with SEEN and COLD, before the partner went up");
+    while (!(link_up && partner_link_up(partner.handle) != 0) && $realtime < limit_us * 1000.0)
+      #100;
+    check(link_up && partner_link_up(partner.handle) != 0, "warm_then_reset: both ends up after the reset");
+    check(partner_count(partner.handle, "grants_beyond_buffer") == beyond_before,
+          $sformatf("warm_then_reset: %0d GRANTs more than 16 ahead of the partner's held GRANT",
+                    partner_count(partner.handle, "grants_beyond_buffer") - beyond_before));
+
+    wait_delivered("warm_then_reset");
+    report_design();
+    check(longint'(frames_rx) == frames_before + 3, $sformatf("warm_then_reset: design frames_rx %0d, %0d before",
+          frames_rx, frames_before));
+    check(longint'(protocol_errors) == errors_before,
+          $sformatf("warm_then_reset: design protocol_errors %0d, %0d before", protocol_errors, errors_before));
+    check(partner_count(partner.handle, "acks_out_of_window") == 0 &&
+          partner_count(partner.handle, "window_restarts") == 0,
+          $sformatf("warm_then_reset: %0d ACK or NACK values outside the partner's window, %0d partner restarts",
+                    partner_count(partner.handle, "acks_out_of_window"),
+                    partner_count(partner.handle, "window_restarts")));
+    final_checks("warm_then_reset");
+  endtask
+
+  // An expected number of 64, outside the design's window, in an ACK, a NACK or the INIT that takes the design up.
+  // With a NACK the design has five frames in its retry buffer, all committed by the partner and not acknowledged,
+  // which the cold start discards.
+  task automatic test_window_error(string kind, string label);
+    longint words;
+    longint frames_before;
+    longint errors_before;
+    longint starts_before;
+    longint ups_before;
+    int sent_mark;
+    int received_mark;
+    int first_after;
+    string wanted;
+    bit arrived;
+    bit all_cold;
+    real sent_time;
+    real trigger_time;
+    real deadline;
+    words = 2000;
+    void'($value$plusargs("words=%d", words));
+    wait_link_up(limit_us, label);
+    record_vc3(words, label);
+    if (kind == "NACK") begin
+      partner_hold_acks(partner.handle, 1);
+      source_total[4] = 500;
+      for (int vc = 0; vc < 8; vc++)
+        partner_check(partner.handle, vc, 1, TX_STREAM_BASE + vc, 0);
+      source_on = 1'b1;
+      while (partner_vc_count(partner.handle, 4, "words_committed") < 500 && $realtime < limit_us * 1000.0)
+        #100;
+      #1000;
+      check(longint'(frames_tx) == 5 && partner_vc_count(partner.handle, 4, "words_committed") == 500,
+            $sformatf("%s: %0d frames sent by the design and committed by the partner, none acknowledged", label,
+                      frames_tx));
+    end else begin
+      check(frames_tx == 0, $sformatf("%s: design sent no frame", label));
+    end
+    frames_before = longint'(frames_rx);
+    errors_before = longint'(protocol_errors);
+    starts_before = partner_count(partner.handle, "cold_starts");
+    ups_before = design_ups_seen;
+
+    // the INIT goes out while the design is seen after a warm reset of the partner, ahead of the partner's own
+    if (kind == "INIT") begin
+      partner.reset_link(0, 200.0);
+      deadline = $realtime + 20000.0;
+      while (link_up && $realtime < deadline)
+        #4;
+      check(!link_up, $sformatf("%s: design left UP on the partner's INIT with SEEN clear", label));
+      partner_send_init_expected(partner.handle, 1, 64);
+    end else begin
+      partner_send_ack(partner.handle, int'(kind == "NACK"), 64);
+    end
+    sent_time = $realtime;
+    trigger_time = sent_time;
+    sent_mark = inits_sent.size();
+    received_mark = inits_received.size();
+    $display("%0.3f us: partner sends %s(64)", now_us(), kind);
+
+    // first INIT of the design after the value reached it
+    deadline = $realtime + 50000.0;
+    first_after = -1;
+    arrived = kind != "INIT";
+    while (first_after < 0 && $realtime < deadline) begin
+      #100;
+      foreach (inits_received[index])
+        if (!arrived && index >= received_mark && inits_received[index].expected == 64) begin
+          arrived = 1;
+          trigger_time = inits_received[index].time_ns;
+        end
+      foreach (inits_sent[index])
+        if (arrived && index >= sent_mark && first_after < 0 && inits_sent[index].time_ns > trigger_time)
+          first_after = index;
+    end
+    #2000;
+    show_inits(sent_mark, received_mark, 6);
+    check(longint'(protocol_errors) == errors_before + 1,
+          $sformatf("%s: design protocol_errors %0d, %0d before", label, protocol_errors, errors_before));
+    if (kind != "INIT")
+      check(design_down_between(sent_time, $realtime), $sformatf("%s: design left UP within 50 us", label));
+    wanted = kind == "INIT" ? "COLD and UP clear" : "COLD alone";
+
+    // The partner is not up in the INIT case, so its own INIT with SEEN can take the design from down to seen
+    // before the design's first INIT, which then carries SEEN as well.
+    check(first_after >= 0 &&
+          (kind == "INIT" ? inits_sent[first_after].flags[2:1] == 2'b01 : inits_sent[first_after].flags == 2),
+          $sformatf("%s: design's first INIT after the %s has flags%s, expected %s", label, kind,
+                    first_after < 0 ? " (none sent)" : flags_text(inits_sent[first_after].flags), wanted));
+
+    // more words both ways, which neither end can send before it is up again
+    partner_add_words(partner.handle, 3, 300);
+    if (kind == "NACK")
+      source_total[4] += 200;
+    if (limit_us > now_us() + 300.0)
+      limit_us = now_us() + 300.0;
+    wait_both_up_after(ups_before, now_us() + 100.0);
+    check(link_up && partner_link_up(partner.handle) != 0 && design_ups_seen > ups_before,
+          $sformatf("%s: both ends up again", label));
+    all_cold = first_after >= 0;
+    foreach (inits_sent[index])
+      if (first_after >= 0 && index >= first_after && !inits_sent[index].flags[2] && !inits_sent[index].flags[1])
+        all_cold = 0;
+    check(all_cold, $sformatf("%s: every INIT of the design carries COLD until it is up", label));
+    check(partner_count(partner.handle, "cold_starts") > starts_before &&
+          partner_count(partner.handle, "window_restarts") == 0,
+          $sformatf("%s: partner made a cold start without a window error of its own", label));
+    check_first_grants(label, starts_before, $realtime + 20000.0);
+    if (kind == "NACK")
+      partner_hold_acks(partner.handle, 0);
+    wait_delivered(label);
+    report_design();
+    check(longint'(frames_rx) == frames_before + 3, $sformatf("%s: design frames_rx %0d, %0d before", label,
+          frames_rx, frames_before));
+    check(longint'(protocol_errors) == errors_before + 1,
+          $sformatf("%s: design protocol_errors %0d at the end, %0d before", label, protocol_errors, errors_before));
+    final_checks(label);
+  endtask
+
   task automatic test_playback_tx();
     longint words;
     words = 3000;
@@ -1161,6 +1490,14 @@ module port_unit_tb;
       test_cold_restart_up();
     else if (test_name == "cold_restart_warm")
       test_cold_restart_warm();
+    else if (test_name == "warm_then_reset")
+      test_warm_then_reset();
+    else if (test_name == "window_error_cold")
+      test_window_error("ACK", "window_error_cold");
+    else if (test_name == "window_error_nack")
+      test_window_error("NACK", "window_error_nack");
+    else if (test_name == "window_error_init")
+      test_window_error("INIT", "window_error_init");
     else
       check(0, {"no test named ", test_name});
 
