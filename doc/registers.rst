@@ -270,7 +270,8 @@ Port N
      - PROTOCOL_ERRORS
      - RO
      - control words with a bad CRC-8, words a state does not expect,
-       out-of-window ACK or NACK
+       expected numbers outside the transmit window (in an ACK, a NACK or
+       the INIT of a warm entry), which also take the link down with COLD
    * - 0x40
      - CLOCK_LOSSES
      - RO
