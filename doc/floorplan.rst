@@ -487,7 +487,7 @@ against fabric registers.
        in run 5, with 0.5% to spare on ``p0_word_clk`` (run 5, seed 1). Not
        met with the whole design: ``sys_clk`` and ``p0_word_clk`` miss on
        every seed that completed (runs 6 and 7), no seed of run 8 finished
-       placement, and every seed of runs 9 to 11 misses ``sys_clk`` and
+       placement, and every seed of runs 9 to 12 misses ``sys_clk`` and
        ``fio_clk`` with the EBR regions alone
    * - routed delay of each clock crossing against its bound
      - ``scripts/check_crossings.py`` with ``--routed``, run by hand and
@@ -497,6 +497,6 @@ against fabric registers.
        largest delay of each clock pair is also taken from the nextpnr log
    * - hold
      - judged by ``make pnr`` from the violation count in the log after
-       routing: 0 on every seed of runs 10 and 11
+       routing: 0 on every seed of runs 10 to 12
    * - EBR rows of DR-05
      - checked in each run record from the placed netlist

@@ -81,15 +81,15 @@ says otherwise.
 | Control processor | met | RV32IM, 90.4 to 92.8 MHz against 67; 11 instruction tests in lockstep with the instruction-set model | doc/processor.rst, doc/iss.rst |
 | Switch alone at 133 MHz | met | 138.8 to 147.6 MHz | doc/switch.rst, "Timing" |
 | Lanes at 167 MHz | met | receive core 177.1 to 178.5 MHz | doc/lanes.rst |
-| Data link at 167 / 133 MHz | met | word_clk 175.3 to 188.9 MHz, sys_clk 141.6 to 148.8 MHz (before the INIT interval change) | doc/datalink.rst, "Implementation" |
+| Data link at 167 / 133 MHz | met | word_clk 170.1, 170.8, 178.8 MHz, sys_clk 141.8, 141.6, 145.8 MHz (2e24e79) | doc/datalink.rst, "Timing and size" |
 | Channel with encoder at 133 MHz | met | 144.5, 137.0, 139.7 MHz | doc/channel.rst |
 | Flash channel rate | missed | 44.4 MT/s per channel (22.5 ns cycle, TIMING bit 0 at its reset value 1, which neither the firmware nor the top-level tests clear), 249 MB/s for eight channels at 70% against the required 50 MT/s and 280 MB/s; every top-level rate in this table was measured at 44.4 MT/s | doc/flash_timing.rst, doc/budgets.rst |
 | Whole device without the read path | met | every clock met on seeds 1 to 4 (run 4) and 1 and 2 with the final floorplan (run 5), netlist of 6b9f565 | runs/2026-12-21-pnr-4.md, runs/2026-12-21-pnr-5.md |
-| Whole device with every unit | missed | run 11 (netlist of 1a4264c, `make pnr-seeds`, EBR regions only, all four seeds routed): sys_clk 86.3, 87.3, 89.1, 82.0 MHz against 100 and fio_clk 138.0 to 163.1 against 200 on every seed, word_clk 119.5 and 122.8 against 125 on seeds 2 and 3, every other clock met, 0 hold violations in the log; the release bar is missed and `make pnr-seeds` fails. Best sys_clk 97.1 (run 6, with channel regions) | runs/2026-12-23-pnr-11.md, runs/2026-12-22-pnr-9.md, runs/2026-12-21-pnr-6.md |
+| Whole device with every unit | missed | run 12 (netlist of 2e24e79, `make pnr-seeds`, EBR regions only, all four seeds routed): sys_clk 90.3, 88.2, 89.4, 85.6 MHz against 100 and fio_clk 192.2, 148.1, 149.2, 127.8 against 200 on every seed, word_clk[1] 121.2 against 125 on seed 4, every other clock met, 0 hold violations in the log; the release bar is missed and `make pnr-seeds` fails. Best sys_clk 97.1 (run 6, with channel regions) | runs/2026-12-23-pnr-12.md, runs/2026-12-22-pnr-9.md, runs/2026-12-21-pnr-6.md |
 | Planted faults | met | 16 active rows, all caught; F002 equivalent | doc/planted_faults.rst |
-| Crossing check | met on the synthesized top, missed routed | 239 passed, 0 failed on the netlist of run 11; routed on run 11: seeds 1 to 3 fail the strobe phase toggle (3.12 to 3.38 ns against 1.9), seed 4 also two DQ crossings (4.38 and 4.78 ns against 4.0) | doc/crossings.rst, runs/2026-12-23-pnr-11.md |
-| Four-state run | met | 29 of 29 control pin groups never X or Z from 2 to 20 us on the RTL of run 11 (1a4264c); the planted fault is caught | doc/verification.rst, "Release checks" |
-| Netlist smoke test | met | smoke passes on the synthesized netlist of run 11 (1a4264c), 524 scoreboard checks, 32 pages compared; build 736 s, run 653 s | doc/verification.rst, runs/2026-12-23-pnr-11.md |
+| Crossing check | met on the synthesized top, missed routed | 239 passed, 0 failed on the netlist of run 12; routed on run 12: every seed fails the strobe phase toggle (2.67 to 4.32 ns against 1.9), seeds 2 and 4 also one DQ crossing each (4.09 and 4.01 ns against 4.0) | doc/crossings.rst, runs/2026-12-23-pnr-12.md |
+| Four-state run | met | 29 of 29 control pin groups never X or Z from 2 to 20 us on the RTL of run 12 (2e24e79); the planted fault is caught | doc/verification.rst, "Release checks" |
+| Netlist smoke test | met | smoke passes on the synthesized netlist of run 12 (2e24e79), 524 scoreboard checks, 32 pages compared; build 757 s, run 556 s | doc/verification.rst, runs/2026-12-23-pnr-12.md |
 | Line coverage | met | 91.3% of 6,297 lines against 90%, the 28 short tests of 3332383, all passing | doc/verification.rst |
 | CI | passes | the clean-checkout `.ci/run` of ad4d0b0 passed 19 of 19 checks in 11 min 54 s on an idle machine (top-level 28 of 28 in 528 s); that of 3332383, the same code, took 14 min 50 s beside four place-and-route seeds and the coverage run | `.ci/run` |
 
@@ -99,18 +99,18 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 | Item | Reason |
 |---|---|
-| Whole device with every unit | Run 11 on the current netlist (1a4264c): sys_clk 82.0 to 89.1 MHz and fio_clk 119.0 to 163.1 MHz on all four seeds, word_clk misses on two, so `make pnr-seeds` fails. Best sys_clk 97.1 MHz (run 6, golden image, seed 1, with the channel regions). The sys_clk paths are a channel's command hold and target state spread between its pins and the middle of the die, and the page hand-off between the two decoders through its synchronous reset, 9 to 11 ns of wire; fio_clk misses on the strobe phase flag without channel regions. Registering the decoder hand-off, moving the completion slice into the channel and channel regions that the static placer can legalize are the next fixes, not made. The design takes 92% of the logic sites: 68,885 LUTs (57,411 LUT4 and 5,737 CCU2C of two LUTs each) against the requirements' 52,500 (channels 18,832 against 15,600, ports 14,212 against 11,000, decoders 11,357 LUT4 against 9,400, switch 11,423 against 7,500, file engine 5,275 against 2,600 with scrub, run 8), and the 32-bit code, about 3,000 more cells, would not fit as is. At that fill the static placer's strict legalization did not end with the logic regions (run 8), and the heap placer finds no legal site for a strobe register. Five placement attempts (runs 6, 7, 8, 9, 11) missed |
+| Whole device with every unit | Run 12 on the current netlist (2e24e79): sys_clk 85.6 to 90.3 MHz and fio_clk 127.8 to 192.2 MHz on all four seeds, word_clk[1] misses on seed 4, so `make pnr-seeds` fails. Best sys_clk 97.1 MHz (run 6, golden image, seed 1, with the channel regions). The sys_clk paths are a channel's command hold and target state spread between its pins and the middle of the die, and the page hand-off between the two decoders through its synchronous reset, 9 to 11 ns of wire; fio_clk misses on the strobe phase flag without channel regions. Registering the decoder hand-off, moving the completion slice into the channel and channel regions that the static placer can legalize are the next fixes, not made. The design takes 92% of the logic sites: 68,885 LUTs (57,411 LUT4 and 5,737 CCU2C of two LUTs each) against the requirements' 52,500 (channels 18,832 against 15,600, ports 14,212 against 11,000, decoders 11,357 LUT4 against 9,400, switch 11,423 against 7,500, file engine 5,275 against 2,600 with scrub, run 8), and the 32-bit code, about 3,000 more cells, would not fit as is. At that fill the static placer's strict legalization did not end with the logic regions (run 8), and the heap placer finds no legal site for a strobe register. Five placement attempts (runs 6, 7, 8, 9, 11) missed; run 12 placed the data-link repairs on the flow of run 11 and was not a further timing attempt |
 | Flash channel rate | 50 MT/s is missed: its 20 ns cycle is exactly the mode 5 tWC and tRC minimum, so no strobe pattern keeps a margin against jitter, and the 12.5 ns low, 7.5 ns high setting also misses tWH and tREH by 0.15 ns with the assumed 0.65 ns strobe distortion. The 10 ns high default gives 44.4 MT/s, 8 x 44.4 MB/s x 70% = 249 MB/s against the 229.5 MB/s of writes, reads and parity, 8% to spare where the requirements keep 22% (Flash interface timing, Strobe widths; Budgets, Flash channels). Only a synchronous (NV-DDR) interface would give more, and it is not built |
 | Three flows at the assumed array times | `long_assumed` on b0b6c6c: playback 6.3 and scrub 5.4 MB/s, because recording pages filled the pool and reads waited for slots. Erase ahead and six pages of read-ahead are now built but were not in the run; a reserve of pool slots for the read clients, with the pool budget derived again, is the next change and is not built |
 | Erase ahead when streams start with recording | erase ahead is built in the file engine and off in the top level (`ERASE_AHEAD` 0): the firmware enables recording only while a file records, so the streams start with recording, and run 2B then gave 122.1 MB/s, because first pages of the open round wait behind erases ahead of the next round. A fix (no erase ahead on a die while a first page of the open round is due there) passed its new unit case and two benches but not the whole unit suite in the session, so it is not in; the case `ahead_first_round` is run and shown as a known miss by the file-engine bench. The top level records at 140.4 MB/s at the assumed array times (run 1) |
 | Every program and erase at its maximum | 16 files of 1 MiB give at most 67 MB/s, because each opens a superblock whose 16 erases per die take 160 ms at 10 ms each; the budget's 132 MB/s holds for full blocks. A limit of the flash, recorded |
 | CI suite and the firmware | the golden firmware runs in every CI test, but the CI suite sends the file commands of most tests to the registers, because the whole suite with firmware commands takes about twice as long (9,320 s of test time against 4,817 s); `host_commands` and the firmware fault checks run in CI, and `make -C tb/top short COMMANDS=firmware` passed 19 of 19 outside CI (runs/2026-12-22-firmware-1.md). bad_blocks fails in firmware mode: FORMAT's system-area save takes longer than the 20 ms command limit |
-| Routed crossing check | run by hand on run 11's routed netlists, not by `make pnr`: the strobe phase toggle exceeds its 1.9 ns bound on every seed without the channel regions (3.12 to 4.24 ns), and seed 4 also two DQ crossings |
+| Routed crossing check | run by hand on run 12's routed netlists, not by `make pnr`: the strobe phase toggle exceeds its 1.9 ns bound on every seed without the channel regions (2.67 to 4.32 ns), and seeds 2 and 4 also one DQ crossing each (4.09 and 4.01 ns against 4.0) |
 | Lost metadata record | a page whose sector 3 is past the limit is sent whole when its last-page flag reads clear, and used as read when it reads set, so such a page can send short or end a file early; the error plan keeps sector 3 within the limit, so only `metadata_lost` plays such pages |
 | Firmware, boot rule and images (DR-14) | `boot_unconfirmed` passes against a behavioural configuration engine written here; the device's own configuration engine is not simulated (doc/configuration.rst). `make images` now judges each image as `make pnr` does and was not run on the current netlist; it would fail, as the top level misses sys_clk |
 | Retry buffer DP16KD cells at the top level | simulated with the project's own DP16KD model (yosys has only a black box) in the port-level test, the data-link smoke and the netlist smoke test; the RTL top-level bench builds the retry buffer from behavioural RTL |
 | Deskew | confirmed only when lanes are within 7 symbols; a far end that sends INIT more often than every 15 word periods never deskews (the link specification sets no shortest interval) |
-| Hold times | judged from nextpnr's own count of hold (min time) violations in its log after routing: 0 on every seed of runs 10 and 11. nextpnr prints that count only when it is not zero, and printed no hold line at any stage, so it is not shown that its min-delay check covers this device's paths |
+| Hold times | judged from nextpnr's own count of hold (min time) violations in its log after routing: 0 on every seed of runs 10 to 12. nextpnr prints that count only when it is not zero, and printed no hold line at any stage, so it is not shown that its min-delay check covers this device's paths |
 | Reset copies | each unit's reset copy asserts one clock edge after its synchronizer, so after a clock restart a unit sees one edge without reset |
 | Clock start-up sequence | implemented; its order and step lengths come from the Lattice high-speed I/O note as recalled, not read here |
 | Channel reset recovery | every die of a reset channel gets RESET; the top-level channel_reset_tprog no longer meets a cut erase setup, so the fix is shown by the file-engine unit test only |
