@@ -958,7 +958,7 @@ models, section Findings and decisions).
 Port level, window errors and a reset during warm initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four tests of ``make -C tb/unit/port test`` play the cold starts of the Link
+Five tests of ``make -C tb/unit/port test`` play the cold starts of the Link
 layer specification, section Link initialization, that begin without an INIT
 with COLD and SEEN clear. Each starts with both ends up after power-up and
 2,000 words on VC 3 from the partner in frames of 144 words. The design
@@ -997,6 +997,50 @@ GRANT after it must be 16, and 300 more words on VC 3, and 200 on VC 4 from
 the design after the NACK, must be delivered in order. The five frames that
 the cold start discards had been committed, so no word is lost.
 
+``reset_after_cold_entry`` plays the rule that keeps the COLD of an INIT with
+SEEN and COLD once the far end has been up since a cold entry. The partner is
+power-cycled: its forwarded clock stops for 5 us and its data link is reset
+cold for as long. While the design's lanes retrain, the design sends INIT
+with SEEN clear, which keeps the partner seen, sending INIT with SEEN and
+COLD every 24 word periods (``partner_init_interval``). The design goes to
+seen on the first of them after its lanes are up, sends INIT with SEEN and
+goes up cold on the next one, and it answers the later ones. The partner
+holds every received word for 2 us (``partner_receive_latency``), so it goes
+up on the design's INIT with SEEN only after it has sent those later INITs,
+and before the FCTs of the design's entry arrive. The partner's FCTs and one
+frame of 8 words on VC 3 then reach the design, which accepts the frame. Once
+all but the last of the design's answers have reached the up partner
+(``inits_ignored``), the partner is reset cold again for 20 ns with its first
+INIT held back 100 word periods (``reset_link_hold_init``). It takes the last
+answer while down, goes to seen and sends INIT with SEEN and COLD, which must
+take the design from UP to seen before the partner is up, so that both ends
+start cold.
+
+The test checks each step from the INIT record and from the design's
+``init_state``: the design went to seen on an INIT with SEEN and COLD, sent
+INIT with SEEN before the partner's next INIT and went up on it, answered a
+later INIT with SEEN and UP before the partner's second reset, received an
+FCT and accepted a frame after its entry, and stayed up until the first INIT
+received after the reset, which must have SEEN and COLD. After the cold
+starts, 64 more words on every VC in frames of 8 must be delivered in order,
+``frames_rx`` must rise by 65 in all, PROTOCOL_ERRORS must not move, every
+first GRANT must be 16 and no ACK or NACK may fall outside the partner's
+window. The ACK of the frame before the reset is lost with the partner's
+retained state, so exactly 8 committed words stay unacknowledged.
+
+Both parts of the set-up are needed for that order. Without the receive
+latency the round trip is about 0.3 us, and the partner is seen only between
+two INITs of the design, which come at most 512 ns apart. In the first
+version of the test, with a plain cold reset of the partner and an INIT
+interval of 20 word periods, the design's two INITs reached the partner
+240 ns apart, the partner went up before its second INIT with SEEN, and the
+design had nothing to answer. Without the held first INIT the partner would
+send INIT with COLD and SEEN clear at once after its reset, which every
+version of the design keeps. A reset at the first frame's EDF, before the
+other answers had arrived, let the second of them take the partner up again,
+after which the design's ACK of that frame arrived and lay outside the
+partner's window.
+
 In ``window_error_init`` the design is up for two ``word_clk`` cycles on the
 INIT and then down. The partner's own INIT with SEEN arrives 64 ns after that
 and takes the design from down to seen before its first INIT, which therefore
@@ -1026,6 +1070,14 @@ in that INIT.
      - 52 passed, 0 failed
      - 42 passed, 10 failed: the design goes up warm on the INIT and answers
        it, and the partner makes no cold start
+   * - ``reset_after_cold_entry``
+     - 61 passed, 0 failed
+     - 56 passed, 5 failed: the design answers the INIT with SEEN and COLD
+       and stays up expecting SEQ 1, so the partner's first frame after its
+       cold start (SEQ 0, VC 7) is a repeat, the design's ACK(1) releases it
+       at the partner and its 8 words are lost (``frames_rx`` 78 against
+       79, VC 7 read 56 of 64 words). The ``data_link`` of 1f8fd61, which
+       keeps that COLD only after a warm entry, fails the same 5 checks
 
 In ``warm_then_reset`` with the ``data_link`` of fd648dc, the partner's own
 restart on the ACK outside its window ends in a cold start of both ends. With
@@ -1033,8 +1085,17 @@ the partner fault ``keep_window``, which only ignores such an ACK, the same
 run keeps ``frames_rx`` at 14, counts 36 ACK values outside the partner's
 window and never accepts the 300 words.
 
-With these tests, ``make -C tb/unit/port test`` passed 17 of 17 with partner
-seed 1, and the four tests above passed with seeds 2 to 13 as well. Built
-with ``DATA_LINK`` set to rtl/dlink/data_link.v of fd648dc (from ``git
-show``), the target passed the 13 other tests and failed these four, also
-with seeds 2 to 5. The 13 other tests were run with seed 1 only.
+In the passing run with seed 1 the design's lanes came up 123.8 us after
+the clock stopped, the design went up at 290.310 us and the partner 1.66 us
+later. The design sent three answers, the partner reset at 293.352 us with
+the third on its way, and the design left UP at 294.006 us, 24 ns after the
+INIT with SEEN and COLD.
+
+``make -C tb/unit/port test`` passed 18 of 18 with partner seed 1 (13.5 s
+with ``JOBS=6``). ``reset_after_cold_entry`` also passed with seeds 2 to 13,
+and failed its 5 checks with seeds 1 to 13 when built with ``DATA_LINK`` set
+to rtl/dlink/data_link.v of 1f8fd61 or of fd648dc (from ``git show``). The
+four tests before it passed with seeds 2 to 13 on an earlier version of the
+partner and failed on the ``data_link`` of fd648dc, also with seeds 2 to 5,
+where the target passed the 13 other tests. Those runs were not repeated with
+the present partner, and the 13 other tests were run with seed 1 only.

@@ -175,14 +175,17 @@ next SDF are taken as a frame whose SDF was lost and get one NACK.
 An expected number outside the transmit window, in an ACK, a NACK or the
 INIT that takes the partner up, is ignored, counted in ``out_of_window`` and
 logged as a protocol error. The partner then goes down and sets COLD in its
-INIT words, so that both ends make a cold start (``window_restarts``). Each
-link-up records whether it was warm, with COLD at neither end. After a warm
-entry, an INIT with SEEN and COLD takes the up partner to seen and its COLD is
-kept (``cold_after_warm_entry``), because the far end must have been reset
-since. After a cold entry such an INIT comes from a far end that finishes the
-cold start which the partner has made already, so it is answered like any
-other INIT with SEEN and UP clear. A cold reset clears the record of a warm
-entry.
+INIT words, so that both ends make a cold start (``window_restarts``).
+
+Each link-up records whether it was warm, with COLD at neither end. The
+partner also records that the far end has been up since the link-up, which a
+warm link-up sets and which any ACK, NACK or FCT, or any frame that passes its
+CRC-16, received while up sets later, because only an up end sends them. While
+that record is set, an INIT with SEEN and COLD takes the up partner to seen and
+its COLD is kept (``seen_cold_kept``), because the far end must have been reset
+since. Otherwise such an INIT comes from a far end that finishes the cold start
+which the partner has made already, so it is answered like any other INIT with
+SEEN and UP clear. A cold reset clears both records.
 
 At a cold start the transmitter sets SENT and the GRANT that it holds for
 every VC to 0. The rebased GRANT of the far end (at most 16) is then ahead of
@@ -298,8 +301,10 @@ The planted faults are used by the bad runs of the self-test.
    * - ``keep_window``
      - an ACK or NACK outside the window while up is only ignored and counted
    * - ``ignore_seen_cold``
-     - an up end answers INIT with SEEN and COLD after a warm entry too, and
-       ignores its COLD
+     - an up end answers every INIT with SEEN and COLD and ignores its COLD
+   * - ``warm_entry_only``
+     - an up end keeps the COLD of an INIT with SEEN and COLD only after a
+       warm link-up, not once the far end has been up since a cold one
 
 A value outside its range stops the simulation with ``$fatal``. The testbench
 reaches the core through the DPI functions of ``link_partner_dpi``, with the
@@ -338,6 +343,10 @@ instance's ``handle``, and the shim through the tasks of the instance.
        from 0 at the first word and including ALIGN
    * - ``partner_extra_align(h, probability)``
      - extra ALIGN words between any two words
+   * - ``partner_receive_latency(h, latency)``
+     - hold every received word for the given time in ns (0 to 10,000, 0 by
+       default) before the data link takes it, like a long cable. Words
+       already on their way are still taken after the lanes are lost
    * - ``partner_init_interval(h, words)``
      - word periods between INIT words while not up, 1 to 120, 16 by default
    * - ``partner_fault(h, name)``
@@ -378,8 +387,9 @@ instance's ``handle``, and the shim through the tasks of the instance.
    * - ``partner_sequence(h, name)``
      - ``"next_seq"``, ``"oldest"`` (``next_seq`` when no frame is held),
        ``"held"`` (frames in the retry buffer), ``"expected"``, or
-       ``"entered_warm"`` (1 when the last link-up was warm), -1 for an
-       unknown name
+       ``"entered_warm"`` (1 when the last link-up was warm), or
+       ``"far_up_since"`` (1 when the last link-up was warm or the far end has
+       sent an ACK, NACK, FCT or frame since), -1 for an unknown name
    * - ``partner_hold_acks(h, hold)``
      - keep ACK and NACK back while ``hold`` is 1
    * - ``partner_report(h)``
@@ -388,6 +398,10 @@ instance's ``handle``, and the shim through the tasks of the instance.
      - task that stops the forwarded clock for a time in ns
    * - ``reset_link(cold, duration)``
      - task that resets the partner's data link for a time in ns
+   * - ``reset_link_hold_init(cold, duration, first_init)``
+     - as ``reset_link``, and the first INIT waits ``first_init`` word
+       periods (0 to 120) after the end of the reset, unless the partner
+       reaches the seen state first
    * - ``cold_restart(duration)``
      - task that makes a cold restart, with the reset lasting the given time
        in ns
@@ -452,9 +466,9 @@ Counters
      - INIT sent as an answer, INIT with SEEN and UP received while up
    * - ``inits_received_cold``
      - the part of ``inits_received`` with COLD set
-   * - ``cold_after_warm_entry``
-     - INIT with SEEN and COLD that took the partner from up to seen after a
-       warm entry
+   * - ``seen_cold_kept``
+     - INIT with SEEN and COLD that took the partner from up to seen, after a
+       warm link-up or once the far end had been up since
    * - ``window_restarts``
      - times an expected number outside the window took the partner down
        with COLD
@@ -531,6 +545,19 @@ was made. An expected number outside the far end's window is sent with
 seen). ``window_restarts`` must then stay 0 and ``cold_starts`` must grow by
 one, because only the far end has seen the error.
 
+A reset of the partner after a cold entry of the far end, with the partner up
+since, needs an answer of the far end on its way when the partner resets.
+The far end sends that answer to an INIT with SEEN that the partner sent in
+the seen state, and with short round trips the partner goes up on the far
+end's next INIT before it sends a second one. The testbench therefore gives
+the partner a receive latency (``partner_receive_latency``) and a way to keep
+the seen state long, such as a far end whose lanes retrain and which sends
+INIT with SEEN clear meanwhile. It then resets the partner with
+``reset_link_hold_init`` once the partner's frame has left and all but the
+last answer have arrived (``inits_ignored``). Words that the far end sent
+while up, such as the ACK of that frame, are still on their way then and
+reach the partner before it can be up again.
+
 A frame is released only after the far end has committed it, so every
 acknowledged word of a VC has reached the far end's VC buffer.
 ``words_acknowledged`` is a prefix of the stream from its first index while no
@@ -575,9 +602,12 @@ a failure.
        the INIT with SEEN that would take A up after a warm reset of B,
        must take A down and make both cores start cold with no frame lost, and a warm
        initialization of B cut short by its cold reset between its second
-       INIT with SEEN and A's answer must take A from up to seen. After both
-       every first GRANT must be 16 and every later word must arrive in
-       order
+       INIT with SEEN and A's answer must take A from up to seen. So must a
+       cold reset of B made while A's answer is on its way after A went up
+       cold and B has sent FCTs and a frame since (B with a receive latency
+       of 1 us and A with an INIT interval of 24 word periods, so that B
+       goes up first). After each every first GRANT must be 16 and every
+       later word must arrive in order
    * - ``replay``
      - pass
      - the scenarios of ``tests/cases/link`` that the partner can express
@@ -608,9 +638,15 @@ a failure.
        the window runs fail)
    * - ``core_ignore_seen_cold``
      - fail
-     - A stays up warm on B's INIT with SEEN and COLD while B starts cold.
-       A's frames are then repeats at B, B's ACK(0) lies outside A's window,
-       and two frames are lost in A's restart
+     - A stays up on B's INIT with SEEN and COLD while B starts cold. After
+       the warm entry A's frames are then repeats at B, B's ACK(0) lies
+       outside A's window, and two frames are lost in A's restart. After the
+       cold entry B's next frame is a repeat at A, A's ACK releases it and
+       its word is lost
+   * - ``core_warm_entry_only``
+     - fail
+     - the case after the cold entry fails as above (2 checks), the case
+       after the warm entry passes
    * - ``bad_crc``
      - fail
      - port 1 sends a wrong CRC-16, no frame is accepted
@@ -725,16 +761,16 @@ have. The replayer skips them by name and fails if the list changes.
 Results
 ~~~~~~~
 
-With the window restart, the record of a warm entry and the credit rebase
-that counts words read since the last GRANT step, ``make -C tb/partner
-selftest`` gave the expected result in all 22 runs (``core`` 129 passed, 29 s
-with the core test rebuilt). The cold restart itself is not run by the
-self-test. It is run at port level by ``cold_restart_up``, and the window
-errors and the reset during a warm initialization by the tests of Link lanes,
-section Port level, window errors and a reset during warm initialization.
-With this core the top-level testbench builds, and its ``cold_restart_up``,
-``smoke`` and ``lane_errors`` passed. The rest of the top-level suite was not
-run with it.
+With the record of a far end up since the link-up, the receive latency and
+the held first INIT, ``make -C tb/partner selftest`` gave the expected result
+in all 23 runs (``core`` 138 passed, ``core_ignore_seen_cold`` 5 failed,
+``core_warm_entry_only`` 2 failed, 40 s with the core test and the harness
+rebuilt). The cold restart itself is not run by the self-test. It is run at
+port level by ``cold_restart_up``, and the window errors and the resets
+during and after an initialization by the tests of Link lanes, section Port
+level, window errors and a reset during warm initialization. With this core
+the top-level short suite passed 30 of 30 (Top-level testbench, section
+Data-link rules at the top level).
 
 In the run of ``make -C tb/partner selftest`` with the version before, which
 rebuilt every part because the core had changed, all 20 runs gave the
@@ -771,3 +807,5 @@ Limitations
   The stress run shows this as its acknowledgment time-out.
 - The replay channel is ideal apart from the scripted events, and the
   replayer checks only the scenario lines and the end conditions above.
+- The receive latency delays the words after the lanes, so a clock loss or a
+  burst of code violations is seen at once and the words before it later.

@@ -574,6 +574,35 @@ as fast as credit allows unless the table says otherwise.
        window, and the file of 3,000 words is exact in flash and played back
        word for word (Link layer specification, section Link initialization,
        and "Data link", section Initialization)
+   * - ``warm_then_reset``
+     - streams 0 and 3 with 1,000 words and stream 8 with 3,000 (FRAMES_RX
+       20 on port 0). Partner 0 then makes a warm reset of 200 ns, and a
+       cold reset of 20 ns starts as its second INIT with SEEN leaves, with
+       no INIT for 100 word periods after it
+       (``partner_reset_on_init(h, 1, 2, 1, 20.0, 100)``). After both ends
+       are up, 1,000 more words of streams 0 and 3
+     - from the INIT record at port 0's lane interface: port 0 leaves UP on
+       the INIT with SEEN clear, goes up warm on the partner's first INIT
+       with SEEN and answers the second, the partner's next INIT has SEEN
+       and COLD, and port 0 leaves UP on it before the partner is up. The
+       partner goes up with SEQ and expected number 0, the first FCT of
+       every VC carries GRANT 16, the new words are acknowledged within
+       2 ms, FRAMES_RX rises by the frames that the partner saw
+       acknowledged, PROTOCOL_ERRORS stays 0, no ACK or NACK falls outside
+       the partner's window, and every page is exact (Link layer
+       specification, section Link initialization)
+   * - ``window_error_cold``
+     - streams 0 and 3 with 1,000 words and stream 8 with 3,000. Partner 0
+       sends ACK(64) (``partner_send_ack``) while port 0 has sent no frame,
+       so that its window holds SEQ 0 alone. After both ends are up, 1,000
+       more words of streams 0 and 3
+     - port 0 leaves UP within 50 us, its first INIT after the ACK carries
+       COLD with SEEN clear and every INIT until it is up carries COLD,
+       PROTOCOL_ERRORS rises from 0 to 1 and stays there, the partner makes
+       one cold start without a window error of its own, the first FCT of
+       every VC carries GRANT 16, the new words are acknowledged, FRAMES_RX
+       rises by the frames that the partner saw acknowledged, and every page
+       is exact
 
 Placed events
 ~~~~~~~~~~~~~
@@ -1381,6 +1410,53 @@ alone.
      - passes. First GRANT 16 on every VC, FRAMES_RX from 32 to 48 with 16
        frames acknowledged, the file of 3,000 words played back exact
 
+Data-link rules at the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``warm_then_reset`` and ``window_error_cold`` were run with the short suite's
+arguments on the design of 2e24e79 and on a build of the same bench whose
+``data_link`` is rtl/dlink/data_link.v of fd648dc (from ``git show``), with
+every other design file from rtl/files.f and tb/prims as they are:
+
+.. code-block:: sh
+
+   make -C tb/top binary DUT_NAME=dl_fd648dc DUT_FILES="<rtl/files.f and tb/prims/*.v, data_link.v replaced>"
+
+Each fails on fd648dc and passes on 2e24e79.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - fd648dc
+     - 2e24e79
+   * - ``warm_then_reset``
+     - fails, 10 of 51 checks. Port 0 answers the INIT with SEEN and COLD
+       and stays up warm, expecting SEQ 20. The first FCT of VCs 0 and 3
+       after the partner's cold start carries GRANT 31, the partner's first
+       frames after it are taken as repeats and ACK(20) lies outside the
+       partner's window, so the partner restarts cold and loses frames
+       (1,744 and 1,936 of 2,000 words of streams 0 and 3 acknowledged)
+     - passes, 51 checks, 83 s. Port 0 answered the partner's second INIT
+       with SEEN at 4,748.982 us, received the INIT with SEEN and COLD at
+       4,749.182 us and left UP on it, both ends started cold, FRAMES_RX
+       went from 20 to 40 with 20 frames acknowledged, 5,045 us simulated
+   * - ``window_error_cold``
+     - fails, 12 of 50 checks. PROTOCOL_ERRORS rises to 1, but port 0 stays
+       up and sends no INIT within 50 us, and the partner makes no cold
+       start
+     - passes, 50 checks, 87 s. Port 0 sent INIT with COLD at 4,748.222 us,
+       PROTOCOL_ERRORS 1, FRAMES_RX from 20 to 40 with 20 frames
+       acknowledged, 5,058 us simulated
+
+``make -C tb/top short JOBS=6`` then ran the 30 tests of the short list on
+the design of 2e24e79 with this bench and link partner, the build already made:
+30 passed, 0 failed, in 682 s for the runner and 11 min 22 s for the target,
+with a load average of 4 to 6 from other work on the 15-core machine. The
+wall times of the tests add up to 4,002 s, from 78 s (``warm_then_reset``,
+``window_error_cold``) to 264 s (``playback_port_reset``,
+``port_reset_commit``). The fault checks were not run with this build.
+
 Design-review rows
 ~~~~~~~~~~~~~~~~~~
 
@@ -1432,6 +1508,13 @@ Not covered
 * ``reg_aliases`` tries one address past the end of each block that is not
   another block's base, and a few addresses in 0x4100 to 0x4FFF, not every
   address of the map.
+* ``warm_then_reset`` and ``window_error_cold`` run on port 0 only and were
+  not run on the ``data_link`` of 1f8fd61, which already has both rules. The
+  reset after a cold entry with the far end up since (the port test
+  ``reset_after_cold_entry``) is not played at the top level, because it
+  needs a receive latency of the partner and a retrain of the design's
+  lanes to order its steps. NACK and INIT carriers of a window error are
+  run at port level only.
 * ``cold_restart_up`` restarts partner 0 only, with port 0 recording one
   stream and no playback under way during the restart.
 

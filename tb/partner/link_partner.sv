@@ -185,6 +185,11 @@ module link_partner #(
     partner_reset(handle, int'(cold), $realtime, duration);
   endtask
 
+  // the first INIT waits first_init word periods after the reset
+  task automatic reset_link_hold_init(bit cold, real duration, int first_init);
+    partner_reset_hold_init(handle, int'(cold), $realtime, duration, first_init);
+  endtask
+
   // cold reset with a single INIT before the far end takes the partner up
   task automatic cold_restart(real duration);
     partner_cold_restart(handle, $realtime, duration);

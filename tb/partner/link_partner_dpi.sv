@@ -17,8 +17,11 @@ package link_partner_dpi;
   import "DPI-C" function void partner_error_word(int handle, int lane, longint word_number);
   import "DPI-C" function void partner_extra_align(int handle, real probability);
   import "DPI-C" function void partner_init_interval(int handle, int words);
+  import "DPI-C" function void partner_receive_latency(int handle, real latency);
   import "DPI-C" function int partner_fault(int handle, string name);
   import "DPI-C" function void partner_reset(int handle, int cold, real now, real duration);
+  import "DPI-C" function void partner_reset_hold_init(int handle, int cold, real now, real duration,
+                                                       int first_init);
   import "DPI-C" function void partner_cold_restart(int handle, real now, real duration);
 
   import "DPI-C" function int partner_pop(int handle, int vc, output int word);

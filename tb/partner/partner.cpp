@@ -84,6 +84,8 @@ Fault fault_from_name(const std::string &name, bool &ok)
         return Fault::keep_window;
     if (name == "ignore_seen_cold")
         return Fault::ignore_seen_cold;
+    if (name == "warm_entry_only")
+        return Fault::warm_entry_only;
     ok = false;
     return Fault::none;
 }
@@ -184,6 +186,11 @@ void Partner::set_init_interval(int words)
     init_interval = std::min(std::max(words, 1), 120);
 }
 
+void Partner::set_receive_latency(double value)
+{
+    receive_latency = std::min(std::max(value, 0.0), 10000.0);
+}
+
 void Partner::set_fault(Fault value)
 {
     fault = value;
@@ -209,13 +216,14 @@ void Partner::reset_on_init(int flags, int count, bool cold, double duration, in
     init_reset.first_init = std::min(std::max(first_init, 0), 120);
 }
 
-void Partner::reset(bool cold, double time, double duration)
+void Partner::reset(bool cold, double time, double duration, int first_init)
 {
     now = time;
     reset_until = now + duration;
     counts[cold ? "cold_resets" : "warm_resets"]++;
     log(cold ? "cold reset" : "warm reset");
     link_down(LinkState::down);
+    init_countdown = (int)std::ceil(duration / word_period) + std::min(std::max(first_init, 0), 120);
     forced_inits.clear();
     forced_acks.clear();
     if (!cold)
@@ -236,6 +244,7 @@ void Partner::reset(bool cold, double time, double duration)
     }
     cold_pending = true;
     entered_warm = false;
+    far_up_since = false;
 }
 
 // One INIT with COLD and SEEN clear, then the longest interval that stays
@@ -291,6 +300,8 @@ uint64_t Partner::transmit_word(double time)
 
 void Partner::tick()
 {
+    deliver_delayed();
+
     // forwarded clock watch
     if (clock_present && now - last_sample >= clock_loss_time) {
         counts["clock_losses"]++;
@@ -433,8 +444,7 @@ void Partner::next_word(uint32_t &data, uint8_t &kflags)
     if (init_reset.armed && kflags == 1 && byte_of(data, 0) == k27_7 &&
         (int)byte_of(data, 2) == init_reset.flags && --init_reset.count == 0) {
         init_reset.armed = false;
-        reset(init_reset.cold, now, init_reset.duration);
-        init_countdown = (int)std::ceil(init_reset.duration / word_period) + init_reset.first_init;
+        reset(init_reset.cold, now, init_reset.duration, init_reset.first_init);
     }
 }
 
@@ -590,6 +600,7 @@ void Partner::go_up()
 
     state = LinkState::up;
     entered_warm = !cold;
+    far_up_since = !cold;
     counts["link_ups"]++;
     log(std::string("link up, far end expects ") + std::to_string(far_expected) + (cold ? ", cold start" : ""));
     if (cold)
@@ -661,6 +672,7 @@ void Partner::receive_bit(int lane, int bit, double time)
     now = time;
     last_sample = time;
     clock_present = true;
+    deliver_delayed();
 
     RxLane &rx = rx_lanes[lane];
     rx.shift = ((rx.shift << 1) | (bit & 1)) & 0x3FF;
@@ -813,8 +825,22 @@ void Partner::lane_word(uint32_t data, uint8_t kflags, int violations, int comma
     if (++rx_words_since_align == align_interval + 1)
         protocol_error("more than 256 words without ALIGN");
 
-    if (lanes_up())
+    if (!lanes_up())
+        return;
+    if (receive_latency > 0)
+        delayed.push_back({now + receive_latency, data, kflags, violations > 0});
+    else
         receive_word(data, kflags, violations > 0);
+}
+
+// words still on their way arrive even if the lanes have been lost since
+void Partner::deliver_delayed()
+{
+    while (!delayed.empty() && delayed.front().due <= now) {
+        DelayedWord word = delayed.front();
+        delayed.pop_front();
+        receive_word(word.data, word.kflags, word.error);
+    }
 }
 
 void Partner::retrain(const char *reason)
@@ -950,6 +976,10 @@ void Partner::receive_word(uint32_t data, uint8_t kflags, bool error)
 
 void Partner::receive_control(int type, int field1, int field2)
 {
+    // only an up far end sends ACK, NACK and FCT
+    if (type == RM_ACK || type == RM_NACK || type == RM_FCT)
+        far_up_since = true;
+
     if (type == RM_INIT) {
         receive_init(field1, field2);
     } else if (type == RM_ACK) {
@@ -999,10 +1029,12 @@ void Partner::receive_init(int far_value, int flags)
             link_down(LinkState::seen);
             far_expected = far_value;
             far_cold = far_cold || far_cold_flag;
-        } else if (far_cold_flag && entered_warm && fault != Fault::ignore_seen_cold) {
-            // after a warm entry only a reset of the far end can bring a COLD
-            log("INIT with SEEN and COLD after a warm entry, the far end has been reset");
-            counts["cold_after_warm_entry"]++;
+        } else if (far_cold_flag && (fault == Fault::warm_entry_only ? entered_warm : far_up_since) &&
+                   fault != Fault::ignore_seen_cold) {
+            // after a warm entry, or once the far end has been up since, only its reset can bring a COLD
+            log(std::string("INIT with SEEN and COLD after ") +
+                (entered_warm ? "a warm entry" : "the far end was up") + ", the far end has been reset");
+            counts["seen_cold_kept"]++;
             link_down(LinkState::seen);
             far_expected = far_value;
             far_cold = true;
@@ -1072,6 +1104,7 @@ void Partner::frame_end(uint32_t edf)
         frame_fail("malformed SDF", true);
         return;
     }
+    far_up_since = true;
     int seq = seq_byte;
 
     int behind = (expected - seq) & 255;
@@ -1189,7 +1222,7 @@ int64_t Partner::counter(const std::string &counter_name) const
         "fcts_received", "fct_refresh_late", "inits_sent", "inits_received", "inits_ignored", "init_answers", "link_ups",
         "link_downs", "retrains", "deskews", "deskew_slips", "clock_losses", "cold_starts", "warm_resets", "cold_resets",
         "cold_restarts", "acks_out_of_window", "protocol_errors", "acks_forced", "inits_received_cold",
-        "cold_after_warm_entry", "window_restarts", "grants_beyond_buffer",
+        "seen_cold_kept", "window_restarts", "grants_beyond_buffer",
     };
     for (const char *name_known : known)
         if (counter_name == name_known)
@@ -1242,6 +1275,8 @@ int Partner::sequence(const std::string &sequence_name) const
         return expected;
     if (sequence_name == "entered_warm")
         return entered_warm ? 1 : 0;
+    if (sequence_name == "far_up_since")
+        return far_up_since ? 1 : 0;
     return -1;
 }
 

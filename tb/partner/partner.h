@@ -41,7 +41,7 @@ enum class LinkState { down, seen, up };
 
 enum class Fault {
     none, crc, duplicate, drop, no_retry, no_credit, answer_up, down_up, no_answer, keep_grant, keep_window,
-    ignore_seen_cold
+    ignore_seen_cold, warm_entry_only
 };
 
 // how a frame left the retry buffer
@@ -74,6 +74,14 @@ struct Frame {
 struct Symbol {
     uint8_t byte;
     bool k;
+    bool error;
+};
+
+// a received word on its way through the receive latency
+struct DelayedWord {
+    double due;
+    uint32_t data;
+    uint8_t kflags;
     bool error;
 };
 
@@ -149,8 +157,9 @@ public:
     void add_error_word(int lane, uint64_t word_number);
     void set_extra_align(double probability);
     void set_init_interval(int words);
+    void set_receive_latency(double value);
     void set_fault(Fault fault);
-    void reset(bool cold, double now, double duration);
+    void reset(bool cold, double now, double duration, int first_init = 0);
     void cold_restart(double now, double duration);
     void send_init(int flags, int expected_value = -1);
     void send_ack(bool nack, int value);
@@ -185,6 +194,7 @@ private:
     void assemble_words();
     void retrain(const char *reason);
     void lane_word(uint32_t data, uint8_t kflags, int violations, int commas);
+    void deliver_delayed();
 
     // receive data link
     void receive_word(uint32_t data, uint8_t kflags, bool error);
@@ -233,6 +243,8 @@ private:
     uint64_t tx_word_number = 0;
     double error_rate[lanes] = {};
     std::set<uint64_t> error_words[lanes];
+    double receive_latency = 0;
+    std::deque<DelayedWord> delayed;
 
     // link state
     LinkState state = LinkState::down;
@@ -243,7 +255,9 @@ private:
     std::deque<std::pair<int, int>> forced_inits;  // FLAGS, and the expected number or -1 for the receiver's
     std::deque<std::pair<int, int>> forced_acks;
     InitReset init_reset;
-    bool entered_warm = false;  // retained, cleared by a cold reset
+    // retained, cleared by a cold reset
+    bool entered_warm = false;
+    bool far_up_since = false;  // entered warm, or the far end has been up since the entry
     double reset_until = -1;
     int init_interval = 16;
     int restart_interval = 0;   // in place of init_interval until the next link-up

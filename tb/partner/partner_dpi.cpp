@@ -114,6 +114,11 @@ void partner_init_interval(int handle, int words)
     at(handle).set_init_interval(words);
 }
 
+void partner_receive_latency(int handle, double latency)
+{
+    at(handle).set_receive_latency(latency);
+}
+
 int partner_fault(int handle, const char *name)
 {
     bool ok;
@@ -127,6 +132,11 @@ int partner_fault(int handle, const char *name)
 void partner_reset(int handle, int cold, double now, double duration)
 {
     at(handle).reset(cold != 0, now, duration);
+}
+
+void partner_reset_hold_init(int handle, int cold, double now, double duration, int first_init)
+{
+    at(handle).reset(cold != 0, now, duration, first_init);
 }
 
 void partner_cold_restart(int handle, double now, double duration)

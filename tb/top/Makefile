@@ -42,7 +42,8 @@ SHORT_ARGS := +flash_config=time_scale=0.01 +timeout_us=20000 +sim_limit_us=6000
 # the longest tests start first
 SHORT_TESTS := playback_port_reset port_reset_ack port_reset_commit playback_all bad_blocks unknown_strength \
                bit_errors three_flows host_commands reset_port0 reset_port1 reg_clock_loss clock_drop \
-               ecc_reset_decoding aligned16 relocate_lost lane_errors cold_restart_up smoke metadata_lost \
+               ecc_reset_decoding aligned16 relocate_lost lane_errors cold_restart_up warm_then_reset \
+               window_error_cold smoke metadata_lost \
                erase_suspend channel_reset_tprog channel_reset_datain reset_ecc reset_channel3 program_failure \
                access_timeout reg_aliases
 # written, not passing on the design: run outside CI until they do

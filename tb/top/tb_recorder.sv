@@ -390,6 +390,69 @@ module tb_recorder;
   always @(posedge dut.word_clk[1])
     commit_edge_seen(1, dut.link[1].link_layer.frame_accept, dut.link[1].link_layer.expected);
 
+  // INITs at port 0's lane interface both ways, and port 0's link transitions
+  typedef struct {
+    real time_ns;
+    int  expected;
+    int  flags;
+  } init_record;
+
+  init_record inits_sent [$];
+  init_record inits_received [$];
+  real port0_up_times [$];
+  real port0_down_times [$];
+  logic port0_up_last = 1'b0;
+
+  function automatic init_record init_of(logic [31:0] word);
+    init_record entry;
+    entry.time_ns = $realtime;
+    entry.expected = int'(word[15:8]);
+    entry.flags = int'(word[23:16]);
+    return entry;
+  endfunction
+
+  always @(posedge dut.word_clk[0]) begin
+    port0_up_last <= dut.link[0].link_layer.link_up;
+    if (dut.link[0].link_layer.link_up && !port0_up_last)
+      port0_up_times.push_back($realtime);
+    if (!dut.link[0].link_layer.link_up && port0_up_last)
+      port0_down_times.push_back($realtime);
+    if (dut.link[0].link_layer.rx_valid && !dut.link[0].link_layer.rx_error && dut.link[0].link_layer.rx_k == 4'h1 &&
+        dut.link[0].link_layer.rx_data[7:0] == 8'hFB)
+      inits_received.push_back(init_of(dut.link[0].link_layer.rx_data));
+    if (dut.link[0].link_layer.tx_valid && dut.link[0].link_layer.tx_ready && dut.link[0].link_layer.tx_k == 4'h1 &&
+        dut.link[0].link_layer.tx_data[7:0] == 8'hFB)
+      inits_sent.push_back(init_of(dut.link[0].link_layer.tx_data));
+  end
+
+  function automatic bit time_between(real times [$], real from_ns, real to_ns);
+    foreach (times[index])
+      if (times[index] > from_ns && times[index] < to_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string flags_text(int flags);
+    string text;
+    text = "";
+    if (flags[0])
+      text = {text, " SEEN"};
+    if (flags[1])
+      text = {text, " COLD"};
+    if (flags[2])
+      text = {text, " UP"};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic void show_inits(int sent_from, int received_from, int limit);
+    for (int index = received_from; index < inits_received.size() && index < received_from + limit; index++)
+      $display("%0.3f us: port 0 receives INIT(%0d), flags%s", inits_received[index].time_ns / 1000.0,
+               inits_received[index].expected, flags_text(inits_received[index].flags));
+    for (int index = sent_from; index < inits_sent.size() && index < sent_from + limit; index++)
+      $display("%0.3f us: port 0 sends INIT(%0d), flags%s", inits_sent[index].time_ns / 1000.0,
+               inits_sent[index].expected, flags_text(inits_sent[index].flags));
+  endfunction
+
   // host accesses as the register bus sees them
   real host_request_time = -1.0;
   real host_done_time = -1.0;
@@ -2980,6 +3043,254 @@ module tb_recorder;
     wait_played(3, 0, 7, words, timeout_us);
   endtask
 
+  // each VC's first GRANT after partner 0's cold start, while it stays in that link-up
+  task automatic check_first_grants(string label, longint starts_before, real deadline_ns);
+    int grant [8];
+    longint ups;
+    bit waiting;
+    int handle;
+    handle = partner0.handle;
+    grant = '{default: -1};
+    ups = partner_count(handle, "link_ups");
+    waiting = partner_count(handle, "cold_starts") > starts_before;
+    while (waiting && $realtime < deadline_ns) begin
+      waiting = 0;
+      for (int vc = 0; vc < 8; vc++) begin
+        if (grant[vc] < 0)
+          grant[vc] = int'(partner_vc_count(handle, vc, "first_grant"));
+        if (grant[vc] < 0)
+          waiting = 1;
+      end
+      if (partner_count(handle, "link_ups") != ups || partner_link_up(handle) == 0)
+        waiting = 0;
+      if (waiting)
+        #100;
+    end
+    figure("first FCT GRANT of VCs 0 to 7 after the cold start", $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d",
+           grant[0], grant[1], grant[2], grant[3], grant[4], grant[5], grant[6], grant[7]));
+    for (int vc = 0; vc < 8; vc++)
+      check(grant[vc] == 16, $sformatf("%s: first FCT of VC %0d after the cold start carries %s, GRANT 16 expected",
+            label, vc, grant[vc] < 0 ? "nothing" : $sformatf("GRANT %0d", grant[vc])));
+  endtask
+
+  // More words of port 0's streams after the cold start, acknowledged and counted in FRAMES_RX. Every frame is
+  // acknowledged to the partner exactly once, so FRAMES_RX rises by the frames that it saw acknowledged, and no
+  // ACK or NACK may fall outside its window.
+  task automatic record_after_cold_start(string label, longint errors_expected, logic [31:0] frames_before,
+                                         longint acknowledged_frames_before, longint out_of_window_before);
+    logic [31:0] frames_after;
+    logic [31:0] errors;
+    longint words_before [8];
+    longint frames_acked;
+    longint new_words;
+    int handle;
+    real deadline;
+    bit done;
+    handle = partner0.handle;
+    new_words = 1000;
+    for (int vc = 0; vc < 8; vc++)
+      words_before[vc] = partner_vc_count(handle, vc, "words_acknowledged");
+    for (int stream = 0; stream < 8; stream++)
+      if (streams[stream])
+        partner_add_words(handle, stream, new_words);
+    deadline = $realtime + 2_000_000.0;
+    done = 0;
+    while (!done && $realtime < deadline) begin
+      #1000;
+      done = 1;
+      for (int stream = 0; stream < 8; stream++)
+        if (streams[stream] && partner_vc_count(handle, stream, "words_acknowledged") < words_before[stream] + new_words)
+          done = 0;
+    end
+    check(done, $sformatf("%s: %0d more words of each port 0 stream acknowledged within 2 ms", label, new_words));
+    reg_read(port_register(0, PORT_FRAMES_RX), frames_after);
+    reg_read(port_register(0, PORT_PROTOCOL_ERRORS), errors);
+    frames_acked = partner_count(handle, "frames_acknowledged") - acknowledged_frames_before;
+    figure("port 0 after the cold start", $sformatf("FRAMES_RX %0d to %0d, %0d frames acknowledged, PROTOCOL_ERRORS %0d",
+                                                    frames_before, frames_after, frames_acked, errors));
+    check(frames_after - frames_before == 32'(frames_acked) && frames_acked > 0,
+          $sformatf("%s: FRAMES_RX rose by %0d, the partner saw %0d frames acknowledged", label,
+                    frames_after - frames_before, frames_acked));
+    check(longint'(errors) == errors_expected, $sformatf("%s: PROTOCOL_ERRORS %0d, %0d expected", label, errors,
+                                                         errors_expected));
+    check(partner_count(handle, "acks_out_of_window") == out_of_window_before &&
+          partner_count(handle, "window_restarts") == 0,
+          $sformatf("%s: %0d ACK or NACK values outside the partner's window, %0d partner restarts", label,
+                    partner_count(handle, "acks_out_of_window") - out_of_window_before,
+                    partner_count(handle, "window_restarts")));
+  endtask
+
+  // Port 0 records streams 0 and 3 (1,000 words each) and stream 8 records on port 1. Partner 0 then makes a warm
+  // reset. Its INIT without SEEN takes the design to seen, the partner goes to seen on the design's INIT and sends
+  // INIT with SEEN at once, which takes the design up warm, and again 16 word periods later, which the design
+  // answers. A cold reset of the partner of 20 ns starts as that second INIT leaves, and the partner sends no INIT
+  // for 100 word periods, so the answer finds it down. Its next INIT has SEEN and COLD, and the design must keep
+  // that COLD and leave UP, so that both ends start cold.
+  task automatic test_warm_then_reset();
+    string label;
+    logic [31:0] frames_before;
+    logic [31:0] errors_before;
+    longint starts_before;
+    longint resets_before;
+    longint acknowledged_frames;
+    longint out_of_window;
+    int handle;
+    int sent_mark;
+    int received_mark;
+    int seen [$];
+    int after_answer;
+    real partner_up_time;
+    real deadline;
+    label = "warm_then_reset";
+    handle = partner0.handle;
+    streams = 16'h0109;
+    stream_words[0] = 1000;
+    stream_words[3] = 1000;
+    stream_words[8] = 3000;
+    start_recording();
+    wait_sources(timeout_us);
+    #20000;
+    reg_read(port_register(0, PORT_FRAMES_RX), frames_before);
+    reg_read(port_register(0, PORT_PROTOCOL_ERRORS), errors_before);
+    figure("port 0 before the resets", $sformatf("FRAMES_RX %0d, PROTOCOL_ERRORS %0d, design expects SEQ %0d",
+                                                 frames_before, errors_before, dut.link[0].link_layer.expected));
+
+    // warm reset, then a cold one of 20 ns after the second INIT with SEEN, with no INIT for 100 word periods
+    starts_before = partner_count(handle, "cold_starts");
+    resets_before = partner_count(handle, "cold_resets");
+    acknowledged_frames = partner_count(handle, "frames_acknowledged");
+    out_of_window = partner_count(handle, "acks_out_of_window");
+    sent_mark = inits_sent.size();
+    received_mark = inits_received.size();
+    partner_reset_on_init(handle, 1, 2, 1, 20.0, 100);
+    partner0.reset_link(0, 200.0);
+    deadline = $realtime + 100_000.0;
+    while (partner_count(handle, "cold_resets") == resets_before && $realtime < deadline)
+      #20;
+    partner_reset_on_init(handle, 0, 0, 0, 0.0, 0);
+    check(partner_count(handle, "cold_resets") == resets_before + 1,
+          $sformatf("%s: partner reset cold after its second INIT with SEEN", label));
+    while (partner_link_up(handle) == 0 && $realtime < deadline)
+      #20;
+    partner_up_time = $realtime;
+    check(partner_link_up(handle) != 0 && partner_count(handle, "cold_starts") == starts_before + 1 &&
+          partner_sequence(handle, "next_seq") == 0 && partner_sequence(handle, "expected") == 0,
+          $sformatf("%s: partner up with a cold start, SEQ %0d, expected %0d", label,
+                    partner_sequence(handle, "next_seq"), partner_sequence(handle, "expected")));
+    check_first_grants(label, starts_before, $realtime + 20_000.0);
+    #1000;
+    show_inits(sent_mark, received_mark, 8);
+
+    // sequence at port 0's lanes
+    foreach (inits_received[index])
+      if (index >= received_mark && inits_received[index].flags == 1)
+        seen.push_back(index);
+    check(seen.size() > 0 && inits_received.size() > received_mark && inits_received[received_mark].flags == 0 &&
+          time_between(port0_down_times, inits_received[received_mark].time_ns, inits_received[seen[0]].time_ns),
+          $sformatf("%s: port 0 left UP on the partner's INIT with SEEN and COLD clear", label));
+    check(seen.size() >= 2 && seen[1] == seen[0] + 1 &&
+          time_between(port0_up_times, inits_received[seen[0]].time_ns, inits_received[seen[1]].time_ns),
+          $sformatf("%s: port 0 went up on the partner's first INIT with SEEN, before its second", label));
+    after_answer = -1;
+    if (seen.size() >= 2)
+      foreach (inits_sent[index])
+        if (index >= sent_mark && after_answer < 0 && inits_sent[index].time_ns > inits_received[seen[1]].time_ns)
+          after_answer = index;
+    check(after_answer >= 0 && inits_sent[after_answer].flags == 5 &&
+          (seen[1] + 1 >= inits_received.size() ||
+           inits_sent[after_answer].time_ns < inits_received[seen[1] + 1].time_ns),
+          $sformatf("%s: port 0 answered the second INIT with SEEN and UP", label));
+    check(seen.size() >= 2 && seen[1] + 1 < inits_received.size() && inits_received[seen[1] + 1].flags == 3,
+          $sformatf("%s: the partner's next INIT after its reset has SEEN and COLD", label));
+    check(seen.size() >= 2 && seen[1] + 1 < inits_received.size() &&
+          time_between(port0_down_times, inits_received[seen[1] + 1].time_ns, partner_up_time),
+          $sformatf("%s: port 0 left UP on the INIT with SEEN and COLD, before the partner went up", label));
+    deadline = $realtime + 100_000.0;
+    while (!(dut.link[0].link_layer.link_up && partner_link_up(handle) != 0) && $realtime < deadline)
+      #100;
+    check(dut.link[0].link_layer.link_up && partner_link_up(handle) != 0,
+          $sformatf("%s: both ends up after the resets", label));
+
+    record_after_cold_start(label, longint'(errors_before), frames_before, acknowledged_frames, out_of_window);
+    close_and_drain(timeout_us);
+  endtask
+
+  // Port 0 records streams 0 and 3 (1,000 words each) and stream 8 records on port 1. Partner 0 then sends
+  // ACK(64) while port 0 has sent no frame, so that its window holds SEQ 0 alone. PROTOCOL_ERRORS must rise by one,
+  // the design's next INIT must carry COLD with SEEN clear, every INIT until it is up again must carry COLD, and
+  // both ends must start cold.
+  task automatic test_window_error_cold();
+    string label;
+    logic [31:0] frames_before;
+    logic [31:0] errors_before;
+    logic [31:0] errors;
+    longint starts_before;
+    longint acknowledged_frames;
+    longint out_of_window;
+    int handle;
+    int sent_mark;
+    int received_mark;
+    int first_after;
+    bit all_cold;
+    real sent_time;
+    real deadline;
+    label = "window_error_cold";
+    handle = partner0.handle;
+    streams = 16'h0109;
+    stream_words[0] = 1000;
+    stream_words[3] = 1000;
+    stream_words[8] = 3000;
+    start_recording();
+    wait_sources(timeout_us);
+    #20000;
+    reg_read(port_register(0, PORT_FRAMES_RX), frames_before);
+    reg_read(port_register(0, PORT_PROTOCOL_ERRORS), errors_before);
+    figure("port 0 before the ACK", $sformatf("FRAMES_RX %0d, PROTOCOL_ERRORS %0d, FRAMES_TX %0d", frames_before,
+                                              errors_before, dut.link[0].link_layer.frames_tx));
+    check(dut.link[0].link_layer.frames_tx == 0, $sformatf("%s: port 0 sent no frame", label));
+
+    starts_before = partner_count(handle, "cold_starts");
+    acknowledged_frames = partner_count(handle, "frames_acknowledged");
+    out_of_window = partner_count(handle, "acks_out_of_window");
+    sent_mark = inits_sent.size();
+    received_mark = inits_received.size();
+    partner_send_ack(handle, 0, 64);
+    sent_time = $realtime;
+    $display("%0.3f us: partner 0 sends ACK(64)", $realtime / 1000.0);
+
+    // the design's first INIT after the ACK
+    deadline = $realtime + 50_000.0;
+    while (inits_sent.size() == sent_mark && $realtime < deadline)
+      #100;
+    first_after = inits_sent.size() > sent_mark ? sent_mark : -1;
+    check(time_between(port0_down_times, sent_time, $realtime),
+          $sformatf("%s: port 0 left UP within 50 us of the ACK", label));
+    check(first_after >= 0 && inits_sent[first_after].flags == 2,
+          $sformatf("%s: port 0's first INIT after the ACK has flags%s, COLD alone expected", label,
+                    first_after < 0 ? " (none sent)" : flags_text(inits_sent[first_after].flags)));
+    reg_read(port_register(0, PORT_PROTOCOL_ERRORS), errors);
+    check(errors == errors_before + 1, $sformatf("%s: PROTOCOL_ERRORS %0d after the ACK, %0d before", label, errors,
+                                                 errors_before));
+
+    deadline = $realtime + 100_000.0;
+    while (!(dut.link[0].link_layer.link_up && partner_link_up(handle) != 0) && $realtime < deadline)
+      #100;
+    check(dut.link[0].link_layer.link_up && partner_link_up(handle) != 0,
+          $sformatf("%s: both ends up again", label));
+    show_inits(sent_mark, received_mark, 6);
+    all_cold = first_after >= 0;
+    foreach (inits_sent[index])
+      if (first_after >= 0 && index >= first_after && !inits_sent[index].flags[2] && !inits_sent[index].flags[1])
+        all_cold = 0;
+    check(all_cold, $sformatf("%s: every INIT of port 0 carries COLD until it is up", label));
+    check(partner_count(handle, "cold_starts") == starts_before + 1 && partner_count(handle, "window_restarts") == 0,
+          $sformatf("%s: partner made one cold start without a window error of its own", label));
+    check_first_grants(label, starts_before, $realtime + 20_000.0);
+
+    record_after_cold_start(label, longint'(errors_before) + 1, frames_before, acknowledged_frames, out_of_window);
+    close_and_drain(timeout_us);
+  endtask
+
   initial begin
     int corrupt;
     string commands;
@@ -3055,6 +3366,10 @@ module tb_recorder;
       test_reg_aliases();
     else if (test_name == "cold_restart_up")
       test_cold_restart_up();
+    else if (test_name == "warm_then_reset")
+      test_warm_then_reset();
+    else if (test_name == "window_error_cold")
+      test_window_error_cold();
     else
       check(0, {"unknown test ", test_name});
     finish_test();

@@ -291,7 +291,7 @@ void test_warm_then_reset(const char *fault)
     // B's lanes then see the answer while down, before its first INIT after the reset
     bool up = run_until_up(run, run.time + 100000.0);
     check(up, label + ": both ends up again");
-    check(run.a.counter("cold_after_warm_entry") == 1 && run.a.counter("cold_starts") == 2 &&
+    check(run.a.counter("seen_cold_kept") == 1 && run.a.counter("cold_starts") == 2 &&
           run.b.counter("cold_starts") == 2, label + ": A left up on B's COLD and both ends started cold");
     // B's own VC buffers were emptied by its cold reset, so only new words are compared there
     for (int vc = 0; vc < 8; vc++) {
@@ -307,6 +307,66 @@ void test_warm_then_reset(const char *fault)
     check(done && exact && run.b.counter("mismatches") == 0, label + ": second words delivered to B in order");
     check(run.b.counter("window_restarts") == 0 && run.b.counter("acks_out_of_window") == 0 &&
           run.a.counter("window_restarts") == 0, label + ": no value outside either window");
+    check_first_grants(run.b, label);
+    if (!fault || failed) {
+        run.a.report();
+        run.b.report();
+    }
+}
+
+// A enters up cold after a cold reset of B, and B has been up since: its FCTs and a frame have reached A. B then
+// resets cold again while A's answer to B's second INIT with SEEN is on its way, takes the answer while down and
+// sends INIT with SEEN and COLD, which A must keep. B's receive latency of 1 us lets B go up first, on A's second
+// INIT, so that A's FCTs of its entry reach B up and B has credit before the answer arrives.
+void test_reset_after_cold_entry(const char *fault)
+{
+    Run run;
+    const uint64_t words = 600;
+    const uint64_t later_words = 50;
+    run.configure(words);
+    set_fault(run.a, fault);
+    std::string label = "reset after cold entry";
+    if (fault)
+        label += std::string(" with fault ") + fault;
+    bool done = run.run_until_delivered(words, 2e6);
+    for (int i = 0; i < 500; i++)
+        run.step();
+    check(done, label + ": first words delivered");
+
+    // B's first cold reset, with words on VC 7 only, in frames of one word
+    run.b.set_receive_latency(1000.0);
+    run.a.set_init_interval(24);
+    run.b.add_words(7, later_words);
+    double start = run.time;
+    run.b.reset(true, run.time, 200.0);
+    int64_t answers_before = run.a.counter("init_answers");
+    int64_t ignored_before = run.b.counter("inits_ignored");
+    while (run.time < start + 100000.0 && !(run.b.link_up() && run.b.frame_history(0).end_time > start))
+        run.step();
+    check(run.b.link_up() && run.a.link_up() && run.b.frame_history(0).end_time > start,
+          label + ": B up and its first frame sent");
+    check(run.a.sequence("entered_warm") == 0 && run.a.sequence("far_up_since") == 1 &&
+          run.a.counter("cold_starts") == 2, label + ": A entered up cold and B has been up since");
+    check(run.a.counter("init_answers") > answers_before && run.b.counter("inits_ignored") == ignored_before,
+          label + ": A's answer to B's INIT with SEEN has not reached B yet");
+
+    // B's second cold reset, with no INIT of its own for 100 word periods
+    run.b.reset(true, run.time, 20.0, 100);
+    bool up = run_until_up(run, run.time + 100000.0);
+    check(up, label + ": both ends up again");
+    check(run.a.counter("seen_cold_kept") == 1 && run.a.counter("cold_starts") == 3 &&
+          run.b.counter("cold_starts") == 3, label + ": A left up on B's COLD and both ends started cold");
+    done = false;
+    while (run.time < start + 2e6 && !done) {
+        run.step();
+        done = run.b.sources_done() && run.a.vc_counter(7, "words_delivered") == (int64_t)(words + later_words);
+    }
+    for (int i = 0; i < 500; i++)
+        run.step();
+    check(done && run.a.counter("mismatches") == 0 && run.a.counter("frames_repeated") == 0,
+          label + ": every word of B's VC 7 delivered to A once and in order");
+    check(run.a.counter("window_restarts") == 0 && run.b.counter("window_restarts") == 0 &&
+          run.b.counter("acks_out_of_window") == 0, label + ": no value outside either window");
     check_first_grants(run.b, label);
     if (!fault || failed) {
         run.a.report();
@@ -343,6 +403,7 @@ int main(int argc, char **argv)
         test_window(Carrier::nack, fault);
         test_window(Carrier::init, fault);
         test_warm_then_reset(fault);
+        test_reset_after_cold_entry(fault);
     } else {
         test_stream_function();
         test_clean(nullptr);
@@ -352,6 +413,7 @@ int main(int argc, char **argv)
         test_window(Carrier::nack, nullptr);
         test_window(Carrier::init, nullptr);
         test_warm_then_reset(nullptr);
+        test_reset_after_cold_entry(nullptr);
     }
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;

@@ -260,6 +260,11 @@ module port_unit_tb;
   init_record inits_received [$];
   real design_up_times [$];
   real design_down_times [$];
+  real accept_times [$];
+  real fct_received_times [$];
+  real state_times [$];
+  int  state_values [$];
+  logic [3:0] init_state_last = '0;
   int  fct_grant_sent [8] = '{default: -1};
 
   function automatic init_record init_of(logic [31:0] word);
@@ -282,6 +287,15 @@ module port_unit_tb;
       cold_inits_while_up++;
     if (rx_valid && !rx_error && rx_k == 4'h1 && rx_data[7:0] == 8'hFB)
       inits_received.push_back(init_of(rx_data));
+    if (link_up && rx_valid && !rx_error && rx_k == 4'h1 && rx_data[7:0] == 8'hF7)
+      fct_received_times.push_back($realtime);
+    if (link_layer.frame_accept)
+      accept_times.push_back($realtime);
+    init_state_last <= init_state;
+    if (init_state != init_state_last) begin
+      state_times.push_back($realtime);
+      state_values.push_back(int'(init_state));
+    end
     if (tx_valid && tx_ready && tx_k == 4'h1) begin
       if (tx_data[7:0] == 8'hFB)
         inits_sent.push_back(init_of(tx_data));
@@ -613,6 +627,9 @@ module port_unit_tb;
     #2000;
   endtask
 
+  // words of frames that the design committed and whose ACK a cold reset of the partner cleared
+  longint acknowledgments_lost [8] = '{default: 0};
+
   task automatic final_checks(string label);
     longint total_lost;
     total_lost = 0;
@@ -621,9 +638,11 @@ module port_unit_tb;
             $sformatf("%s: VC %0d read %0d and skipped %0d words of %0d", label, vc, delivered[vc], lost[vc],
                       partner_total(vc)));
       if (!gaps_allowed)
-        check(partner_vc_count(partner.handle, vc, "words_acknowledged") == partner_total(vc),
-              $sformatf("%s: VC %0d acknowledged %0d words of %0d", label, vc,
-                        partner_vc_count(partner.handle, vc, "words_acknowledged"), partner_total(vc)));
+        check(partner_vc_count(partner.handle, vc, "words_acknowledged") + acknowledgments_lost[vc] ==
+              partner_total(vc),
+              $sformatf("%s: VC %0d acknowledged %0d words of %0d, %0d acknowledgments lost in a reset", label, vc,
+                        partner_vc_count(partner.handle, vc, "words_acknowledged"), partner_total(vc),
+                        acknowledgments_lost[vc]));
       check(partner_vc_count(partner.handle, vc, "words_delivered") == source_total[vc] &&
             partner_vc_count(partner.handle, vc, "mismatches") == 0,
             $sformatf("%s: partner VC %0d took %0d of %0d source words, %0d mismatches", label, vc,
@@ -1431,6 +1450,202 @@ module port_unit_tb;
     final_checks(label);
   endtask
 
+  // first change of the design's initialization state to the given one after a time, -1 if none
+  function automatic real state_change_after(real from_ns, int value);
+    foreach (state_times[index])
+      if (state_times[index] > from_ns && state_values[index] == value)
+        return state_times[index];
+    return -1.0;
+  endfunction
+
+  function automatic bit time_between(real times [$], real from_ns, real to_ns);
+    foreach (times[index])
+      if (times[index] > from_ns && times[index] < to_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  // The partner is power-cycled: its forwarded clock stops and it resets cold. While the design's lanes retrain
+  // the partner takes the design's INITs without SEEN and stays seen, sending INIT with SEEN and COLD every 480 ns.
+  // The design goes up cold on the second of them that it receives, and the partner on the design's INIT with SEEN
+  // in between. The partner's receive latency of 2 us delays that INIT until the partner has sent later INITs with
+  // SEEN, which the design answers, and still brings it ahead of the FCTs of the design's entry. The partner sends
+  // its FCTs and a frame, which the design accepts, and then resets cold again while the last answer is on its way.
+  // It takes that answer while down and sends INIT with SEEN and COLD, which the design must keep, because the far
+  // end has been up since its entry.
+  task automatic test_reset_after_cold_entry();
+    string label;
+    longint words;
+    longint later_words;
+    longint frames_before;
+    longint errors_before;
+    longint starts_before;
+    longint resets_before;
+    longint beyond_before;
+    longint ignored_before;
+    int sent_mark;
+    int received_mark;
+    int first;
+    int entry_init;
+    int own_init;
+    int answer;
+    int after_reset;
+    longint answers_before_reset;
+    real start_time;
+    real reset_time;
+    real seen_time;
+    real entry_time;
+    real partner_up_time;
+    real deadline;
+    label = "reset_after_cold_entry";
+    words = 2000;
+    later_words = 64;
+    void'($value$plusargs("words=%d", words));
+    wait_link_up(limit_us, label);
+    record_vc3(words, label);
+    frames_before = longint'(frames_rx);
+    errors_before = longint'(protocol_errors);
+
+    // power cycle of the partner, with one frame of 8 more words on VC 3
+    partner_receive_latency(partner.handle, 2000.0);
+    partner_init_interval(partner.handle, 24);
+    starts_before = partner_count(partner.handle, "cold_starts");
+    resets_before = partner_count(partner.handle, "cold_resets");
+    beyond_before = partner_count(partner.handle, "grants_beyond_buffer");
+    sent_mark = inits_sent.size();
+    received_mark = inits_received.size();
+    start_time = $realtime;
+    partner.drop_clock(5000.0, 0);
+    partner.reset_link(1, 5000.0);
+    partner_source(partner.handle, 3, 1, 0.0, 8, 0.0, partner_total(3) + 8);
+    if (limit_us > now_us() + 600.0)
+      limit_us = now_us() + 600.0;
+
+    // Second cold reset, once the first frame after the partner's cold start has left and all but the last of
+    // the design's answers have reached the partner. An ACK or FCT that the design sent up is still on its way
+    // then too, and it must not reach the partner up again, which it would after two answers.
+    ignored_before = partner_count(partner.handle, "inits_ignored");
+    deadline = $realtime + 400000.0;
+    while (!(partner_link_up(partner.handle) != 0 && partner_frame_time(partner.handle, 0, "end") > start_time) &&
+           $realtime < deadline)
+      #2;
+    check(partner_link_up(partner.handle) != 0 && partner_frame_time(partner.handle, 0, "end") > start_time &&
+          link_up, $sformatf("%s: both ends up and the partner's frame SEQ 0 sent", label));
+    answers_before_reset = 0;
+    foreach (inits_sent[index])
+      if (index >= sent_mark && inits_sent[index].flags == 5)
+        answers_before_reset++;
+    while (partner_count(partner.handle, "inits_ignored") < ignored_before + answers_before_reset - 1 &&
+           partner_link_up(partner.handle) != 0 && $realtime < deadline)
+      #2;
+    reset_time = $realtime;
+    check(answers_before_reset > 0 &&
+          partner_count(partner.handle, "inits_ignored") == ignored_before + answers_before_reset - 1,
+          $sformatf("%s: the partner received %0d of the design's %0d answers up, the last one is on its way", label,
+                    partner_count(partner.handle, "inits_ignored") - ignored_before, answers_before_reset));
+    partner.reset_link_hold_init(1, 20.0, 100);
+    for (int vc = 0; vc < 8; vc++)
+      partner_source(partner.handle, vc, 1, 0.0, 8, 0.0, partner_total(vc) + later_words);
+    deadline = $realtime + 100000.0;
+    while (partner_link_up(partner.handle) == 0 && $realtime < deadline)
+      #20;
+    partner_up_time = $realtime;
+    check(partner_count(partner.handle, "cold_resets") == resets_before + 2,
+          $sformatf("%s: partner reset cold twice", label));
+    check(partner_link_up(partner.handle) != 0 && partner_count(partner.handle, "cold_starts") == starts_before + 2 &&
+          partner_sequence(partner.handle, "next_seq") == 0 && partner_sequence(partner.handle, "expected") == 0,
+          $sformatf("%s: partner up with its second cold start, SEQ %0d, expected %0d", label,
+                    partner_sequence(partner.handle, "next_seq"), partner_sequence(partner.handle, "expected")));
+    check_first_grants(label, starts_before + 1, $realtime + 20000.0);
+    #1000;
+
+    // the design's entry, from its INIT record and its state
+    first = -1;
+    foreach (inits_received[index])
+      if (first < 0 && index >= received_mark && inits_received[index].time_ns > start_time + 5000.0)
+        first = index;
+    own_init = -1;
+    foreach (inits_sent[index])
+      if (own_init < 0 && first >= 0 && inits_sent[index].time_ns > inits_received[first].time_ns - 1000.0)
+        own_init = index;
+    if (first >= 0 && own_init >= 0)
+      show_inits(own_init, first, 12);
+    $display("%0.3f us: partner's second cold reset", reset_time / 1000.0);
+    seen_time = first < 0 ? -1.0 : state_change_after(inits_received[first].time_ns, 2);
+    check(first >= 0 && inits_received[first].flags == 3 && seen_time > 0.0 &&
+          seen_time < inits_received[first].time_ns + 100.0 &&
+          design_down_between(start_time, start_time + 5000.0) && !design_up_between(start_time, seen_time),
+          $sformatf("%s: design lost the link and went to seen on the partner's next INIT, with SEEN and COLD",
+                    label));
+    own_init = -1;
+    foreach (inits_sent[index])
+      if (own_init < 0 && index >= sent_mark && inits_sent[index].time_ns > seen_time)
+        own_init = index;
+    entry_init = first + 1;
+    entry_time = entry_init < inits_received.size() ? state_change_after(inits_received[entry_init].time_ns, 3) : -1.0;
+    check(own_init >= 0 && inits_sent[own_init].flags == 1 && entry_init < inits_received.size() &&
+          inits_sent[own_init].time_ns < inits_received[entry_init].time_ns,
+          $sformatf("%s: design sent INIT with SEEN before the partner's next INIT", label));
+    check(entry_init < inits_received.size() && inits_received[entry_init].flags == 3 && entry_time > 0.0 &&
+          entry_time < inits_received[entry_init].time_ns + 100.0,
+          $sformatf("%s: design went up on the partner's next INIT with SEEN and COLD", label));
+    answer = -1;
+    foreach (inits_sent[index])
+      if (answer < 0 && index > own_init && own_init >= 0)
+        answer = index;
+    check(answer >= 0 && inits_sent[answer].flags == 5 && inits_sent[answer].time_ns < reset_time,
+          $sformatf("%s: design answered the partner's later INITs with SEEN and UP", label));
+    check(entry_time > 0.0 && time_between(fct_received_times, entry_time, reset_time + 1000.0) &&
+          time_between(accept_times, entry_time, reset_time + 1000.0),
+          $sformatf("%s: design received an FCT and accepted a frame of the partner after its entry", label));
+    after_reset = -1;
+    foreach (inits_received[index])
+      if (after_reset < 0 && inits_received[index].time_ns > reset_time)
+        after_reset = index;
+    check(after_reset >= 0 && inits_received[after_reset].flags == 3,
+          $sformatf("%s: partner's first INIT after its reset has SEEN and COLD, so it took an answer while down",
+                    label));
+    check(after_reset >= 0 && entry_time > 0.0 &&
+          !time_between(design_down_times, entry_time, inits_received[after_reset].time_ns) &&
+          time_between(accept_times, entry_time, inits_received[after_reset].time_ns),
+          $sformatf("%s: design stayed up from its entry to that INIT and accepted the frame before it", label));
+
+    // cold start at both ends
+    check(after_reset >= 0 && design_down_between(inits_received[after_reset].time_ns, partner_up_time),
+          $sformatf("%s: design left UP on the INIT with SEEN and COLD, before the partner went up", label));
+    while (!(link_up && partner_link_up(partner.handle) != 0) && $realtime < limit_us * 1000.0)
+      #100;
+    check(link_up && partner_link_up(partner.handle) != 0, $sformatf("%s: both ends up after the reset", label));
+    check(partner_count(partner.handle, "grants_beyond_buffer") == beyond_before,
+          $sformatf("%s: %0d GRANTs more than 16 ahead of the partner's held GRANT", label,
+                    partner_count(partner.handle, "grants_beyond_buffer") - beyond_before));
+
+    // frame SEQ 0 of the first cold start was committed, and its ACK went with the reset
+    wait_delivered(label);
+    for (int vc = 0; vc < 8; vc++)
+      acknowledgments_lost[vc] = partner_total(vc) - partner_vc_count(partner.handle, vc, "words_acknowledged");
+    report_design();
+    begin
+      longint lost_total;
+      lost_total = 0;
+      for (int vc = 0; vc < 8; vc++)
+        lost_total += acknowledgments_lost[vc];
+      figure("words committed by the design whose ACK the partner's reset cleared", $sformatf("%0d", lost_total));
+      check(lost_total == 8, $sformatf("%s: %0d words committed without an ACK, one frame of 8 expected", label,
+                                       lost_total));
+    end
+    check(longint'(frames_rx) == frames_before + 1 + later_words,
+          $sformatf("%s: design frames_rx %0d, %0d before", label, frames_rx, frames_before));
+    check(longint'(protocol_errors) == errors_before,
+          $sformatf("%s: design protocol_errors %0d, %0d before", label, protocol_errors, errors_before));
+    check(partner_count(partner.handle, "acks_out_of_window") == 0 &&
+          partner_count(partner.handle, "window_restarts") == 0,
+          $sformatf("%s: %0d ACK or NACK values outside the partner's window, %0d partner restarts", label,
+                    partner_count(partner.handle, "acks_out_of_window"),
+                    partner_count(partner.handle, "window_restarts")));
+    final_checks(label);
+  endtask
+
   task automatic test_playback_tx();
     longint words;
     words = 3000;
@@ -1498,6 +1713,8 @@ module port_unit_tb;
       test_window_error("NACK", "window_error_nack");
     else if (test_name == "window_error_init")
       test_window_error("INIT", "window_error_init");
+    else if (test_name == "reset_after_cold_entry")
+      test_reset_after_cold_entry();
     else
       check(0, {"no test named ", test_name});
 
