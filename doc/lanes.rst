@@ -1097,5 +1097,6 @@ and failed its 5 checks with seeds 1 to 13 when built with ``DATA_LINK`` set
 to rtl/dlink/data_link.v of 1f8fd61 or of fd648dc (from ``git show``). The
 four tests before it passed with seeds 2 to 13 on an earlier version of the
 partner and failed on the ``data_link`` of fd648dc, also with seeds 2 to 5,
-where the target passed the 13 other tests. Those runs were not repeated with
-the present partner, and the 13 other tests were run with seed 1 only.
+where the target passed the 13 other tests. With the present partner and the
+design of 2e24e79, all 18 tests passed with each of the seeds 1 to 13 (234
+runs, the arguments of ``run_tests.sh`` with ``+lp0_seed=N``).
