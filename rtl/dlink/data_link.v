@@ -165,9 +165,10 @@ module data_link (
             state_next = DOWN;
         else if (control_init) begin
             if (state == UP) begin
-                if (~init_seen | init_cold & far_settled)
+                if (~init_seen | init_cold & ~init_up & far_settled)
                     state_next = SEEN;
-            end else if (state == SEEN & init_seen)
+            // an end that reports COLD goes up only on a COLD
+            end else if (state == SEEN & init_seen & (~my_cold | init_cold))
                 state_next = UP;
             else
                 state_next = SEEN;
@@ -203,7 +204,7 @@ module data_link (
         // warm or the far end has been up since (far_settled): then it has
         // been reset, the COLD is kept and this end goes to SEEN. The COLD of
         // an INIT without SEEN is always kept.
-        if (control_init & init_cold & (state != UP | ~init_seen | far_settled) & ~word_rst)
+        if (control_init & init_cold & (state != UP | ~init_seen | ~init_up & far_settled) & ~word_rst)
             far_cold <= 1'b1;
         if (entering & ~word_rst)
             far_cold <= 1'b0;
@@ -316,9 +317,14 @@ module data_link (
     wire fill_fct    = slot_free & want_fct;
     wire fill        = fill_init | fill_answer | fill_reply | fill_fct;
 
+    // COLD goes out while this end or the far end has reported it, and in an
+    // answer while the far end has sent nothing but INIT since a cold entry,
+    // so that an end up on a COLD is never taken up warm by the far end
+    wire init_cold_flag = up ? ~far_settled : my_cold | far_cold;
+
     wire [23:0] fields = want_reply ? {8'd0, expected, reply == SEND_NACK ? CHAR_NACK : CHAR_ACK}
                        : want_fct   ? {scan_grant, 5'd0, scan, CHAR_FCT}
-                       : {5'd0, up, my_cold, seen_or_up, expected, CHAR_INIT};
+                       : {5'd0, up, init_cold_flag, seen_or_up, expected, CHAR_INIT};
 
     wire [31:0] filled_word;
 

@@ -86,6 +86,8 @@ Fault fault_from_name(const std::string &name, bool &ok)
         return Fault::ignore_seen_cold;
     if (name == "warm_entry_only")
         return Fault::warm_entry_only;
+    if (name == "cold_unconfirmed")
+        return Fault::cold_unconfirmed;
     ok = false;
     return Fault::none;
 }
@@ -397,13 +399,15 @@ void Partner::next_word(uint32_t &data, uint8_t &kflags)
         counts["acks_forced"]++;
     } else if (state != LinkState::up) {
         if (init_countdown <= 0) {
-            int flags = (state == LinkState::seen ? 1 : 0) | (cold_pending ? 2 : 0);
+            bool cold = cold_pending || (far_cold && fault != Fault::cold_unconfirmed);
+            int flags = (state == LinkState::seen ? 1 : 0) | (cold ? 2 : 0);
             control_word(RM_INIT, expected, flags, data, kflags);
             counts["inits_sent"]++;
             init_countdown = restart_interval > 0 ? restart_interval : init_interval;
         }
     } else if (answer_pending) {
-        control_word(RM_INIT, expected, 1 | 4, data, kflags);
+        bool cold = !far_up_since && fault != Fault::cold_unconfirmed;
+        control_word(RM_INIT, expected, 1 | 4 | (cold ? 2 : 0), data, kflags);
         counts["inits_sent"]++;
         counts["init_answers"]++;
         answer_pending = false;
@@ -1029,7 +1033,7 @@ void Partner::receive_init(int far_value, int flags)
             link_down(LinkState::seen);
             far_expected = far_value;
             far_cold = far_cold || far_cold_flag;
-        } else if (far_cold_flag && (fault == Fault::warm_entry_only ? entered_warm : far_up_since) &&
+        } else if (far_cold_flag && !far_up && (fault == Fault::warm_entry_only ? entered_warm : far_up_since) &&
                    fault != Fault::ignore_seen_cold) {
             // after a warm entry, or once the far end has been up since, only its reset can bring a COLD
             log(std::string("INIT with SEEN and COLD after ") +
@@ -1057,7 +1061,8 @@ void Partner::receive_init(int far_value, int flags)
         if (!(far_seen && fault == Fault::down_up))
             return;
     }
-    if (far_seen)
+    // an end that reports COLD goes up only on a COLD
+    if (far_seen && (!cold_pending || far_cold_flag || fault == Fault::cold_unconfirmed))
         go_up();
 }
 

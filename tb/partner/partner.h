@@ -41,7 +41,7 @@ enum class LinkState { down, seen, up };
 
 enum class Fault {
     none, crc, duplicate, drop, no_retry, no_credit, answer_up, down_up, no_answer, keep_grant, keep_window,
-    ignore_seen_cold, warm_entry_only
+    ignore_seen_cold, warm_entry_only, cold_unconfirmed
 };
 
 // how a frame left the retry buffer
