@@ -302,20 +302,24 @@ retrains that the port-level test showed within 6 us of link entry came from
 the deskew, which could confirm the lanes on the ends of different INIT
 periods (Link lanes, section Deskew).
 
-COLD is sent from an external reset, or from a window error while up (an
-expected number outside the transmitter's window, ``window_error`` of
-``dlink_tx``), until the next time up. A window error while up also takes the
-link from UP to DOWN, so the INITs that follow carry COLD with SEEN clear.
-A COLD received is kept until the next entry to UP, through a port reset too.
+The end's own COLD (``my_cold``) is set by an external reset, and by a
+window error while up (an expected number outside the transmitter's window,
+``window_error`` of ``dlink_tx``), until the next time up. A window error
+while up also takes the link from UP to DOWN. A COLD received
+(``far_cold``) is kept until the next entry to UP, through a port reset too.
+INITs sent outside UP carry COLD while either flag is set. While ``my_cold``
+is set, the link goes from SEEN to UP only on an INIT with SEEN and COLD.
+
 ``far_settled`` is set by a warm entry to UP, with no COLD at either end, and
 while up by any ACK, NACK, FCT or frame received, which only an up far end
-sends. A cold entry clears it. While the link is up, the COLD of an INIT
-without SEEN is always kept. An INIT with SEEN and COLD is kept, and takes the
-link from UP to SEEN, only while ``far_settled`` is set, because the far end
-must then have been reset since. Otherwise it comes from a far end finishing
-the cold start that this end has already made, so it is answered and
-otherwise ignored. ``far_settled`` is retained like the COLD flags and cleared
-by ``word_hard_rst``. When either end
+sends. A cold entry clears it. An answer carries COLD while it is clear.
+While the link is up, the COLD of an INIT without SEEN is always kept. An
+INIT with SEEN and COLD and UP clear is kept, and takes the link from UP to
+SEEN, only while ``far_settled`` is set, because the far end must then have
+been reset since. Otherwise it comes from a far end finishing the cold start
+that this end has already made, so it is answered and otherwise ignored. An
+answer with COLD never takes the link from UP. ``far_settled`` is retained
+like the COLD flags and cleared by ``word_hard_rst``. When either end
 reports COLD, the transition to UP clears SEQ, ``oldest``, the expected
 number, SENT and the GRANT held, discards a frame still being built, and
 subtracts each VC's received words from its offered credit. The GRANT held

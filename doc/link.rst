@@ -253,7 +253,8 @@ An end whose link is not up is in one of two states. It is down after a
 reset, after its lanes were lost, and at start. It has seen the far end once
 it has received a good INIT since then. While not up, an end sends INIT at
 least once every 128 word periods, carrying its receiver's next expected SEQ,
-with SEEN set if it has seen the far end and UP clear. An up end sends INIT
+with SEEN set if it has seen the far end, UP clear, and COLD set while it
+reports COLD or keeps a COLD received from the far end. An up end sends INIT
 only as an answer.
 
 .. list-table::
@@ -268,18 +269,25 @@ only as an answer.
    * - seen
      - SEEN clear
      - take the far end's expected number
-   * - seen
+   * - seen, own COLD clear
      - SEEN set
      - go up
+   * - seen, own COLD set
+     - SEEN and COLD set
+     - go up
+   * - seen, own COLD set
+     - SEEN set, COLD clear
+     - take the far end's expected number
    * - up
      - SEEN clear
      - go to seen, because the far end has restarted
    * - up, entered warm or far end up since
-     - SEEN and COLD set
+     - SEEN and COLD set, UP clear
      - go to seen, because the far end has been reset
    * - up, other cases
      - SEEN set, UP clear
-     - answer with one INIT with SEEN and UP set
+     - answer with one INIT with SEEN and UP set, and COLD set if the end
+       entered up cold and has received only INITs since
    * - up, other cases
      - SEEN and UP set
      - ignore
@@ -292,24 +300,30 @@ circulate between two up ends. A down end that receives INIT with SEEN set
 does not go up, because that INIT may have been sent before the end was reset.
 
 An end enters up cold when either end reports COLD at that entry, and warm
-otherwise. An INIT with SEEN and COLD that reaches an end which entered cold
-comes from a far end finishing the same cold start, so its COLD is ignored,
-unless the far end has sent an ACK, NACK, FCT or frame since that entry. Only
-an up end sends those. After a warm entry, or once the far end has been up
-since the entry, the far end can report COLD only if it has been reset since,
-so the end goes to seen and keeps the COLD, and both ends make the cold start.
+otherwise. An INIT with SEEN and COLD, UP clear, that reaches an end which
+entered cold comes from a far end finishing the same cold start, so its COLD
+is ignored, unless the far end has sent an ACK, NACK, FCT or frame since that
+entry. Only an up end sends those. After a warm entry, or once the far end has
+been up since the entry, the far end can report COLD in such an INIT only if
+it has been reset since, so the end goes to seen and keeps the COLD, and both
+ends make the cold start. An answer (UP set) never takes an up end to seen.
+
+An end that reports COLD goes up only on an INIT with COLD, which the far end
+sends only once it knows of the cold start: while it keeps the COLD, or in its
+answer while it has itself entered up cold and received only INITs since.
+Without this rule a reset end could go up on INITs that the far end sent
+before its COLD arrived there, and the far end would go up warm on the reset
+end's answer, with sequence numbers that the reset end no longer has.
 
 An expected number from the far end that lies outside the transmitter's window
 cannot occur while the retained state is intact. If it is received, whether in
 an ACK, a NACK or the INIT that takes the end up, the end ignores it, counts
-it, goes down and sets its own COLD, so that its INITs carry COLD with SEEN
-clear and both ends make a cold start. This is the only recovery when one
-end's retained state has been lost and the other end has not received its
-COLD, for example when a reset end goes up on the far end's INITs before its
-own INIT with COLD has arrived there.
+it, goes down and sets its own COLD, so that its INITs carry COLD and both
+ends make a cold start. This is the last recovery when the numbers of the two
+ends differ although neither has reported COLD.
 
-COLD is set by an end whose retained state has been cleared by an external
-reset, or which has received an expected number outside its transmitter's
+An end reports COLD when its retained state has been cleared by an external
+reset, or when it has received an expected number outside its transmitter's
 window, since it was last up. When either end reports COLD, both ends discard
 their retry buffers (the frames are counted as lost), set their sequence and
 expected numbers to 0, and set their SENT counts and the GRANT that their
