@@ -472,7 +472,7 @@ a stale value is never too large. The smoke bench asserts at every first
 source word that the VC's credit covers the frame and that fewer than 8
 frames are held.
 
-.. list-table:: ``make -C rtl/dlink ooc``, three versions, the present one at commit 2e24e79 (MHz)
+.. list-table:: ``make -C rtl/dlink ooc``, three versions, the present one at commit 1d4cb19 (MHz)
    :header-rows: 1
 
    * - Seed
@@ -485,26 +485,26 @@ frames are held.
    * - 1
      - 117.05
      - 146.48
-     - 170.13
+     - 175.32
      - 143.53
      - 140.65
-     - 141.78
+     - 141.06
    * - 2
      - 114.77
      - 148.59
-     - 170.82
+     - 175.47
      - 142.59
      - 145.37
-     - 141.60
+     - 147.45
    * - 3
      - 107.04
      - 149.79
-     - 178.76
+     - 167.34
      - 141.22
      - 142.21
-     - 145.82
+     - 137.76
 
-.. list-table:: Synthesis of ``data_link``, three versions, the present one at commit 2e24e79
+.. list-table:: Synthesis of ``data_link``, three versions, the present one at commit 1d4cb19
    :header-rows: 1
 
    * - Cell
@@ -514,7 +514,7 @@ frames are held.
    * - LUT4
      - 2,189
      - 2,280
-     - 2,294
+     - 2,323
    * - TRELLIS_FF
      - 2,546
      - 2,726
@@ -533,10 +533,9 @@ frames are held.
      - 20
 
 Both clocks meet their targets on all three seeds. The worst ``word_clk``
-paths run from the link state and the buffer hold through the entry decode
-into ``far_settled`` (5.86 ns on seed 2, 1.48 ns logic and 4.38 ns routing),
-and from the builder's ``accepting`` into the enables of SENT (5.88 ns on
-seed 1). ``sys_clk`` is
+paths run from the builder's ``accepting`` into the enables of SENT (5.98 ns
+on seed 3, 1.48 ns logic and 4.50 ns routing), and from the link state
+through the entry decode into ``far_settled`` (5.71 ns on seed 1). ``sys_clk`` is
 limited on every seed by the VC buffer read, from the DP16KD output without
 its register through the one-hot select into ``vc_rd_data`` (7.04 ns on
 seed 1). An intermediate build of the second version showed 131.60 MHz on
