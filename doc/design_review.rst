@@ -189,8 +189,8 @@ DR-11 to DR-16 come from a second reading of the plan and the requirements.
      - Credit is a cumulative GRANT count per VC, refreshed periodically and
        sent for every VC after link initialization, and kept through a port
        reset (doc/link.rst).
-     - Murphi model ``link_messages`` (passes, and deadlocks with the FCT
-       refresh removed), scenarios in tests/cases/link replayed by the link
+     - Murphi model ``link_messages`` (passes, and fails its liveness
+       property with the FCT refresh removed), scenarios in tests/cases/link replayed by the link
        partner's self-test
      - closed
    * - DR-14

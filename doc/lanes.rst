@@ -921,12 +921,15 @@ the Data link transmitter document, section Initialization, describe it.
 the design accepts as 18 frames, so that its offered GRANT of VC 3 reaches
 47. When every word is read and acknowledged, the partner makes a cold
 restart (Link partner, section Data link) with 1,000 more words on VC 3 and
-500 on VC 5 behind it. The design must go up on the partner's answer, which
-carries no COLD, and the test checks that the partner sent exactly one INIT
-and one answer, that the first FCT of every VC after the restart carries
-GRANT 16, that ``frames_rx`` moves, that every word arrives in order, that
-no ACK or NACK value falls outside the partner's window and that neither end
-counts a protocol error.
+500 on VC 5 behind it. Its one INIT, with COLD and SEEN clear, takes the
+design to seen. Every INIT that the design sends until it is up again must
+carry SEEN and the COLD that it keeps, because the partner reports COLD and
+goes up only on an INIT with COLD. The partner goes up on the second of them
+and the design on the partner's answer. The test checks that the partner
+sent exactly one INIT and one answer, that the first FCT of every VC after
+the restart carries GRANT 16, that ``frames_rx`` moves, that every word
+arrives in order, that no ACK or NACK value falls outside the partner's
+window and that neither end counts a protocol error.
 
 ``cold_restart_warm`` makes a cold reset of the partner with its usual INIT
 interval, so that an INIT with SEEN and COLD reaches the design after it is
@@ -937,11 +940,16 @@ are answered with NACK(0) outside its window and 1,000 words of each VC are
 not delivered. The protocol models find the same error (Data-link protocol
 models, section Findings and decisions).
 
+The table gives the runs made when the two tests were written, on the
+``data_link`` of a28c754 and on two variants of it, with the link partner of
+that time. The results on the present design are in the table of section
+Port level, COLD confirmation.
+
 .. list-table:: Cold restart tests, one run each with partner seed 1
    :header-rows: 1
 
    * - Test
-     - Present ``data_link``
+     - ``data_link`` of a28c754
      - COLD taken only while not up
      - COLD taken in any state
    * - ``cold_restart_up``
@@ -973,13 +981,14 @@ warm, and again 16 word periods later, which the design answers. A cold reset
 of the partner of 20 ns starts as that second INIT leaves
 (``partner_reset_on_init``), and the partner sends no INIT for 100 word
 periods after it, so the answer finds it down. The partner then goes to seen,
-sends INIT with SEEN and COLD and goes up cold on the design's next INIT with
-SEEN. The design must leave UP on the INIT with SEEN and COLD before the
-partner is up. The partner must go up with SEQ and expected number 0, every
-first GRANT after its cold start must be 16 and no GRANT may be more than 16
-ahead of the one it holds. The 300 words that follow on VC 3 must be accepted
-as 3 frames and delivered in order, no ACK or NACK may fall outside the
-partner's window and PROTOCOL_ERRORS must not move.
+sends INIT with SEEN and COLD and goes up cold on the design's next INIT,
+which carries SEEN and the COLD that the design keeps. The design must leave
+UP on the INIT with SEEN and COLD before the partner is up. The partner must
+go up with SEQ and expected number 0, every first GRANT after its cold start
+must be 16 and no GRANT may be more than 16 ahead of the one it holds. The
+300 words that follow on VC 3 must be accepted as 3 frames and delivered in
+order, no ACK or NACK may fall outside the partner's window and
+PROTOCOL_ERRORS must not move.
 
 The other three tests give the design an expected number of 64, outside its
 window. ``window_error_cold`` sends ACK(64) from the partner
@@ -997,57 +1006,51 @@ GRANT after it must be 16, and 300 more words on VC 3, and 200 on VC 4 from
 the design after the NACK, must be delivered in order. The five frames that
 the cold start discards had been committed, so no word is lost.
 
+In ``window_error_init`` the design is up for two ``word_clk`` cycles on the
+INIT and then down. The first INIT that the test judges is the first one
+sent after the design left UP, because an INIT chosen in the seen state can
+still leave after the INIT with expected number 64 has arrived. The partner's
+own INIT with SEEN arrives 64 ns after that and takes the design from down to
+seen before its first INIT, which therefore carries SEEN and COLD. Both ends
+still start cold, and the test accepts SEEN in that INIT.
+
 ``reset_after_cold_entry`` plays the rule that keeps the COLD of an INIT with
-SEEN and COLD once the far end has been up since a cold entry. The partner is
-power-cycled: its forwarded clock stops for 5 us and its data link is reset
-cold for as long. While the design's lanes retrain, the design sends INIT
-with SEEN clear, which keeps the partner seen, sending INIT with SEEN and
-COLD every 24 word periods (``partner_init_interval``). The design goes to
-seen on the first of them after its lanes are up, sends INIT with SEEN and
-goes up cold on the next one, and it answers the later ones. The partner
-holds every received word for 2 us (``partner_receive_latency``), so it goes
-up on the design's INIT with SEEN only after it has sent those later INITs,
-and before the FCTs of the design's entry arrive. The partner's FCTs and one
-frame of 8 words on VC 3 then reach the design, which accepts the frame. Once
-all but the last of the design's answers have reached the up partner
-(``inits_ignored``), the partner is reset cold again for 20 ns with its first
-INIT held back 100 word periods (``reset_link_hold_init``). It takes the last
-answer while down, goes to seen and sends INIT with SEEN and COLD, which must
-take the design from UP to seen before the partner is up, so that both ends
-start cold.
+SEEN and COLD once the far end has been up since a cold entry. The design is
+reset by the external reset while both ends are up. Its INITs carry COLD with
+SEEN clear while its lanes train, and the partner keeps that COLD and stays
+seen, sending INIT with SEEN and COLD every 24 word periods
+(``partner_init_interval``). The design goes to seen on the first of them
+after its lanes are up and up cold on the next one, and it answers the later
+ones with SEEN, UP and COLD. The partner holds every received word for 2 us
+(``partner_receive_latency``), so it stays seen for that long and sends the
+INITs that the design answers, before it goes up on the design's INIT with
+SEEN and COLD or on its first answer. The partner's FCTs of its entry then
+reach the design. The partner is reset cold for 20 ns with its first INIT held
+back 100 word periods (``reset_link_hold_init``) 1.9 us after the design sent
+its last answer, which is about 150 ns before that answer arrives. It takes
+the answer while down, goes to seen and sends INIT with SEEN and COLD, which
+must take the design from UP to seen before the partner is up, so that both
+ends start cold.
 
 The test checks each step from the INIT record and from the design's
-``init_state``: the design went to seen on an INIT with SEEN and COLD, sent
-INIT with SEEN before the partner's next INIT and went up on it, answered a
-later INIT with SEEN and UP before the partner's second reset, received an
-FCT and accepted a frame after its entry, and stayed up until the first INIT
-received after the reset, which must have SEEN and COLD. After the cold
-starts, 64 more words on every VC in frames of 8 must be delivered in order,
-``frames_rx`` must rise by 65 in all, PROTOCOL_ERRORS must not move, every
-first GRANT must be 16 and no ACK or NACK may fall outside the partner's
-window. The ACK of the frame before the reset is lost with the partner's
-retained state, so exactly 8 committed words stay unacknowledged.
+``init_state``: the design left UP at its reset and went to seen on the
+partner's first INIT after it, with SEEN and COLD, and up on the next one.
+Every INIT of the design until the partner's reset carries COLD, it answered
+with SEEN, UP and COLD, it received an FCT after its entry, and it stayed up
+until the first INIT received after the partner's reset, which must have SEEN
+and COLD. After the cold starts, 64 more words on every VC in frames of 8
+must be delivered in order, ``frames_rx`` must be 64 (the external reset
+cleared the counters), PROTOCOL_ERRORS must be 0, every first GRANT must be
+16 and no ACK or NACK may fall outside the partner's window.
 
-Both parts of the set-up are needed for that order. Without the receive
-latency the round trip is about 0.3 us, and the partner is seen only between
-two INITs of the design, which come at most 512 ns apart. In the first
-version of the test, with a plain cold reset of the partner and an INIT
-interval of 20 word periods, the design's two INITs reached the partner
-240 ns apart, the partner went up before its second INIT with SEEN, and the
-design had nothing to answer. Without the held first INIT the partner would
-send INIT with COLD and SEEN clear at once after its reset, which every
-version of the design keeps. A reset at the first frame's EDF, before the
-other answers had arrived, let the second of them take the partner up again,
-after which the design's ACK of that frame arrived and lay outside the
-partner's window.
+The receive latency is needed for that order. Without it the round trip is
+about 0.3 us, the partner goes up on the design's next INIT before it sends
+another INIT with SEEN, and the design has nothing to answer. Without the held
+first INIT the partner would send INIT with COLD and SEEN clear at once after
+its reset, which every version of the design keeps.
 
-In ``window_error_init`` the design is up for two ``word_clk`` cycles on the
-INIT and then down. The partner's own INIT with SEEN arrives 64 ns after that
-and takes the design from down to seen before its first INIT, which therefore
-carries SEEN and COLD. Both ends still start cold, and the test accepts SEEN
-in that INIT.
-
-.. list-table:: Window and warm-reset tests, partner seed 1
+.. list-table:: Window and warm-reset tests, partner seed 1, link partner
+   with the COLD confirmation
    :header-rows: 1
 
    * - Test
@@ -1055,14 +1058,13 @@ in that INIT.
      - ``data_link`` of fd648dc
    * - ``warm_then_reset``
      - 55 passed, 0 failed
-     - 40 passed, 15 failed: the design stays up warm, its first FCT of VC 3
-       after the partner's cold start carries GRANT 47, and its ACK(14) lies
-       outside the partner's window, so the partner restarts cold and loses
-       two frames (288 words)
+     - 39 passed, 16 failed: the design answers the INIT with SEEN and COLD
+       without COLD and stays up, so the partner, which reports COLD, never
+       goes up, and the 300 words are not delivered
    * - ``window_error_cold``
      - 52 passed, 0 failed
-     - 39 passed, 13 failed: PROTOCOL_ERRORS rises by one, the design stays up
-       and sends no INIT within 50 us
+     - 39 passed, 13 failed: PROTOCOL_ERRORS rises by one, the design stays
+       up and sends no INIT within 50 us
    * - ``window_error_nack``
      - 52 passed, 0 failed
      - 39 passed, 13 failed, as ``window_error_cold``
@@ -1071,32 +1073,167 @@ in that INIT.
      - 42 passed, 10 failed: the design goes up warm on the INIT and answers
        it, and the partner makes no cold start
    * - ``reset_after_cold_entry``
-     - 61 passed, 0 failed
-     - 56 passed, 5 failed: the design answers the INIT with SEEN and COLD
-       and stays up expecting SEQ 1, so the partner's first frame after its
-       cold start (SEQ 0, VC 7) is a repeat, the design's ACK(1) releases it
-       at the partner and its 8 words are lost (``frames_rx`` 78 against
-       79, VC 7 read 56 of 64 words). The ``data_link`` of 1f8fd61, which
-       keeps that COLD only after a warm entry, fails the same 5 checks
+     - 60 passed, 0 failed
+     - 28 passed, 32 failed: the design's answers carry no COLD, it answers
+       the INIT with SEEN and COLD and stays up, and the partner never goes
+       up again
 
-In ``warm_then_reset`` with the ``data_link`` of fd648dc, the partner's own
-restart on the ACK outside its window ends in a cold start of both ends. With
-the partner fault ``keep_window``, which only ignores such an ACK, the same
-run keeps ``frames_rx`` at 14, counts 36 ACK values outside the partner's
-window and never accepts the 300 words.
+The other earlier designs are in the table of section Port level, COLD
+confirmation.
 
-In the passing run with seed 1 the design's lanes came up 123.8 us after
-the clock stopped, the design went up at 290.310 us and the partner 1.66 us
-later. The design sent three answers, the partner reset at 293.352 us with
-the third on its way, and the design left UP at 294.006 us, 24 ns after the
-INIT with SEEN and COLD.
+Port level, COLD confirmation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -C tb/unit/port test`` passed 18 of 18 with partner seed 1 (13.5 s
-with ``JOBS=6``). ``reset_after_cold_entry`` also passed with seeds 2 to 13,
-and failed its 5 checks with seeds 1 to 13 when built with ``DATA_LINK`` set
-to rtl/dlink/data_link.v of 1f8fd61 or of fd648dc (from ``git show``). The
-four tests before it passed with seeds 2 to 13 on an earlier version of the
-partner and failed on the ``data_link`` of fd648dc, also with seeds 2 to 5,
-where the target passed the 13 other tests. With the present partner and the
-design of 2e24e79, all 18 tests passed with each of the seeds 1 to 13 (234
-runs, the arguments of ``run_tests.sh`` with ``+lp0_seed=N``).
+Three tests of ``make -C tb/unit/port test`` play the rules of the Link layer
+specification, section Link initialization, that confirm a cold start: an end
+that reports COLD goes up only on an INIT with COLD, the far end sets COLD in
+its INITs while it keeps a COLD and in its answers while it entered up cold
+and has received only INITs since, and an answer never takes an up end to
+seen. ``cold_restart_up`` (section Port level, cold restart of the far end)
+checks the COLD that the design sends while it keeps the partner's.
+
+``hard_reset_warm_inits`` starts with 2,000 words on VC 3 as above and a warm
+reset of the partner, after which both ends are up warm. The design then
+gets a port reset of 2 us through ``soft_reset`` and, 80 us after it, the
+external reset for 1 us. The partner holds every received word for 160 us,
+longer than the design's lanes take to train (119.1 us). It loses its lanes
+at the external reset and goes down, and then takes the INITs without SEEN
+and COLD that the design sent during the port reset, goes to seen and sends
+INIT with SEEN and COLD clear. Those reach the design once its lanes are up
+again, and 131 of them arrive in 41.9 us before the first INIT with COLD,
+which the partner sends once the design's own COLD has reached it. The design must go to seen on the first INIT with SEEN and COLD clear,
+stay seen on at least one more, and go up on an INIT with SEEN and COLD. Every
+INIT of the design after its reset must carry COLD, its answers until the
+partner is up too, the partner must go up with a cold start, SEQ 0 and
+expected number 0, every first GRANT must be 16, and 256 more words on every
+VC in each direction, in frames of 64, must arrive exactly once and in order.
+The latency is set back to 0 once the partner is up, behind the words that
+it still holds.
+
+``cold_answer`` resets the design by the external reset, as
+``reset_after_cold_entry`` does, with the partner holding every received word
+for 5 us and sending INIT every 100 word periods. When the design goes to
+seen on one of the partner's INITs, the bench arms a cold reset of the
+partner of 4.1 us that starts as its second INIT after that leaves
+(``partner_reset_on_init(h, 3, 2, 1, 4100.0, 100)``). The first of the two
+takes the design up cold and the design answers the second with SEEN, UP and
+COLD. The partner's reset covers the arrival of the design's INITs of the
+seen state, so the answer is the first word that the partner takes after it,
+while down, and the partner goes to seen without ever having been up. Its
+INIT with SEEN and COLD then reaches the design, which has received only
+INITs since its entry, answers with SEEN, UP and COLD and stays up, and the
+partner, which reports COLD, must go up on that answer 5.05 us after the
+design sent it. The checks are the design's INITs and answers as above, the
+partner's first INIT after its reset with SEEN and COLD, one link-up of the
+design, the partner's cold start and first GRANTs, and 256 more words on
+every VC in each direction.
+
+``cold_answer_settled`` starts with 2,000 words on VC 3, so the design has
+received FCTs and frames of the partner, and then has the partner send an
+answer with SEEN, UP and COLD (``partner_send_init(h, 7)``), with 300 words
+on VC 3 and 256 on every VC from the design behind it. The design must stay
+up and send no INIT within 20 us, the partner must stay up without a cold
+start, ``frames_rx`` must rise by 3, PROTOCOL_ERRORS must stay 0 and every
+word must arrive in order.
+
+Each test was run on the present design and on builds of the same bench
+with ``DATA_LINK`` set to an earlier rtl/dlink/data_link.v: fd648dc, before
+the cold-start repairs; 1f8fd61, with the rule for a warm entry and the
+window error; 2e24e79, with the rule for a far end up since the entry and
+without COLD in INITs of a kept COLD or in answers, whose seen state goes up
+on any INIT with SEEN; and a variant with the present rules in which an
+answer with COLD also takes an up end to seen (the partner's UP-clear
+condition removed).
+
+.. list-table:: COLD confirmation tests, partner seed 1, ``passed`` and
+   ``failed`` checks
+   :header-rows: 1
+
+   * - Test
+     - Present
+     - fd648dc
+     - 1f8fd61
+     - 2e24e79
+     - Answers take an up end to seen
+   * - ``cold_restart_up``
+     - 49, 0
+     - 30, 19
+     - 30, 19
+     - 30, 19
+     - 49, 0
+   * - ``reset_after_cold_entry``
+     - 60, 0
+     - 28, 32
+     - 28, 32
+     - 29, 31
+     - 41, 19
+   * - ``hard_reset_warm_inits``
+     - 53, 0
+     - 50, 3
+     - 50, 3
+     - 50, 3
+     - 34, 19
+   * - ``cold_answer``
+     - 54, 0
+     - 14, 40
+     - 14, 40
+     - 14, 40
+     - 54, 0
+   * - ``cold_answer_settled``
+     - 41, 0
+     - 41, 0
+     - 41, 0
+     - 22, 19
+     - 30, 11
+
+On the three earlier designs ``cold_restart_up`` fails because none of the
+design's six INITs before its entry carries COLD: the partner never goes up
+and sends 167 INITs and no answer. ``reset_after_cold_entry`` fails on
+fd648dc and 1f8fd61 at the rule itself, as the design answers the partner's
+INIT with SEEN and COLD and stays up, and on 2e24e79 because the design's
+INITs and answers after it lack COLD, so the partner never goes up again.
+With answers that take an up end to seen, the partner's answers with COLD
+that arrive after its FCTs take the design to seen and both ends start cold
+once more, losing words (15 read out of order, ``frames_rx`` 15 of 64).
+
+``hard_reset_warm_inits`` fails its three COLD checks on the earlier
+designs: the design goes up on the partner's second INIT with SEEN and COLD
+clear, and its 500 answers before the partner is up carry no COLD. The
+partner then still goes up cold, because the design sends INIT with COLD all
+through the training of its lanes, and those INITs reach the partner before
+any answer. The data checks therefore pass there, and the sequence numbers
+of the two ends agree. A far end that goes up warm on such an answer, as in
+the message model's trace, needs the design's INITs with COLD to be lost,
+which this bench does not do. With answers that take an up end to seen, the
+partner's answers to the design's INITs of the seen state arrive after the
+design's FCTs have reached it and restart the link, and the partner logs 52
+protocol errors.
+
+``cold_answer`` fails on the three earlier designs because their answers
+carry no COLD: the partner stays seen after the design's answer and never
+goes up, as the COLD confirmation intends. ``cold_answer_settled`` fails on
+2e24e79 and on the answer variant, where the answer takes the design to
+seen. fd648dc and 1f8fd61 ignore the COLD of every INIT with SEEN after a
+cold entry, so they pass it.
+
+The tests also ran with the clock offset and jitter of the partner varied,
+which moves the design's INIT timer against the partner's INITs:
+``+lp0_ppm`` from -170 to 190 in steps of 30 with ``+lp0_jitter=0.6`` and
+``+lp0_seed`` 1 to 13, for the ten data-link tests. ``reset_after_cold_entry``,
+``hard_reset_warm_inits``, ``cold_answer``, ``cold_answer_settled``,
+``cold_restart_up`` and the three window-error tests passed in all 13
+settings. ``warm_then_reset`` failed with 6 of them and ``cold_restart_warm``
+with 6, each only on checks of the order of events, never on a delivered
+word. In ``warm_then_reset`` the design's INIT timer then sends a second INIT
+in the seen state before the partner's second INIT with SEEN, the partner
+goes up on it and the planned reset is never made. In ``cold_restart_warm``
+no INIT with SEEN and COLD reaches the design after it is up. Both tests
+depend on the phase of the design's INIT timer and pass with the suite's
+arguments only.
+
+``make -C tb/unit/port test`` passed 21 of 21 with partner seed 1 (14 s
+with ``JOBS=8``). All 21 tests passed with each of the seeds 1 to 13 (273
+runs, the arguments of ``run_tests.sh`` with ``+lp0_seed=N``, 85 s with 8 at
+a time). The seed changes only the random bit errors and jitter values of the
+partner, so in every test without jitter or bit errors, the data-link tests
+included, the 13 runs gave identical logs.

@@ -322,6 +322,14 @@ it, goes down and sets its own COLD, so that its INITs carry COLD and both
 ends make a cold start. This is the last recovery when the numbers of the two
 ends differ although neither has reported COLD.
 
+These rules assume that a word reaches the far end before the far end has
+sent two periodic INITs after it was sent. The one-way delay from one data
+link to the other, lanes and cable included, must therefore be shorter than
+the INIT interval (64 word_clk cycles, 512 ns, in this design). The message
+model of the data-link protocol models shows an echoed COLD that arrives
+later than that turning into a second, needless cold start that drops a
+frame.
+
 An end reports COLD when its retained state has been cleared by an external
 reset, or when it has received an expected number outside its transmitter's
 window, since it was last up. When either end reports COLD, both ends discard

@@ -159,12 +159,21 @@ the VC sources are served round robin, one frame at a time.
 Link initialization follows the state table of :doc:`link` (down, seen, up)
 and the message model of :doc:`protocol_models`. While it is not up, the
 partner sends INIT every 16 word periods (``partner_init_interval``, 1 to 120)
-with SEEN set in the seen state and COLD set until its first link-up after a
-cold reset. It also does this while its own receive lanes are down, because
-the link layer specification counts an end whose lanes were lost as down. An
-up partner sends INIT only to answer an INIT that has SEEN set and UP clear,
-and its answer has SEEN and UP set. While not up, every received word other
-than INIT is discarded and counted in ``words_ignored``.
+with SEEN set in the seen state. COLD is set while the partner reports COLD,
+from a cold reset or a window error until its next link-up, or keeps a COLD
+received from the far end. It also sends INIT while its own receive lanes are
+down, because the link layer specification counts an end whose lanes were
+lost as down. An up partner sends INIT only to answer an INIT that has SEEN
+set and UP clear. Its answer has SEEN and UP set, and COLD while the partner
+entered up cold and has received only INITs since. While not up, every
+received word other than INIT is discarded and counted in ``words_ignored``.
+
+A partner in the seen state goes up on an INIT with SEEN set. While it
+reports COLD, that INIT must have COLD set too. An INIT with SEEN and COLD
+clear then only gives the far end's expected number, and is counted in
+``seen_inits_without_cold``. The far end sets COLD in such an INIT only once
+it knows of the cold start, so that a reset partner is never taken up warm by
+INITs that the far end sent before the partner's COLD reached it.
 
 Going up releases every frame before the far end's expected number, taken from
 the INIT that took the partner up, and resends the rest. The receiver queues
@@ -181,11 +190,13 @@ Each link-up records whether it was warm, with COLD at neither end. The
 partner also records that the far end has been up since the link-up, which a
 warm link-up sets and which any ACK, NACK or FCT, or any frame that passes its
 CRC-16, received while up sets later, because only an up end sends them. While
-that record is set, an INIT with SEEN and COLD takes the up partner to seen and
-its COLD is kept (``seen_cold_kept``), because the far end must have been reset
-since. Otherwise such an INIT comes from a far end that finishes the cold start
-which the partner has made already, so it is answered like any other INIT with
-SEEN and UP clear. A cold reset clears both records.
+that record is set, an INIT with SEEN and COLD and UP clear takes the up
+partner to seen and its COLD is kept (``seen_cold_kept``), because the far end
+must have been reset since. Otherwise such an INIT comes from a far end that
+finishes the cold start which the partner has made already, so it is answered
+like any other INIT with SEEN and UP clear. An answer (SEEN and UP set) never
+takes the up partner to seen, whatever its COLD, and is counted in
+``inits_ignored``. A cold reset clears both records.
 
 At a cold start the transmitter sets SENT and the GRANT that it holds for
 every VC to 0. The rebased GRANT of the far end (at most 16) is then ahead of
@@ -236,8 +247,10 @@ sends one INIT, with COLD set and SEEN clear, and then waits 120 word periods
 for the next one, inside the 128 of the link specification. It also sends no
 INIT on reaching the seen state. An up far end that sends INIT every 25.6
 word periods therefore takes the partner up with two INITs before its next
-one, and the partner's next INIT is the answer, with SEEN and UP set and
-COLD clear. The normal interval returns at the link-up.
+one, provided that they carry the COLD that the far end keeps. The partner's
+next INIT is the answer, with SEEN, UP and COLD set, because the partner
+entered up cold and has received only INITs since. The normal interval
+returns at the link-up.
 
 Configuration
 -------------
@@ -305,6 +318,11 @@ The planted faults are used by the bad runs of the self-test.
    * - ``warm_entry_only``
      - an up end keeps the COLD of an INIT with SEEN and COLD only after a
        warm link-up, not once the far end has been up since a cold one
+   * - ``cold_unconfirmed``
+     - the rules before the COLD confirmation: INITs carry COLD only while
+       the partner reports it, an answer never carries COLD, the seen state
+       goes up on any INIT with SEEN, and an up end takes the COLD of an
+       answer as of an INIT with UP clear
 
 A value outside its range stops the simulation with ``$fatal``. The testbench
 reaches the core through the DPI functions of ``link_partner_dpi``, with the
@@ -344,9 +362,11 @@ instance's ``handle``, and the shim through the tasks of the instance.
    * - ``partner_extra_align(h, probability)``
      - extra ALIGN words between any two words
    * - ``partner_receive_latency(h, latency)``
-     - hold every received word for the given time in ns (0 to 10,000, 0 by
+     - hold every received word for the given time in ns (0 to 200,000, 0 by
        default) before the data link takes it, like a long cable. Words
-       already on their way are still taken after the lanes are lost
+       already on their way are still taken after the lanes are lost, and a
+       lower value takes effect behind the words already held, so the order
+       is kept
    * - ``partner_init_interval(h, words)``
      - word periods between INIT words while not up, 1 to 120, 16 by default
    * - ``partner_fault(h, name)``
@@ -469,6 +489,12 @@ Counters
    * - ``seen_cold_kept``
      - INIT with SEEN and COLD that took the partner from up to seen, after a
        warm link-up or once the far end had been up since
+   * - ``inits_sent_cold``, ``init_answers_cold``
+     - INIT words sent while not up with COLD set, and answers with COLD set.
+       Words of ``partner_send_init`` are not counted
+   * - ``seen_inits_without_cold``
+     - INIT with SEEN and COLD clear received in the seen state while the
+       partner reports COLD, which left it seen
    * - ``window_restarts``
      - times an expected number outside the window took the partner down
        with COLD
@@ -558,6 +584,17 @@ last answer have arrived (``inits_ignored``). Words that the far end sent
 while up, such as the ACK of that frame, are still on their way then and
 reach the partner before it can be up again.
 
+The same tools let an answer of the far end reach the partner in the seen
+state with no INIT of the far end's seen state before it. The partner is
+reset cold as it sends the INIT that the far end will answer, and the reset
+lasts past the arrival of the far end's INITs of the seen state, which the
+receive latency holds back. The answer then takes the partner from down to
+seen, and the answer to the partner's next INIT decides whether it goes up.
+A receive latency longer than the far end's lane training lets INITs that
+the far end sent before its external reset take the partner to seen, so that
+the partner's INITs with SEEN and COLD clear reach the far end after that
+reset and before any INIT with COLD from it reaches the partner.
+
 A frame is released only after the far end has committed it, so every
 acknowledged word of a VC has reached the far end's VC buffer.
 ``words_acknowledged`` is a prefix of the stream from its first index while no
@@ -607,7 +644,14 @@ a failure.
        cold and B has sent FCTs and a frame since (B with a receive latency
        of 1 us and A with an INIT interval of 24 word periods, so that B
        goes up first). After each every first GRANT must be 16 and every
-       later word must arrive in order
+       later word must arrive in order. After a cold reset of B, with INIT
+       every 120 word periods at both ends, every INIT that A sends while
+       not up must carry B's COLD, B must stay seen on an INIT with SEEN
+       and COLD clear sent by A (``partner_send_init``), A must answer B's
+       next INIT with SEEN, UP and COLD, and B must go up on that answer.
+       With both ends up and B up since A's entry, A must answer an INIT
+       with SEEN and UP clear without COLD, and an answer with SEEN, UP and
+       COLD from B must leave A up and unanswered
    * - ``replay``
      - pass
      - the scenarios of ``tests/cases/link`` that the partner can express
@@ -638,15 +682,22 @@ a failure.
        the window runs fail)
    * - ``core_ignore_seen_cold``
      - fail
-     - A stays up on B's INIT with SEEN and COLD while B starts cold. After
-       the warm entry A's frames are then repeats at B, B's ACK(0) lies
-       outside A's window, and two frames are lost in A's restart. After the
-       cold entry B's next frame is a repeat at A, A's ACK releases it and
-       its word is lost
+     - A stays up on B's INIT with SEEN and COLD and answers it without
+       COLD, because it entered warm or B has been up since. B reports COLD,
+       so it never goes up, and both the case after the warm entry and the
+       case after the cold entry fail (4 checks each)
    * - ``core_warm_entry_only``
      - fail
-     - the case after the cold entry fails as above (2 checks), the case
+     - the case after the cold entry fails as above (4 checks), the case
        after the warm entry passes
+   * - ``core_cold_unconfirmed``
+     - fail
+     - A follows the rules before the COLD confirmation (37 checks fail).
+       B, which reports COLD, waits for good on A's INITs and answers
+       without COLD in the cold-entry case, the warm-then-reset case and the
+       reset after a cold entry, and A leaves up on B's answer with COLD, so
+       that both ends start cold again and the words after it are not all
+       delivered
    * - ``bad_crc``
      - fail
      - port 1 sends a wrong CRC-16, no frame is accepted
@@ -761,16 +812,16 @@ have. The replayer skips them by name and fails if the list changes.
 Results
 ~~~~~~~
 
-With the record of a far end up since the link-up, the receive latency and
-the held first INIT, ``make -C tb/partner selftest`` gave the expected result
-in all 23 runs (``core`` 138 passed, ``core_ignore_seen_cold`` 5 failed,
-``core_warm_entry_only`` 2 failed, 40 s with the core test and the harness
-rebuilt). The cold restart itself is not run by the self-test. It is run at
-port level by ``cold_restart_up``, and the window errors and the resets
-during and after an initialization by the tests of Link lanes, section Port
-level, window errors and a reset during warm initialization. With this core
-the top-level short suite passed 30 of 30 (Top-level testbench, section
-Data-link rules at the top level).
+With the COLD confirmation rules, ``make -C tb/partner selftest`` gave the
+expected result in all 24 runs (``core`` 173 passed, ``core_ignore_seen_cold``
+8 failed, ``core_warm_entry_only`` 4 failed, ``core_cold_unconfirmed`` 37
+failed, 41 s with the core test and the harness rebuilt). The cold restart
+itself is not run by the self-test. It is run at port level by
+``cold_restart_up``, and the window errors, the resets during and after an
+initialization and the COLD confirmation by the tests of Link lanes, sections
+Port level, window errors and a reset during warm initialization, and Port
+level, COLD confirmation. With this core the top-level short suite passed 30
+of 30 (Top-level testbench, section Data-link rules at the top level).
 
 In the run of ``make -C tb/partner selftest`` with the version before, which
 rebuilt every part because the core had changed, all 20 runs gave the

@@ -4,37 +4,49 @@ Data-link protocol models
 Two Murphi models check the data-link protocol of the link layer specification
 and the transmit pipeline of the data link transmitter document. They are in
 ``murphi/`` and are checked with rumur. ``make -C murphi model`` generates,
-compiles and runs two cut-down runs of each model under ``build/murphi/``,
-and fails if any run reports an error, runs past five minutes or leaves
-output without a result and a state count. ``make -C murphi model-full``
-runs both models whole, which takes longer. ``make -C murphi fault-check`` builds one variant per fault and passes
-only if every variant fails with its own error.
+compiles and runs cut-down runs of each model under ``build/murphi/``, and
+fails if any run reports an error, runs past five minutes or leaves output
+without a result and a state count. ``make -C murphi model-full`` runs both
+models whole and the message model's restart scope with two VCs, which takes
+longer. ``make -C murphi fault-check`` builds one variant per fault and
+passes only if every variant fails with its own error.
 
 Message model
 -------------
 
-``link_messages.m`` has two ends. End A sends data frames on two VCs to end B,
-and B returns ACK, NACK and FCT. Both ends run link initialization with SEEN
-and UP. Each direction is an in-order queue. Any word at its head can be lost,
-and a frame can fail its CRC, which also stands for a code violation and for a
-frame cut short. A control word that fails its CRC is discarded, which is the
-same as a loss. Either end can be reset (port reset), and either forwarded
-clock can be lost, which empties that direction and takes the receiving end
-down. B's consumer of VC 0 can stop for good.
+``link_messages.m`` has two ends, each with the initialization rules of the
+link layer specification, section Link initialization, and the flags of the
+data link (``my_cold``, ``far_cold``, ``far_settled``). End A sends data
+frames on two VCs to end B, and B returns ACK, NACK and FCT. A's receiver
+sends FCTs but no data, and B's transmitter sends no frames, but a single rule
+stands for a frame of B's and A's answer, so that A's expected number is
+checked against B's window. Each direction is an in-order queue. Any word at
+its head can be lost, and a frame can fail its CRC, which also stands for a
+code violation and for a frame cut short. A control word that fails its CRC is
+discarded, which is the same as a loss. Either end can be reset (port reset),
+and either forwarded clock can be lost, which empties that direction and takes
+the receiving end down. B's consumer of VC 0 can stop for good.
 
-A can also lose its retained state once, by an external reset, while both
-ends are up and no INIT of A's is on the wire. A then clears its sequence
-number, retry buffer, SENT and the GRANT it holds, and sets COLD in every INIT
-until it is next up. The words already on the wire to B still arrive. B keeps
-a COLD that it receives in the down or seen state, or in the INIT without
-SEEN that takes it from up to seen, until its next entry to up, and keeps it
-through a port reset. That entry is then a cold start: B sets its expected
-number to 0 and takes the frames received since its last cold start off its
-offered credit. A's cold start at its own entry to up ignores the expected
-number of the INIT that took it up. A warm entry to up whose expected number
-lies outside A's window can follow only a cold restart, when B has not made
-its own cold start yet. A then stays down and sets COLD again, so that both
-ends start cold.
+Both ends start cold, as after power-up, or warm, as a link that has been up
+in one epoch. A also loses its retained state once, by an external reset, in
+any state. A then clears its sequence number, retry buffer, SENT and the GRANT
+it holds, and reports COLD until it is next up. The words already on the wire
+to B still arrive. An end keeps a received COLD as the specification says,
+and its INITs outside up carry COLD while its own or a kept far COLD is set. A cold start at either end clears that end's numbers. A
+frame that a cold start drops must have been sent while a cold start was due,
+that is after an external reset or a window error and before both ends have
+made their cold starts. A cold start that drops any other frame is an error.
+
+A word on the wire is delivered, lost or flushed by a reset before its
+receiver has sent two periodic INITs after it (``DELAY_INITS`` 2). The model
+counts every INIT of an end that is not up, and no answer. The bound holds
+when the one-way delay from one data link to the other, lanes and cable
+included, is less than one INIT interval (64 word_clk cycles). At most one
+period of the receiver's free-running INIT timer then ends while the word is
+on the wire, and one more INIT can be waiting from before, because
+``init_due`` stays set while the end is up. An
+end that is not up sends INIT only when this bound allows it, so the bound
+never stops an end from going up.
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +75,12 @@ ends start cold.
    * - words in flight per direction
      - unbounded by the protocol
      - 1 in ``make model``, 2 in ``make model-deep``
+   * - periodic INITs of the receiver while a word is on the wire
+     - at most 2, from the delay bound
+     - at most 2
    * - external resets
      - any number, at either end
-     - one, at A, with both ends up
+     - one, at A, in any state, and the power-up start
 
 The time-outs (acknowledgment, NACK hold) and the FCT refresh are rules that
 can fire at any time, so every delay is covered. An up end's answer to INIT is
@@ -152,9 +167,13 @@ Properties
        the GRANT that A holds is not ahead of B's offer
      - invariants
    * - messages
-     - an expected number outside the window at link-up only after a cold
-       restart
+     - an expected number outside the window only after an external reset
+       or a window error
      - assertion
+   * - messages
+     - a cold start drops a frame only if the frame was sent while a cold
+       start was due
+     - assertion at the cold start
    * - messages
      - the link comes up, and each VC keeps delivering, VC 1 also when VC 0
        has stopped
@@ -179,14 +198,13 @@ What the models leave out
 -------------------------
 
 Frame contents and CRCs are not modelled, only their identity. The message
-model has one data direction. A's receiver and B's transmitter carry no
-frames, and A sends no FCTs. Only one external reset is modelled, of A, while
-both ends are up and no INIT of A's is on the wire. B never sends COLD, so
-A's handling of a COLD from B is not checked. A restart while B is not up,
-or with an INIT of A's still on the wire, is left out because the model then
-fails (see Findings and decisions). The 1-word channel of ``make model`` never holds two
-words in one direction at once. The 2-word configuration
-(``make model-deep``) was not run to completion. The pipeline model checks the
+model has one data direction. B's frames and A's answers are one rule, taken
+only while both channels are empty. Only one external reset is modelled, of
+A. The delay bound is counted in the receiver's periodic INITs, so a word can
+stay on the wire for as long as its receiver is up, and the receiver's answers are not
+counted. The 1-word channel of ``make model`` never holds two words in one
+direction at once, and the 2-word configuration (``make model-deep``) was not
+run to completion. The pipeline model checks the
 transmitter alone and takes the credit check as given (it is checked in the
 message model), and it has no port reset other than the lost link. Its
 builder starts a frame in the cycle of the offer, so the three-cycle source
@@ -194,37 +212,49 @@ handshake of the RTL and its registered credit and free-entry tests are not
 modelled. The loss and return of the link are one event, in which the
 release up to the far end's expected number takes effect at once.
 
-The whole message model runs past the five-minute budget (20,679,712 states
-in 355 s with 2 threads on a shared machine). ``make model`` therefore runs
-it twice: without the cold restart (``COLD_RESTART`` 0, the model of the
-earlier records), and with it but without the consumer of VC 0 that stops
-for good (``CONSUMER_STOP`` 0). The liveness of VC 1 while VC 0 has stopped
-is then shown only without the restart. The whole pipeline model, with both
-VCs and its liveness pass, also runs past the budget. ``make model`` runs it
-twice as well: with both VCs and
-the liveness properties set true (``CHECK_LIVENESS`` 0), which keeps every
-assertion, invariant and the deadlock check, and with one VC and everything.
-With one VC the check that a frame is sent with its own VC cannot fail, so
-that property is covered by the first run only, and liveness with two VCs is
-shown only by ``make model-full``.
+The whole message model runs past the five-minute budget (82,071,156 states
+in 1,572 s with 2 threads on a shared machine), and so does its restart
+scope with two VCs and the consumer stop off (34,589,066 states in 578 s).
+``make model`` therefore runs four cut-down scopes of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Constants
+     - Left out
+   * - ``link_messages-warm``
+     - ``COLD_RESTART`` 0
+     - external reset, cold power-up start
+   * - ``link_messages-one-vc``
+     - ``VC_COUNT`` 1, ``CONSUMER_STOP`` 0
+     - second VC, consumer stop
+   * - ``link_messages-restart-one-vc``
+     - as above, ``ANY_RESETS`` 0
+     - more than one port reset, port resets of B, clock losses
+   * - ``link_messages-drops``
+     - as ``link_messages-one-vc``, ``LIMIT_B_DROPS`` 1, ``MAX_B_DROPS`` 2
+     - more than two port resets of B and clock losses towards B
+
+The liveness of VC 1 while VC 0 has stopped is shown in ``make model`` only
+without the external reset. The whole pipeline model, with both VCs and its
+liveness pass, also runs past the budget. ``make model`` runs it twice: with
+both VCs and the liveness properties set true (``CHECK_LIVENESS`` 0), which
+keeps every assertion, invariant and the deadlock check, and with one VC and
+everything. With one VC the check that a frame is sent with its own VC cannot
+fail, so that property is covered by the first run only, and liveness with
+two VCs is shown only by ``make model-full``.
 
 Results
 -------
 
-The rows without the cold restart come from ``make -C murphi model``,
-``make -C murphi fault-check`` and ``make -C murphi model-full`` with rumur
-v2025.02.02-1 and 2 threads, run on 2026-12-21 and recorded in the second
-model run record of that date. The rows of the cold restart, and the new
-figures of the cut-down runs, come from ``make -C murphi model fault-check``
-run once with the present model. The whole message model was run once by
-hand with the same settings, not through ``model-full``, and the whole
-pipeline model was not run again. The machine was shared with other jobs, so the times are longer
-than the models alone would take.
-
-The passing runs of the first record gave the same state counts when
-repeated, and their times varied by about 10%. A failing variant stops at
-whichever error the two threads meet first, so its state count changes from
-run to run.
+The message model rows come from the third model run record of 2026-12-23,
+with rumur v2025.02.02-1 and 2 threads on a shared machine. The rows of
+``make model`` and ``make fault-check`` come from one run of each. The whole
+model and the restart scope with two VCs were run by hand with the same
+settings, not through ``model-full``, and the whole pipeline model was not
+run again. A failing variant stops at whichever error the two threads meet
+first, so its state count changes from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -233,68 +263,102 @@ run to run.
      - States
      - Time
      - Result
-   * - link_messages without the cold restart (``link_messages-warm``)
-     - 2,053,824
-     - 25 s
+   * - link_messages, without the external reset (``link_messages-warm``)
+     - 3,364,288
+     - 48 s
      - no error
-   * - link_messages with the cold restart, consumer stop off
-       (``link_messages-cold``)
-     - 10,339,856
-     - 174 s
+   * - link_messages, one VC, consumer stop off (``link_messages-one-vc``)
+     - 692,854
+     - 9 s
+     - no error
+   * - link_messages, one VC, one port reset (``link_messages-restart-one-vc``)
+     - 483,712
+     - 6 s
+     - no error
+   * - link_messages, one VC, two drops of B (``link_messages-drops``)
+     - 1,698,078
+     - 23 s
+     - no error
+   * - link_messages, two VCs, one port reset, consumer stop off (``link_messages-restart``)
+     - 34,589,066
+     - 578 s
      - no error
    * - link_messages whole
-     - 20,679,712
-     - 355 s
+     - 82,071,156
+     - 1,572 s
      - no error
    * - retry_pipeline, both VCs, liveness off
      - 3,354,226
-     - 162 s
+     - 94 s
      - no error
    * - retry_pipeline, one VC
      - 549,578
-     - 67 s
+     - 37 s
      - no error
-   * - retry_pipeline, whole model (``model-full``)
+   * - link_messages, FCT refresh off
+     - 6,627,376
+     - 114 s
+     - liveness of VC 1 violated
+   * - link_messages, expected number cleared by port reset
+     - 152,312
+     - 1 s
+     - expected number outside the window while both ends agree
+   * - link_messages, no answer to INIT
+     - 2,946,536
+     - 44 s
+     - liveness "link comes up" violated
+   * - link_messages, COLD kept only while not up
+     - 701,726
+     - 8 s
+     - liveness "link comes up" violated
+   * - link_messages, COLD with SEEN kept by an up end
+     - 34,549
+     - 0 s
+     - frame lost by a cold start
+   * - link_messages, COLD cleared by a port reset
+     - 50,841
+     - 1 s
+     - frame lost by a cold start
+   * - link_messages, an answer with COLD takes an up end to seen
+     - 15,434
+     - 0 s
+     - frame lost by a cold start
+   * - link_messages, no COLD in an answer
+     - 535,724
+     - 6 s
+     - liveness "link comes up" violated
+   * - link_messages, own-COLD end up without COLD
+     - 61,558
+     - 0 s
+     - frame lost by a cold start
+   * - link_messages, no delay bound
+     - 148,337
+     - 1 s
+     - frame lost by a cold start
+   * - retry_pipeline, builder stall off
+     - 175,944
+     - 3 s
+     - data word read from an entry being refilled
+   * - retry_pipeline, reads in flight kept on link loss
+     - 404,332
+     - 8 s
+     - data word out of order
+   * - retry_pipeline, no wait after a release before the next pick
+     - 621,278
+     - 14 s
+     - frame sent outside the window
+   * - retry_pipeline, whole model (``model-full``, second model run record of 2026-12-21)
      - 3,354,226
      - 1,196 s
      - no error
-   * - link_messages, FCT refresh off
-     - 22,151
-     - 1 s
-     - deadlock
-   * - link_messages, expected number cleared by port reset
-     - 15,084
-     - 0 s
-     - VC buffer overflow (frame accepted twice)
-   * - link_messages, no answer to INIT
-     - 1,777,024
-     - 35 s
-     - liveness "link comes up" violated
-   * - link_messages, COLD taken only while not up (the rule of the data
-       link before its repair)
-     - 43,963
-     - 1 s
-     - expected number of B outside A's window
-   * - link_messages, COLD with SEEN kept by an up end
-     - 1,469,569
-     - 7 s
-     - expected number of B outside A's window
-   * - link_messages, COLD cleared by a port reset of B
-     - 9,261
-     - 0 s
-     - expected number of B outside A's window
-   * - retry_pipeline, builder stall off
-     - 93,313
-     - 4 s
-     - data word read from an entry being refilled
-   * - retry_pipeline, reads in flight kept on link loss
-     - 281,339
-     - 9 s
-     - data word out of order
-   * - retry_pipeline, no wait after a release before the next pick
-     - 618,226
-     - 23 s
-     - frame sent outside the window
+
+Two rules of the data link have no fault variant that fails. With rule 1
+taken after a warm entry only (``SETTLED_BY_WORDS`` 0) and without the window
+error recovery (``WINDOW_RECOVERY`` 0), the one-VC scope passes (1,254,986
+and 692,854 states), so neither is in ``make fault-check``. The first is
+covered by the port test ``reset_after_cold_entry``, and the recovery by the
+port tests ``window_error_cold``, ``window_error_nack`` and
+``window_error_init``.
 
 Findings and decisions
 ----------------------
@@ -307,12 +371,13 @@ INIT without SEEN from before the far end's reset took the other end down
 again. The specification now has the UP flag, an up end answers INIT that has
 SEEN but not UP, and a down end goes only to the seen state.
 
-Without the periodic FCT the link deadlocks when the last FCT after a change
-of GRANT is lost. With it, credit lost with a dropped clock comes back, and
-FCTs need no acknowledgment.
+Without the periodic FCT the link stops delivering when the last FCT after a
+change of GRANT is lost. With it, credit lost with a dropped clock comes
+back, and FCTs need no acknowledgment.
 
 A port reset that clears the expected number makes the receiver accept a
-resent frame twice, which shows up as a VC buffer overflow.
+resent frame twice. The model stops on it earlier, when B's expected number
+falls outside A's window while both ends agree.
 
 The NACK hold rules pass as written. A repeat does not replace a waiting NACK.
 
@@ -331,35 +396,40 @@ ACK(2) releases in its last cycle is followed at once by a start of frame 1
 from the stale ``send``, outside the window. The staged model found no other
 error, and no deadlock.
 
-An expected number outside the window never arrives without an external
-reset. After a cold restart of A it arrives when A is taken down again by a
-port reset after its own cold start and before B has made its own, because
-B's INITs still carry the expected number from before the restart. Staying
-down with COLD set, which the partner does, passes the model.
+Each initialization rule of the data link is needed:
 
-A cold restart of A while both ends are up needs three rules to pass.
+.. list-table::
+   :header-rows: 1
 
-* B must keep a COLD that arrives while it is up. The INIT without SEEN that
-  takes B to seen is the only COLD that B sees when A goes up before its next
-  INIT (one INIT from A, two from B that take A up, and A's answer, without
-  COLD, to B's third). With COLD taken only while not up, B goes up warm with
-  its old expected number and credit.
-* B must not keep the COLD of an INIT with SEEN that arrives while it is up.
-  That INIT is A finishing the cold start that B has made already, because A
-  sends INIT every interval until it is up. Kept, it makes B's next entry to
-  up a cold start of B alone, for example after a port reset of A, and B then
-  expects SEQ 0 while A goes on from its window.
-* B must keep its COLD through its own port reset. Otherwise a port reset of
-  B after A's cold start and before B's entry to up lets B go up warm on A's
-  answer.
+   * - Rule taken out (variant)
+     - Failure
+   * - COLD kept only while not up (``link_messages-cold-while-down``)
+     - the link never comes up in one epoch
+   * - COLD of an INIT with SEEN kept by an up end
+       (``link_messages-seen-cold-kept``)
+     - a cold start of one end drops a frame that no reset called for
+   * - COLD cleared by a port reset (``link_messages-far-cold-reset``)
+     - the same
+   * - an answer (UP set) with COLD also takes an up end to seen
+       (``link_messages-answer-resets``)
+     - the same, an up end and its answer make an extra pair of cold starts
+   * - no COLD in an answer (``link_messages-no-answer-cold``)
+     - the link never comes up in one epoch
+   * - an end with its own COLD goes up on an INIT without COLD
+       (``link_messages-up-without-cold``)
+     - a reset end goes up on INITs sent before its COLD arrived, and a
+       frame is lost or released uncommitted
+   * - no delay bound (``link_messages-unbounded-delay``)
+     - a far COLD repeated in an INIT arrives after both ends have made
+       their cold starts and starts an extra pair, which drops a frame
 
-A restart while B is not up is not safe. In the trace found, A's port reset
-leaves an INIT without SEEN on the wire, A is then reset cold, and that INIT
-takes B to seen without COLD. B's next two INITs take A up, so A goes up
-before any INIT of its own reached B, and B goes up warm on A's answer. A
-restart while B is seen for any other reason gives the same trace. The link
-layer specification does not prevent it, and the model leaves these cases
-out.
+The last row is the reason for the delay bound. An end repeats a kept far
+COLD in its INITs, and with an unbounded delay such an INIT can reach the
+far end after a later warm entry there. The far end, entered warm, takes it
+as a new reset, and both ends make a cold start that no reset called for.
+INITs that carry only the end's own COLD pass every scope without a bound
+(the third model run record of 2026-12-23), but the data link repeats the
+far COLD.
 
 Scenario files
 --------------

@@ -563,9 +563,9 @@ as fast as credit allows unless the table says otherwise.
        Partner 0 then restarts cold for 1 us with ``cold_restart``: one INIT
        with COLD and without SEEN takes the design from up to seen, and the
        partner goes to seen and then up on the design's two INITs with SEEN
-       and answers the next one with SEEN and UP, without COLD. After the
-       design is up, 1,000 more words of stream 3, and the file played on
-       port 0 VC 7
+       and the COLD that the design keeps, and answers the next one with
+       SEEN, UP and COLD. After the design is up, 1,000 more words of
+       stream 3, and the file played on port 0 VC 7
      - the partner sends one INIT before it is up. The design takes the far
        end's COLD from an INIT received while up: the first FCT of every VC
        after the restart carries GRANT 16, the 1,000 new words are
@@ -1413,16 +1413,19 @@ alone.
 Data-link rules at the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``warm_then_reset`` and ``window_error_cold`` were run with the short suite's
-arguments on the design of 2e24e79 and on a build of the same bench whose
-``data_link`` is rtl/dlink/data_link.v of fd648dc (from ``git show``), with
-every other design file from rtl/files.f and tb/prims as they are:
+``cold_restart_up``, ``warm_then_reset`` and ``window_error_cold`` were run
+with the short suite's arguments on the present design and link partner, and
+on builds of the same bench whose ``data_link`` is rtl/dlink/data_link.v of
+fd648dc or of 2e24e79 (from ``git show``), with every other design file from
+rtl/files.f and tb/prims as they are:
 
 .. code-block:: sh
 
    make -C tb/top binary DUT_NAME=dl_fd648dc DUT_FILES="<rtl/files.f and tb/prims/*.v, data_link.v replaced>"
 
-Each fails on fd648dc and passes on 2e24e79.
+The link partner goes up after its own cold reset only on an INIT with COLD
+(Link partner, section Data link), so the designs before the COLD
+confirmation no longer bring it up after a cold restart.
 
 .. list-table::
    :header-rows: 1
@@ -1430,32 +1433,38 @@ Each fails on fd648dc and passes on 2e24e79.
    * - Test
      - fd648dc
      - 2e24e79
+     - Present design
+   * - ``cold_restart_up``
+     - fails, 15 of 46 checks. The design's INITs after the partner's
+       restart carry no COLD, so the partner sends 417 INITs and does not
+       come up within 1 ms
+     - fails as on fd648dc, 15 of 46 checks
+     - passes, 46 checks, 85 s. First GRANT 16 on every VC, FRAMES_RX from
+       32 to 48 with 16 frames acknowledged, the file of 3,000 words played
+       back exact
    * - ``warm_then_reset``
-     - fails, 10 of 51 checks. Port 0 answers the INIT with SEEN and COLD
-       and stays up warm, expecting SEQ 20. The first FCT of VCs 0 and 3
-       after the partner's cold start carries GRANT 31, the partner's first
-       frames after it are taken as repeats and ACK(20) lies outside the
-       partner's window, so the partner restarts cold and loses frames
-       (1,744 and 1,936 of 2,000 words of streams 0 and 3 acknowledged)
-     - passes, 51 checks, 83 s. Port 0 answered the partner's second INIT
-       with SEEN at 4,748.982 us, received the INIT with SEEN and COLD at
-       4,749.182 us and left UP on it, both ends started cold, FRAMES_RX
-       went from 20 to 40 with 20 frames acknowledged, 5,045 us simulated
+     - fails, 15 of 51 checks. Port 0 answers the INIT with SEEN and COLD
+       without COLD and stays up, so the partner, which reports COLD, does
+       not come up again
+     - fails, 14 of 51 checks. Port 0 leaves UP on the INIT with SEEN and
+       COLD, but its INITs after it carry no COLD, so the partner does not
+       come up again
+     - passes, 51 checks, 79 s. Both ends started cold, FRAMES_RX went from
+       20 to 40 with 20 frames acknowledged, 5,045 us simulated
    * - ``window_error_cold``
      - fails, 12 of 50 checks. PROTOCOL_ERRORS rises to 1, but port 0 stays
        up and sends no INIT within 50 us, and the partner makes no cold
        start
-     - passes, 50 checks, 87 s. Port 0 sent INIT with COLD at 4,748.222 us,
-       PROTOCOL_ERRORS 1, FRAMES_RX from 20 to 40 with 20 frames
-       acknowledged, 5,058 us simulated
+     - passes, 50 checks, as on the present design
+     - passes, 50 checks, 80 s. PROTOCOL_ERRORS 1, FRAMES_RX from 20 to 40
+       with 20 frames acknowledged, 5,058 us simulated
 
-``make -C tb/top short JOBS=6`` then ran the 30 tests of the short list on
-the design of 2e24e79 with this bench and link partner, the build already made:
-30 passed, 0 failed, in 682 s for the runner and 11 min 22 s for the target,
-with a load average of 4 to 6 from other work on the 15-core machine. The
-wall times of the tests add up to 4,002 s, from 78 s (``warm_then_reset``,
-``window_error_cold``) to 264 s (``playback_port_reset``,
-``port_reset_commit``). The fault checks were not run with this build.
+``make -C tb/top short JOBS=8`` then ran the 30 tests of the short list on
+the present design with this bench and link partner, the testbench rebuilt
+because the partner had changed: 30 passed, 0 failed, in 537 s for the runner
+and 8 min 59 s for the target. The wall times of the tests range from 79 s
+(``warm_then_reset``) to 268 s (``port_reset_commit``). The fault checks
+were not run with this build.
 
 Design-review rows
 ~~~~~~~~~~~~~~~~~~
@@ -1509,12 +1518,19 @@ Not covered
   another block's base, and a few addresses in 0x4100 to 0x4FFF, not every
   address of the map.
 * ``warm_then_reset`` and ``window_error_cold`` run on port 0 only and were
-  not run on the ``data_link`` of 1f8fd61, which already has both rules. The
-  reset after a cold entry with the far end up since (the port test
-  ``reset_after_cold_entry``) is not played at the top level, because it
-  needs a receive latency of the partner and a retrain of the design's
-  lanes to order its steps. NACK and INIT carriers of a window error are
-  run at port level only.
+  not run on the ``data_link`` of 1f8fd61, which already has both rules.
+  ``warm_then_reset`` depends on the phase of the design's INIT timer: at
+  port level, with the partner's clock offset and jitter varied, the
+  partner went up on a second INIT of the design's seen state in 6 of 13
+  settings and the planned reset was not made (Link lanes, section Port
+  level, COLD confirmation). The reset after a cold entry with the far end
+  up since and the COLD confirmation tests (``reset_after_cold_entry``,
+  ``hard_reset_warm_inits``, ``cold_answer``, ``cold_answer_settled``) are
+  played at port level only. Each needs an external reset of one port's
+  design alone with a partner receive latency of up to 160 us, and the top
+  level's external reset restarts the whole device, firmware and flash
+  included. NACK and INIT carriers of a window error are run at port level
+  only.
 * ``cold_restart_up`` restarts partner 0 only, with port 0 recording one
   stream and no playback under way during the restart.
 

@@ -95,8 +95,9 @@ Release checks
 
 The release checks run on the whole top level outside CI, because each
 takes from minutes to hours. The runs below were made on 2026-12-23 on the
-RTL of commit 1a4264c, whose netlist is that of place and route run 11, and
-line coverage on the tree of commit 3332383, which has the same RTL.
+RTL of commit 1d4cb19, whose netlist is that of place and route run 13.
+Line coverage was last run on the tree of commit 3332383, whose data link
+lacks the COLD rules of 1d4cb19, and was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -107,28 +108,29 @@ line coverage on the tree of commit 3332383, which has the same RTL.
      - Run
    * - Place and route, seeds 1 to 4
      - ``make pnr-seeds``
-     - every seed misses ``sys_clk`` (82.0 to 89.1 MHz) and ``fio_clk``
-       (119.0 to 163.1 MHz), seeds 2 and 3 a ``word_clk``; 0 hold violations
+     - every seed misses ``sys_clk`` (87.2 to 92.7 MHz) and ``fio_clk``
+       (128.6 to 198.3 MHz), seeds 1 and 4 a ``word_clk``; 0 hold violations
        reported; the target fails
-     - run 11
+     - run 13
    * - Crossing check of the synthesized top level
      - ``make synth``, then ``make -C tests/crossings design``
      - 239 passed, 0 failed
-     - run 11
+     - run 13
    * - Crossing check with routed delays
      - ``make -C tests/crossings design-routed ROUTED=build/top/seedN/report.json``
-     - 287 passed, 2 failed on seeds 1 to 3 (phase toggle 3.12 to 3.38 ns
-       against 1.9 ns); 283 passed, 6 failed on seed 4
-     - run 11
+     - 287 passed, 2 failed on seeds 2 to 4 (phase toggle 2.46 to 3.77 ns
+       against 1.9 ns); 285 passed, 4 failed on seed 1 (also one DQ
+       crossing, 4.06 ns against 4.0 ns)
+     - run 13
    * - Four-state run
      - ``make xcheck``
      - 29 passed, 0 failed; the planted fault fails
-     - 1a4264c
+     - 1d4cb19
    * - Smoke test on the synthesized netlist
      - ``make netlist-smoke``
      - passes, 524 scoreboard checks, 32 pages compared; the planted block
-       RAM fault fails (build 736 s, run 653 s)
-     - run 11
+       RAM fault fails (build 658 s, run 533 s)
+     - run 13
    * - Line coverage of ``rtl/`` by the short tests
      - ``make coverage``
      - 91.3% of 6,297 lines against 90%, the 28 short tests passing
@@ -263,9 +265,9 @@ compiles them at ``-O1``, the start-up code at ``-O0``.
      - 16 min 46 s for 3,685 us
      - PASS, 34 passed and 0 failed, 32 pages programmed and compared, 524
        scoreboard checks and 0 failed, 12,000 words acknowledged per port
-   * - ``smoke`` on the netlist of run 11 (1a4264c)
-     - 736 s
-     - 653 s for 3,685 us
+   * - ``smoke`` on the netlist of run 13 (1d4cb19)
+     - 658 s
+     - 533 s for 3,685 us
      - PASS, 32 pages programmed and compared, 524 scoreboard checks and 0
        failed
    * - ``smoke`` on the RTL of 46fd0d8, for comparison (coverage build)

@@ -190,7 +190,7 @@ void Partner::set_init_interval(int words)
 
 void Partner::set_receive_latency(double value)
 {
-    receive_latency = std::min(std::max(value, 0.0), 10000.0);
+    receive_latency = std::min(std::max(value, 0.0), 200000.0);
 }
 
 void Partner::set_fault(Fault value)
@@ -403,6 +403,8 @@ void Partner::next_word(uint32_t &data, uint8_t &kflags)
             int flags = (state == LinkState::seen ? 1 : 0) | (cold ? 2 : 0);
             control_word(RM_INIT, expected, flags, data, kflags);
             counts["inits_sent"]++;
+            if (cold)
+                counts["inits_sent_cold"]++;
             init_countdown = restart_interval > 0 ? restart_interval : init_interval;
         }
     } else if (answer_pending) {
@@ -410,6 +412,8 @@ void Partner::next_word(uint32_t &data, uint8_t &kflags)
         control_word(RM_INIT, expected, 1 | 4 | (cold ? 2 : 0), data, kflags);
         counts["inits_sent"]++;
         counts["init_answers"]++;
+        if (cold)
+            counts["init_answers_cold"]++;
         answer_pending = false;
     } else if (pending_ack >= 0 && !acks_held) {
         control_word(pending_ack, expected, 0, data, kflags);
@@ -831,7 +835,8 @@ void Partner::lane_word(uint32_t data, uint8_t kflags, int violations, int comma
 
     if (!lanes_up())
         return;
-    if (receive_latency > 0)
+    // a lower latency must not let a word overtake those still held
+    if (receive_latency > 0 || !delayed.empty())
         delayed.push_back({now + receive_latency, data, kflags, violations > 0});
     else
         receive_word(data, kflags, violations > 0);
@@ -1033,7 +1038,8 @@ void Partner::receive_init(int far_value, int flags)
             link_down(LinkState::seen);
             far_expected = far_value;
             far_cold = far_cold || far_cold_flag;
-        } else if (far_cold_flag && !far_up && (fault == Fault::warm_entry_only ? entered_warm : far_up_since) &&
+        } else if (far_cold_flag && (!far_up || fault == Fault::cold_unconfirmed) &&
+                   (fault == Fault::warm_entry_only ? entered_warm : far_up_since) &&
                    fault != Fault::ignore_seen_cold) {
             // after a warm entry, or once the far end has been up since, only its reset can bring a COLD
             log(std::string("INIT with SEEN and COLD after ") +
@@ -1064,6 +1070,8 @@ void Partner::receive_init(int far_value, int flags)
     // an end that reports COLD goes up only on a COLD
     if (far_seen && (!cold_pending || far_cold_flag || fault == Fault::cold_unconfirmed))
         go_up();
+    else if (far_seen)
+        counts["seen_inits_without_cold"]++;
 }
 
 void Partner::frame_fail(const char *reason, bool count_protocol)
@@ -1227,7 +1235,8 @@ int64_t Partner::counter(const std::string &counter_name) const
         "fcts_received", "fct_refresh_late", "inits_sent", "inits_received", "inits_ignored", "init_answers", "link_ups",
         "link_downs", "retrains", "deskews", "deskew_slips", "clock_losses", "cold_starts", "warm_resets", "cold_resets",
         "cold_restarts", "acks_out_of_window", "protocol_errors", "acks_forced", "inits_received_cold",
-        "seen_cold_kept", "window_restarts", "grants_beyond_buffer",
+        "seen_cold_kept", "window_restarts", "grants_beyond_buffer", "inits_sent_cold", "init_answers_cold",
+        "seen_inits_without_cold",
     };
     for (const char *name_known : known)
         if (counter_name == name_known)

@@ -374,6 +374,134 @@ void test_reset_after_cold_entry(const char *fault)
     }
 }
 
+// B resets cold while both ends are up and idle, and both ends send INIT only every 120 word periods. A keeps the
+// COLD of B's INIT without SEEN and sends it in its own INITs, and goes up on B's INIT with SEEN. B reports COLD, so
+// an INIT with SEEN and COLD clear from A must leave it seen. A's answer to B's next INIT carries COLD, because A
+// entered cold and B has sent only INITs since, and B goes up on it.
+void test_cold_entry(const char *fault)
+{
+    Run run;
+    const uint64_t words = 600;
+    run.configure(words);
+    set_fault(run.a, fault);
+    std::string label = "cold entry";
+    if (fault)
+        label += std::string(" with fault ") + fault;
+    bool done = run.run_until_delivered(words, 2e6);
+    for (int i = 0; i < 500; i++)
+        run.step();
+    check(done, label + ": first words delivered");
+
+    run.a.set_init_interval(120);
+    run.b.set_init_interval(120);
+    int64_t a_sent = run.a.counter("inits_sent");
+    int64_t a_answers = run.a.counter("init_answers");
+    int64_t a_sent_cold = run.a.counter("inits_sent_cold");
+    int64_t a_answers_cold = run.a.counter("init_answers_cold");
+    int64_t b_ups = run.b.counter("link_ups");
+    run.b.reset(true, run.time, 200.0);
+    for (int i = 0; i < 2000 && run.b.link_state() != partner::LinkState::seen; i++)
+        run.step();
+    check(run.b.link_state() == partner::LinkState::seen && run.a.link_state() != partner::LinkState::up,
+          label + ": B seen and A left up after B's cold reset");
+
+    // INIT with SEEN and COLD clear
+    run.a.send_init(1);
+    for (int i = 0; i < 20; i++)
+        run.step();
+    check(run.b.link_state() == partner::LinkState::seen && run.b.counter("seen_inits_without_cold") == 1,
+          label + ": B, which reports COLD, stays seen on an INIT with SEEN and COLD clear");
+    check(run.a.link_up() && run.a.counter("init_answers") == a_answers,
+          label + ": A up on B's INIT with SEEN, before any answer");
+
+    for (int i = 0; i < 400 && !run.b.link_up(); i++)
+        run.step();
+    int64_t a_own = run.a.counter("inits_sent") - a_sent - (run.a.counter("init_answers") - a_answers) - 1;
+    check(a_own > 0 && run.a.counter("inits_sent_cold") - a_sent_cold == a_own,
+          label + ": every INIT of A while not up carries B's COLD (" +
+          std::to_string(run.a.counter("inits_sent_cold") - a_sent_cold) + " of " + std::to_string(a_own) + ")");
+    check(run.a.counter("init_answers") - a_answers == 1 && run.a.counter("init_answers_cold") - a_answers_cold == 1,
+          label + ": A answered B's next INIT with SEEN, UP and COLD");
+    check(run.b.link_up() && run.b.counter("link_ups") == b_ups + 1 && run.b.counter("seen_inits_without_cold") == 1,
+          label + ": B went up on that answer");
+
+    bool up = run_until_up(run, run.time + 100000.0);
+    check(up && run.a.counter("cold_starts") == 2 && run.b.counter("cold_starts") == 2,
+          label + ": both ends up with a cold start");
+    // B's own VC buffers were emptied by its cold reset, so only new words are compared there
+    for (int vc = 0; vc < 8; vc++) {
+        run.b.set_check(vc, true, vc, (uint32_t)words);
+        run.a.add_words(vc, words);
+        run.b.add_words(vc, words);
+    }
+    done = run.run_until_delivered(0, run.time + 2e6);
+    for (int i = 0; i < 500; i++)
+        run.step();
+    bool exact = true;
+    for (int vc = 0; vc < 8; vc++)
+        exact = exact && run.b.vc_counter(vc, "words_delivered") == (int64_t)(2 * words) &&
+                run.a.vc_counter(vc, "words_delivered") == (int64_t)(2 * words);
+    check(done && exact && run.a.counter("mismatches") == 0 && run.b.counter("mismatches") == 0,
+          label + ": second words delivered both ways in order");
+    check(run.a.counter("window_restarts") == 0 && run.b.counter("window_restarts") == 0 &&
+          run.a.counter("frames_lost") == 0 && run.b.counter("frames_lost") == 0,
+          label + ": no value outside either window, no frame lost");
+    check_first_grants(run.a, label);
+    check_first_grants(run.b, label);
+    if (!fault || failed) {
+        run.a.report();
+        run.b.report();
+    }
+}
+
+// Both ends up and B has sent FCTs and frames since A's entry. A answers an INIT with SEEN and UP clear without
+// COLD, and an answer with SEEN, UP and COLD leaves A up with nothing to answer.
+void test_answer_while_up(const char *fault)
+{
+    Run run;
+    const uint64_t words = 600;
+    run.configure(words);
+    set_fault(run.a, fault);
+    std::string label = "answer while up";
+    if (fault)
+        label += std::string(" with fault ") + fault;
+    bool done = run.run_until_delivered(words, 2e6);
+    for (int i = 0; i < 500; i++)
+        run.step();
+    check(done && run.a.sequence("far_up_since") == 1, label + ": first words delivered, B up since A's entry");
+
+    int64_t answers = run.a.counter("init_answers");
+    int64_t answers_cold = run.a.counter("init_answers_cold");
+    int64_t ignored = run.a.counter("inits_ignored");
+    int64_t downs = run.a.counter("link_downs") + run.b.counter("link_downs");
+    int64_t kept = run.a.counter("seen_cold_kept");
+    run.b.send_init(1);
+    for (int i = 0; i < 100; i++)
+        run.step();
+    check(run.a.counter("init_answers") - answers == 1 && run.a.counter("init_answers_cold") == answers_cold,
+          label + ": A answered an INIT with SEEN and UP clear, without COLD");
+    run.b.send_init(7);
+    for (int i = 0; i < 100; i++)
+        run.step();
+    check(run.a.link_up() && run.b.link_up() && run.a.counter("link_downs") + run.b.counter("link_downs") == downs &&
+          run.a.counter("seen_cold_kept") == kept, label + ": an answer with COLD leaves A up");
+    check(run.a.counter("inits_ignored") - ignored == 1 && run.a.counter("init_answers") - answers == 1,
+          label + ": A ignored the answer");
+
+    add_words(run, words);
+    done = run.run_until_delivered(2 * words, run.time + 2e6);
+    for (int i = 0; i < 500; i++)
+        run.step();
+    check(done, label + ": second words delivered");
+    expect_exact(run, 2 * words, label);
+    check(run.a.counter("cold_starts") == 1 && run.b.counter("cold_starts") == 1,
+          label + ": no cold start after the first");
+    if (!fault || failed) {
+        run.a.report();
+        run.b.report();
+    }
+}
+
 // words in a skipped range are counted and not compared, and the check goes on after it
 void test_skip()
 {
@@ -404,6 +532,8 @@ int main(int argc, char **argv)
         test_window(Carrier::init, fault);
         test_warm_then_reset(fault);
         test_reset_after_cold_entry(fault);
+        test_cold_entry(fault);
+        test_answer_while_up(fault);
     } else {
         test_stream_function();
         test_clean(nullptr);
@@ -414,6 +544,8 @@ int main(int argc, char **argv)
         test_window(Carrier::init, nullptr);
         test_warm_then_reset(nullptr);
         test_reset_after_cold_entry(nullptr);
+        test_cold_entry(nullptr);
+        test_answer_while_up(nullptr);
     }
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;

@@ -52,6 +52,7 @@ run core_drop fail "$core" drop
 run core_keep_window fail "$core" keep_window
 run core_ignore_seen_cold fail "$core" ignore_seen_cold
 run core_warm_entry_only fail "$core" warm_entry_only
+run core_cold_unconfirmed fail "$core" cold_unconfirmed
 run bad_crc fail "$sim" +scenario=stress $link +lp1_fault=crc +limit=600000
 run bad_duplicate fail "$sim" +scenario=stress $link +lp1_fault=duplicate
 run bad_drop fail "$sim" +scenario=stress $link +lp1_fault=drop +limit=600000

@@ -23,7 +23,8 @@ BENCH := $(abspath port_unit_tb.sv)
 
 TESTS := bring_up traffic_fast traffic_slow lane_errors credit clock_drop port_reset_ack port_reset_commit port_reset_register \
          cold_reset playback_tx cold_restart_up cold_restart_warm warm_then_reset window_error_cold \
-         window_error_nack window_error_init reset_after_cold_entry
+         window_error_nack window_error_init reset_after_cold_entry hard_reset_warm_inits cold_answer \
+         cold_answer_settled
 # run and shown, not counted, until the design passes them
 KNOWN_MISSES :=
 JOBS ?= 2

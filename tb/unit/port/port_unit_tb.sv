@@ -1048,6 +1048,10 @@ module port_unit_tb;
   endtask
 
   task automatic test_cold_restart_up();
+    int sent_mark;
+    int with_cold;
+    int without_cold;
+    real entry_time;
     longint frames_before;
     longint errors_before;
     longint inits_before;
@@ -1073,6 +1077,7 @@ module port_unit_tb;
           frames_before));
 
     // the restart, with the next words of the stream behind it
+    sent_mark = inits_sent.size();
     inits_before = partner_count(partner.handle, "inits_sent");
     answers_before = partner_count(partner.handle, "init_answers");
     ups_before = design_ups_seen;
@@ -1086,6 +1091,24 @@ module port_unit_tb;
     check(link_up && partner_link_up(partner.handle) != 0 && design_ups_seen > ups_before,
           "cold_restart_up: both ends up again");
     figure("link up again", $sformatf("%0.2f us after the restart", ($realtime - restart_time) / 1000.0));
+
+    // every INIT of the design until its entry carries SEEN and the COLD that it keeps from the partner
+    entry_time = $realtime;
+    foreach (design_up_times[index])
+      if (design_up_times[index] > restart_time && design_up_times[index] < entry_time)
+        entry_time = design_up_times[index];
+    with_cold = 0;
+    without_cold = 0;
+    foreach (inits_sent[index])
+      if (index >= sent_mark && inits_sent[index].time_ns < entry_time) begin
+        if (inits_sent[index].flags == 3)
+          with_cold++;
+        else
+          without_cold++;
+      end
+    check(with_cold > 0 && without_cold == 0,
+          $sformatf("cold_restart_up: %0d of the design's %0d INITs before its entry carry SEEN and COLD", with_cold,
+                    with_cold + without_cold));
     check(partner_count(partner.handle, "inits_sent") - inits_before == 2 &&
           partner_count(partner.handle, "init_answers") - answers_before == 1,
           $sformatf("cold_restart_up: partner sent %0d INITs, %0d of them answers, after the restart",
@@ -1402,6 +1425,11 @@ module port_unit_tb;
           arrived = 1;
           trigger_time = inits_received[index].time_ns;
         end
+      // an INIT chosen in the seen state can still leave after the INIT that takes the design up and down
+      if (kind == "INIT" && arrived)
+        foreach (design_down_times[index])
+          if (design_down_times[index] > trigger_time && design_down_times[index] < trigger_time + 1000.0)
+            trigger_time = design_down_times[index];
       foreach (inits_sent[index])
         if (arrived && index >= sent_mark && first_after < 0 && inits_sent[index].time_ns > trigger_time)
           first_after = index;
@@ -1465,20 +1493,17 @@ module port_unit_tb;
     return 0;
   endfunction
 
-  // The partner is power-cycled: its forwarded clock stops and it resets cold. While the design's lanes retrain
-  // the partner takes the design's INITs without SEEN and stays seen, sending INIT with SEEN and COLD every 480 ns.
-  // The design goes up cold on the second of them that it receives, and the partner on the design's INIT with SEEN
-  // in between. The partner's receive latency of 2 us delays that INIT until the partner has sent later INITs with
-  // SEEN, which the design answers, and still brings it ahead of the FCTs of the design's entry. The partner sends
-  // its FCTs and a frame, which the design accepts, and then resets cold again while the last answer is on its way.
-  // It takes that answer while down and sends INIT with SEEN and COLD, which the design must keep, because the far
-  // end has been up since its entry.
+  // The design is reset by the external reset while both ends are up. The partner keeps the COLD of the design's
+  // INIT without SEEN and stays seen while the design's lanes train, sending INIT with SEEN and COLD every 480 ns.
+  // The design goes up cold on the second of them that it receives. The partner's receive latency of 2 us keeps it
+  // seen for as long after that, so it sends later INITs with SEEN, which the design answers, before it goes up on
+  // the design's INIT with SEEN and COLD or on its first answer. The partner's FCTs of its entry reach the design,
+  // and the partner resets cold while the last answer is on its way. It takes that answer while down and sends
+  // INIT with SEEN and COLD, which the design must keep, because the far end has been up since its entry.
   task automatic test_reset_after_cold_entry();
     string label;
     longint words;
     longint later_words;
-    longint frames_before;
-    longint errors_before;
     longint starts_before;
     longint resets_before;
     longint beyond_before;
@@ -1491,6 +1516,8 @@ module port_unit_tb;
     int answer;
     int after_reset;
     longint answers_before_reset;
+    int plain_inits;
+    real last_answer_time;
     real start_time;
     real reset_time;
     real seen_time;
@@ -1503,10 +1530,8 @@ module port_unit_tb;
     void'($value$plusargs("words=%d", words));
     wait_link_up(limit_us, label);
     record_vc3(words, label);
-    frames_before = longint'(frames_rx);
-    errors_before = longint'(protocol_errors);
 
-    // power cycle of the partner, with one frame of 8 more words on VC 3
+    // external reset of the design
     partner_receive_latency(partner.handle, 2000.0);
     partner_init_interval(partner.handle, 24);
     starts_before = partner_count(partner.handle, "cold_starts");
@@ -1515,33 +1540,33 @@ module port_unit_tb;
     sent_mark = inits_sent.size();
     received_mark = inits_received.size();
     start_time = $realtime;
-    partner.drop_clock(5000.0, 0);
-    partner.reset_link(1, 5000.0);
-    partner_source(partner.handle, 3, 1, 0.0, 8, 0.0, partner_total(3) + 8);
+    reset_n = 1'b0;
+    #1000;
+    reset_n = 1'b1;
     if (limit_us > now_us() + 600.0)
       limit_us = now_us() + 600.0;
 
-    // Second cold reset, once the first frame after the partner's cold start has left and all but the last of
-    // the design's answers have reached the partner. An ACK or FCT that the design sent up is still on its way
-    // then too, and it must not reach the partner up again, which it would after two answers.
+    // Cold reset of the partner 150 ns before the design's last answer reaches it. The design answers only while
+    // the partner is seen, so its last answer has left 1 us after the partner went up.
     ignored_before = partner_count(partner.handle, "inits_ignored");
     deadline = $realtime + 400000.0;
-    while (!(partner_link_up(partner.handle) != 0 && partner_frame_time(partner.handle, 0, "end") > start_time) &&
-           $realtime < deadline)
+    while (partner_link_up(partner.handle) == 0 && $realtime < deadline)
       #2;
-    check(partner_link_up(partner.handle) != 0 && partner_frame_time(partner.handle, 0, "end") > start_time &&
-          link_up, $sformatf("%s: both ends up and the partner's frame SEQ 0 sent", label));
+    check(partner_link_up(partner.handle) != 0 && link_up, $sformatf("%s: both ends up", label));
+    #1000;
     answers_before_reset = 0;
+    last_answer_time = 0.0;
     foreach (inits_sent[index])
-      if (index >= sent_mark && inits_sent[index].flags == 5)
+      if (index >= sent_mark && inits_sent[index].flags[2]) begin
         answers_before_reset++;
-    while (partner_count(partner.handle, "inits_ignored") < ignored_before + answers_before_reset - 1 &&
-           partner_link_up(partner.handle) != 0 && $realtime < deadline)
-      #2;
+        last_answer_time = inits_sent[index].time_ns;
+      end
+    if (last_answer_time + 1900.0 > $realtime)
+      #(last_answer_time + 1900.0 - $realtime);
     reset_time = $realtime;
-    check(answers_before_reset > 0 &&
-          partner_count(partner.handle, "inits_ignored") == ignored_before + answers_before_reset - 1,
-          $sformatf("%s: the partner received %0d of the design's %0d answers up, the last one is on its way", label,
+    check(answers_before_reset > 0 && partner_link_up(partner.handle) != 0 &&
+          partner_count(partner.handle, "inits_ignored") < ignored_before + answers_before_reset,
+          $sformatf("%s: partner up at its reset, %0d of the design's %0d answers ignored, the last on its way", label,
                     partner_count(partner.handle, "inits_ignored") - ignored_before, answers_before_reset));
     partner.reset_link_hold_init(1, 20.0, 100);
     for (int vc = 0; vc < 8; vc++)
@@ -1550,8 +1575,8 @@ module port_unit_tb;
     while (partner_link_up(partner.handle) == 0 && $realtime < deadline)
       #20;
     partner_up_time = $realtime;
-    check(partner_count(partner.handle, "cold_resets") == resets_before + 2,
-          $sformatf("%s: partner reset cold twice", label));
+    check(partner_count(partner.handle, "cold_resets") == resets_before + 1,
+          $sformatf("%s: partner reset cold once", label));
     check(partner_link_up(partner.handle) != 0 && partner_count(partner.handle, "cold_starts") == starts_before + 2 &&
           partner_sequence(partner.handle, "next_seq") == 0 && partner_sequence(partner.handle, "expected") == 0,
           $sformatf("%s: partner up with its second cold start, SEQ %0d, expected %0d", label,
@@ -1562,7 +1587,7 @@ module port_unit_tb;
     // the design's entry, from its INIT record and its state
     first = -1;
     foreach (inits_received[index])
-      if (first < 0 && index >= received_mark && inits_received[index].time_ns > start_time + 5000.0)
+      if (first < 0 && index >= received_mark && inits_received[index].time_ns > start_time)
         first = index;
     own_init = -1;
     foreach (inits_sent[index])
@@ -1570,34 +1595,33 @@ module port_unit_tb;
         own_init = index;
     if (first >= 0 && own_init >= 0)
       show_inits(own_init, first, 12);
-    $display("%0.3f us: partner's second cold reset", reset_time / 1000.0);
+    $display("%0.3f us: partner's cold reset", reset_time / 1000.0);
     seen_time = first < 0 ? -1.0 : state_change_after(inits_received[first].time_ns, 2);
     check(first >= 0 && inits_received[first].flags == 3 && seen_time > 0.0 &&
           seen_time < inits_received[first].time_ns + 100.0 &&
-          design_down_between(start_time, start_time + 5000.0) && !design_up_between(start_time, seen_time),
-          $sformatf("%s: design lost the link and went to seen on the partner's next INIT, with SEEN and COLD",
+          design_down_between(start_time, start_time + 2000.0) && !design_up_between(start_time, seen_time),
+          $sformatf("%s: design reset and went to seen on the partner's first INIT after it, with SEEN and COLD",
                     label));
-    own_init = -1;
-    foreach (inits_sent[index])
-      if (own_init < 0 && index >= sent_mark && inits_sent[index].time_ns > seen_time)
-        own_init = index;
     entry_init = first + 1;
     entry_time = entry_init < inits_received.size() ? state_change_after(inits_received[entry_init].time_ns, 3) : -1.0;
-    check(own_init >= 0 && inits_sent[own_init].flags == 1 && entry_init < inits_received.size() &&
-          inits_sent[own_init].time_ns < inits_received[entry_init].time_ns,
-          $sformatf("%s: design sent INIT with SEEN before the partner's next INIT", label));
     check(entry_init < inits_received.size() && inits_received[entry_init].flags == 3 && entry_time > 0.0 &&
           entry_time < inits_received[entry_init].time_ns + 100.0,
           $sformatf("%s: design went up on the partner's next INIT with SEEN and COLD", label));
+    plain_inits = 0;
     answer = -1;
     foreach (inits_sent[index])
-      if (answer < 0 && index > own_init && own_init >= 0)
-        answer = index;
-    check(answer >= 0 && inits_sent[answer].flags == 5 && inits_sent[answer].time_ns < reset_time,
-          $sformatf("%s: design answered the partner's later INITs with SEEN and UP", label));
-    check(entry_time > 0.0 && time_between(fct_received_times, entry_time, reset_time + 1000.0) &&
-          time_between(accept_times, entry_time, reset_time + 1000.0),
-          $sformatf("%s: design received an FCT and accepted a frame of the partner after its entry", label));
+      if (index >= sent_mark && inits_sent[index].time_ns < reset_time) begin
+        if (!inits_sent[index].flags[1])
+          plain_inits++;
+        if (answer < 0 && inits_sent[index].flags[2])
+          answer = index;
+      end
+    check(plain_inits == 0, $sformatf("%s: %0d INITs of the design without COLD from its reset to the partner's",
+                                      label, plain_inits));
+    check(answer >= 0 && inits_sent[answer].flags == 7 && inits_sent[answer].time_ns > entry_time,
+          $sformatf("%s: design answered the partner's later INITs with SEEN, UP and COLD", label));
+    check(entry_time > 0.0 && time_between(fct_received_times, entry_time, reset_time),
+          $sformatf("%s: design received an FCT of the partner after its entry", label));
     after_reset = -1;
     foreach (inits_received[index])
       if (after_reset < 0 && inits_received[index].time_ns > reset_time)
@@ -1606,9 +1630,8 @@ module port_unit_tb;
           $sformatf("%s: partner's first INIT after its reset has SEEN and COLD, so it took an answer while down",
                     label));
     check(after_reset >= 0 && entry_time > 0.0 &&
-          !time_between(design_down_times, entry_time, inits_received[after_reset].time_ns) &&
-          time_between(accept_times, entry_time, inits_received[after_reset].time_ns),
-          $sformatf("%s: design stayed up from its entry to that INIT and accepted the frame before it", label));
+          !time_between(design_down_times, entry_time, inits_received[after_reset].time_ns),
+          $sformatf("%s: design stayed up from its entry to that INIT", label));
 
     // cold start at both ends
     check(after_reset >= 0 && design_down_between(inits_received[after_reset].time_ns, partner_up_time),
@@ -1620,29 +1643,362 @@ module port_unit_tb;
           $sformatf("%s: %0d GRANTs more than 16 ahead of the partner's held GRANT", label,
                     partner_count(partner.handle, "grants_beyond_buffer") - beyond_before));
 
-    // frame SEQ 0 of the first cold start was committed, and its ACK went with the reset
     wait_delivered(label);
-    for (int vc = 0; vc < 8; vc++)
-      acknowledgments_lost[vc] = partner_total(vc) - partner_vc_count(partner.handle, vc, "words_acknowledged");
     report_design();
-    begin
-      longint lost_total;
-      lost_total = 0;
-      for (int vc = 0; vc < 8; vc++)
-        lost_total += acknowledgments_lost[vc];
-      figure("words committed by the design whose ACK the partner's reset cleared", $sformatf("%0d", lost_total));
-      check(lost_total == 8, $sformatf("%s: %0d words committed without an ACK, one frame of 8 expected", label,
-                                       lost_total));
-    end
-    check(longint'(frames_rx) == frames_before + 1 + later_words,
-          $sformatf("%s: design frames_rx %0d, %0d before", label, frames_rx, frames_before));
-    check(longint'(protocol_errors) == errors_before,
-          $sformatf("%s: design protocol_errors %0d, %0d before", label, protocol_errors, errors_before));
+    // the external reset clears the design's counters
+    check(longint'(frames_rx) == later_words, $sformatf("%s: design frames_rx %0d since its reset", label,
+                                                        frames_rx));
+    check(protocol_errors == 0, $sformatf("%s: design protocol_errors %0d since its reset", label, protocol_errors));
     check(partner_count(partner.handle, "acks_out_of_window") == 0 &&
           partner_count(partner.handle, "window_restarts") == 0,
           $sformatf("%s: %0d ACK or NACK values outside the partner's window, %0d partner restarts", label,
                     partner_count(partner.handle, "acks_out_of_window"),
                     partner_count(partner.handle, "window_restarts")));
+    final_checks(label);
+  endtask
+
+  // The design's port reset leaves INITs with SEEN and COLD clear on their way to the partner, and the external
+  // reset follows 80 us later. The partner holds every received word for 160 us, longer than the design's lanes
+  // take to train, so it goes to seen on those INITs and sends INIT with SEEN and COLD clear, which reach the design
+  // before the design's own INITs with COLD reach the partner. The design reports COLD, so it must stay seen on them
+  // and go up only on an INIT with COLD, and both ends must start cold.
+  task automatic test_hard_reset_warm_inits();
+    string label;
+    longint words;
+    longint more_words;
+    longint starts_before;
+    longint ups_before;
+    int sent_mark;
+    int received_mark;
+    int warm_inits;
+    int first_warm;
+    int first_cold;
+    int entry_init;
+    int own_plain;
+    int answers;
+    int answers_plain;
+    real port_reset_time;
+    real hard_reset_time;
+    real lanes_time;
+    real entry_time;
+    real partner_up_time;
+    real deadline;
+    label = "hard_reset_warm_inits";
+    words = 2000;
+    more_words = 256;
+    void'($value$plusargs("words=%d", words));
+    wait_link_up(limit_us, label);
+    record_vc3(words, label);
+
+    // warm initialization of both ends
+    ups_before = design_ups_seen;
+    partner.reset_link(0, 200.0);
+    wait_both_up_after(ups_before, now_us() + 100.0);
+    check(link_up && partner_link_up(partner.handle) != 0 && partner_sequence(partner.handle, "entered_warm") == 1,
+          $sformatf("%s: both ends up again, the partner warm", label));
+
+    // port reset, then the external reset
+    starts_before = partner_count(partner.handle, "cold_starts");
+    ups_before = design_ups_seen;
+    sent_mark = inits_sent.size();
+    partner_receive_latency(partner.handle, 160000.0);
+    port_reset_time = $realtime;
+    soft_reset[PORT] = 1'b1;
+    #2000;
+    soft_reset[PORT] = 1'b0;
+    #78000;
+    received_mark = inits_received.size();
+    hard_reset_time = $realtime;
+    reset_n = 1'b0;
+    #1000;
+    reset_n = 1'b1;
+    if (limit_us > now_us() + 800.0)
+      limit_us = now_us() + 800.0;
+    deadline = $realtime + 300000.0;
+    while (!lane_up && $realtime < deadline)
+      #20;
+    lanes_time = $realtime;
+    figure("design lanes up again", $sformatf("%0.1f us after the external reset", (lanes_time - hard_reset_time) /
+                                                                                   1000.0));
+    wait_both_up_after(ups_before, now_us() + 300.0);
+    entry_time = state_change_after(hard_reset_time, 3);
+    partner_up_time = $realtime;
+    partner_receive_latency(partner.handle, 0.0);
+    check(link_up && partner_link_up(partner.handle) != 0 && design_ups_seen > ups_before,
+          $sformatf("%s: both ends up after the reset", label));
+    show_inits(sent_mark, received_mark, 6);
+
+    // the partner's INITs with SEEN and COLD clear, then the first with COLD
+    warm_inits = 0;
+    first_warm = -1;
+    first_cold = -1;
+    foreach (inits_received[index])
+      if (index >= received_mark && first_cold < 0) begin
+        if (inits_received[index].flags == 1) begin
+          warm_inits++;
+          if (first_warm < 0)
+            first_warm = index;
+        end else if (inits_received[index].flags[1]) begin
+          first_cold = index;
+        end
+      end
+    figure("INITs with SEEN and COLD clear received by the design before one with COLD", $sformatf("%0d",
+           warm_inits));
+    if (first_warm >= 0)
+      $display("%0.3f us: first INIT with SEEN and COLD clear at the design", inits_received[first_warm].time_ns /
+               1000.0);
+    if (first_cold >= 0)
+      $display("%0.3f us: first INIT with COLD at the design", inits_received[first_cold].time_ns / 1000.0);
+    check(warm_inits >= 2 && first_cold > first_warm && state_change_after(hard_reset_time, 2) > 0.0 &&
+          state_change_after(hard_reset_time, 2) <= inits_received[first_warm].time_ns + 100.0,
+          $sformatf("%s: design went to seen on an INIT with SEEN and COLD clear, %0d of which came before COLD",
+                    label, warm_inits));
+    check(first_warm >= 0 && first_cold >= 0 &&
+          !design_up_between(inits_received[first_warm].time_ns, inits_received[first_cold].time_ns),
+          $sformatf("%s: design, which reports COLD, stayed seen on INITs with SEEN and COLD clear", label));
+    entry_init = -1;
+    foreach (inits_received[index])
+      if (index >= received_mark && entry_time > 0.0 && inits_received[index].time_ns < entry_time)
+        entry_init = index;
+    check(entry_init >= 0 && inits_received[entry_init].flags == 3 && entry_time - inits_received[entry_init].time_ns <
+          100.0, $sformatf("%s: design went up on an INIT with SEEN and COLD", label));
+
+    // the design's INITs from its reset to its entry carry COLD, and its answers too until the partner is up
+    own_plain = 0;
+    answers = 0;
+    answers_plain = 0;
+    foreach (inits_sent[index])
+      if (inits_sent[index].time_ns > hard_reset_time) begin
+        if (!inits_sent[index].flags[2] && !inits_sent[index].flags[1])
+          own_plain++;
+        if (inits_sent[index].flags[2] && inits_sent[index].time_ns < partner_up_time) begin
+          answers++;
+          if (inits_sent[index].flags != 7)
+            answers_plain++;
+        end
+      end
+    check(own_plain == 0, $sformatf("%s: %0d INITs of the design after its reset without COLD", label, own_plain));
+    check(answers_plain == 0, $sformatf("%s: %0d of the design's %0d answers before the partner was up without COLD",
+                                        label, answers_plain, answers));
+    check(partner_count(partner.handle, "cold_starts") == starts_before + 1 &&
+          partner_sequence(partner.handle, "entered_warm") == 0 &&
+          partner_sequence(partner.handle, "next_seq") == 0 && partner_sequence(partner.handle, "expected") == 0,
+          $sformatf("%s: partner up with a cold start, SEQ %0d, expected %0d", label,
+                    partner_sequence(partner.handle, "next_seq"), partner_sequence(partner.handle, "expected")));
+    check_first_grants(label, starts_before, $realtime + 100000.0);
+
+    // more words both ways, every one exactly once
+    for (int vc = 0; vc < 8; vc++) begin
+      partner_source(partner.handle, vc, 1, 0.0, 64, 0.0, partner_total(vc) + more_words);
+      source_total[vc] = more_words;
+      partner_check(partner.handle, vc, 1, TX_STREAM_BASE + vc, 0);
+    end
+    source_on = 1'b1;
+    wait_delivered(label);
+    report_design();
+    check(longint'(frames_rx) == 8 * more_words / 64, $sformatf("%s: design frames_rx %0d since its reset", label,
+                                                              frames_rx));
+    check(protocol_errors == 0, $sformatf("%s: design protocol_errors %0d since its reset", label, protocol_errors));
+    final_checks(label);
+  endtask
+
+  // The design is reset by the external reset. The partner keeps the COLD of the design's INITs and stays seen
+  // while the design's lanes train, sending INIT with SEEN and COLD every 2 us and holding every received word for
+  // 5 us. The design goes to seen on one of those INITs, up cold on the next, and answers the one after, as which
+  // the partner resets cold for 4.1 us. The reset covers the arrival of the design's INITs of the seen state, so
+  // the answer is the first word that the partner takes after it, while down, and the partner goes to seen. Its
+  // INIT with SEEN and COLD then reaches the design, which has received only INITs since its entry and answers with
+  // COLD. The partner reports COLD and must go up on that answer.
+  task automatic test_cold_answer();
+    string label;
+    longint words;
+    longint more_words;
+    longint starts_before;
+    longint resets_before;
+    longint ups_before;
+    int sent_mark;
+    int received_mark;
+    int seen_init;
+    int first_answer;
+    int after_reset;
+    int second_answer;
+    int own_plain;
+    real start_time;
+    real seen_time;
+    real entry_time;
+    real partner_reset_time;
+    real partner_up_time;
+    real deadline;
+    label = "cold_answer";
+    words = 2000;
+    more_words = 256;
+    void'($value$plusargs("words=%d", words));
+    wait_link_up(limit_us, label);
+    record_vc3(words, label);
+
+    // external reset of the design
+    partner_receive_latency(partner.handle, 5000.0);
+    partner_init_interval(partner.handle, 100);
+    starts_before = partner_count(partner.handle, "cold_starts");
+    resets_before = partner_count(partner.handle, "cold_resets");
+    ups_before = design_ups_seen;
+    sent_mark = inits_sent.size();
+    received_mark = inits_received.size();
+    start_time = $realtime;
+    reset_n = 1'b0;
+    #1000;
+    reset_n = 1'b1;
+    if (limit_us > now_us() + 600.0)
+      limit_us = now_us() + 600.0;
+
+    // the partner's cold reset starts as its second INIT after the design's entry to seen leaves
+    deadline = $realtime + 300000.0;
+    while (!(lane_up && init_state == 4'd2) && $realtime < deadline)
+      #2;
+    seen_time = $realtime;
+    partner_reset_on_init(partner.handle, 3, 2, 1, 4100.0, 100);
+    deadline = $realtime + 20000.0;
+    while (partner_count(partner.handle, "cold_resets") == resets_before && $realtime < deadline)
+      #10;
+    partner_reset_time = $realtime;
+    partner_reset_on_init(partner.handle, 0, 0, 0, 0.0, 0);
+    check(partner_count(partner.handle, "cold_resets") == resets_before + 1 && partner_link_up(partner.handle) == 0,
+          $sformatf("%s: partner reset cold before it was up", label));
+    deadline = $realtime + 100000.0;
+    while (partner_link_up(partner.handle) == 0 && $realtime < deadline)
+      #10;
+    partner_up_time = $realtime;
+    partner_receive_latency(partner.handle, 0.0);
+    partner_init_interval(partner.handle, 16);
+    check(partner_link_up(partner.handle) != 0 && partner_count(partner.handle, "cold_starts") == starts_before + 1,
+          $sformatf("%s: partner up with a cold start", label));
+    #2000;
+
+    // the design's entry, its answer before the partner's reset, and its answer after it
+    seen_init = -1;
+    foreach (inits_received[index])
+      if (index >= received_mark && inits_received[index].time_ns < seen_time)
+        seen_init = index;
+    if (seen_init >= 0)
+      show_inits(sent_mark, seen_init, 0);
+    for (int index = seen_init; index >= 0 && index < inits_received.size() && index < seen_init + 6; index++)
+      $display("%0.3f us: design receives INIT(%0d), flags%s", inits_received[index].time_ns / 1000.0,
+               inits_received[index].expected, flags_text(inits_received[index].flags));
+    entry_time = state_change_after(seen_time, 3);
+    check(seen_init >= 0 && inits_received[seen_init].flags == 3 && seen_init + 1 < inits_received.size() &&
+          inits_received[seen_init + 1].flags == 3 && entry_time > inits_received[seen_init + 1].time_ns &&
+          entry_time < inits_received[seen_init + 1].time_ns + 100.0,
+          $sformatf("%s: design went to seen and then up cold on the partner's INITs with SEEN and COLD", label));
+    first_answer = -1;
+    after_reset = -1;
+    second_answer = -1;
+    own_plain = 0;
+    foreach (inits_sent[index])
+      if (index >= sent_mark) begin
+        if (!inits_sent[index].flags[1])
+          own_plain++;
+        if (first_answer < 0 && entry_time > 0.0 && inits_sent[index].time_ns > entry_time &&
+            inits_sent[index].flags[2])
+          first_answer = index;
+      end
+    foreach (inits_received[index])
+      if (after_reset < 0 && first_answer >= 0 && inits_received[index].time_ns > inits_sent[first_answer].time_ns)
+        after_reset = index;
+    foreach (inits_sent[index])
+      if (second_answer < 0 && after_reset >= 0 && inits_sent[index].time_ns > inits_received[after_reset].time_ns &&
+          inits_sent[index].flags[2])
+        second_answer = index;
+    for (int index = first_answer; index >= 0 && index < inits_sent.size() && index < first_answer + 4; index++)
+      $display("%0.3f us: design sends INIT(%0d), flags%s", inits_sent[index].time_ns / 1000.0,
+               inits_sent[index].expected, flags_text(inits_sent[index].flags));
+    $display("%0.3f us: partner's cold reset", partner_reset_time / 1000.0);
+    check(own_plain == 0, $sformatf("%s: %0d INITs of the design since its reset without COLD", label, own_plain));
+    check(first_answer >= 0 && inits_sent[first_answer].flags == 7 &&
+          inits_sent[first_answer].time_ns < partner_reset_time + 1000.0,
+          $sformatf("%s: design answered the INIT as which the partner reset, with SEEN, UP and COLD", label));
+    check(after_reset >= 0 && inits_received[after_reset].flags == 3,
+          $sformatf("%s: partner's first INIT after its reset has SEEN and COLD, so it took the answer while down",
+                    label));
+    check(second_answer >= 0 && inits_sent[second_answer].flags == 7,
+          $sformatf("%s: design answered that INIT with SEEN, UP and COLD", label));
+    check(second_answer >= 0 && partner_up_time > inits_sent[second_answer].time_ns + 5000.0 &&
+          partner_up_time < inits_sent[second_answer].time_ns + 5500.0,
+          $sformatf("%s: partner, which reports COLD, went up on that answer (up at %0.3f us)", label,
+                    partner_up_time / 1000.0));
+    check(entry_time > 0.0 && !design_down_between(entry_time, $realtime) && design_ups_seen == ups_before + 1,
+          $sformatf("%s: design stayed up from its entry", label));
+    check_first_grants(label, starts_before, $realtime + 100000.0);
+
+    // more words both ways, every one exactly once
+    for (int vc = 0; vc < 8; vc++) begin
+      partner_source(partner.handle, vc, 1, 0.0, 64, 0.0, partner_total(vc) + more_words);
+      source_total[vc] = more_words;
+      partner_check(partner.handle, vc, 1, TX_STREAM_BASE + vc, 0);
+    end
+    source_on = 1'b1;
+    wait_delivered(label);
+    report_design();
+    check(longint'(frames_rx) == 8 * more_words / 64 && protocol_errors == 0,
+          $sformatf("%s: design frames_rx %0d and protocol_errors %0d since its reset", label, frames_rx,
+                    protocol_errors));
+    check(partner_count(partner.handle, "acks_out_of_window") == 0 &&
+          partner_count(partner.handle, "window_restarts") == 0,
+          $sformatf("%s: %0d ACK or NACK values outside the partner's window, %0d partner restarts", label,
+                    partner_count(partner.handle, "acks_out_of_window"),
+                    partner_count(partner.handle, "window_restarts")));
+    final_checks(label);
+  endtask
+
+  // An answer with SEEN, UP and COLD from the partner reaches the up design after the partner's FCTs and frames.
+  // An up far end sends such an answer when it entered cold and has not heard from the design since, and it must
+  // leave the design up, with no INIT of its own and no cold start.
+  task automatic test_cold_answer_settled();
+    string label;
+    longint words;
+    longint frames_before;
+    longint starts_before;
+    longint downs_before;
+    longint ignored_before;
+    int sent_mark;
+    real sent_time;
+    label = "cold_answer_settled";
+    words = 2000;
+    void'($value$plusargs("words=%d", words));
+    wait_link_up(limit_us, label);
+    record_vc3(words, label);
+    frames_before = longint'(frames_rx);
+    starts_before = partner_count(partner.handle, "cold_starts");
+    downs_before = partner_count(partner.handle, "link_downs");
+    ignored_before = partner_count(partner.handle, "inits_ignored");
+    sent_mark = inits_sent.size();
+    check(fct_received_times.size() > 0 && accept_times.size() > 0,
+          $sformatf("%s: design received FCTs and frames of the partner", label));
+
+    // the answer, with words both ways behind it
+    sent_time = $realtime;
+    partner_send_init(partner.handle, 7);
+    partner_add_words(partner.handle, 3, 300);
+    for (int vc = 0; vc < 8; vc++) begin
+      source_total[vc] = 256;
+      partner_check(partner.handle, vc, 1, TX_STREAM_BASE + vc, 0);
+    end
+    source_on = 1'b1;
+    #20000;
+    check(link_up && !design_down_between(sent_time, $realtime) && state_change_after(sent_time, 2) < 0.0,
+          $sformatf("%s: design stayed up", label));
+    check(inits_sent.size() == sent_mark, $sformatf("%s: design sent %0d INITs after the answer", label,
+                                                    inits_sent.size() - sent_mark));
+    check(partner_link_up(partner.handle) != 0 && partner_count(partner.handle, "link_downs") == downs_before &&
+          partner_count(partner.handle, "inits_ignored") == ignored_before,
+          $sformatf("%s: partner stayed up", label));
+    wait_delivered(label);
+    report_design();
+    check(partner_count(partner.handle, "cold_starts") == starts_before,
+          $sformatf("%s: %0d cold starts of the partner", label,
+                    partner_count(partner.handle, "cold_starts") - starts_before));
+    check(longint'(frames_rx) == frames_before + 3 && protocol_errors == 0,
+          $sformatf("%s: design frames_rx %0d, %0d before, protocol_errors %0d", label, frames_rx, frames_before,
+                    protocol_errors));
     final_checks(label);
   endtask
 
@@ -1715,6 +2071,12 @@ module port_unit_tb;
       test_window_error("INIT", "window_error_init");
     else if (test_name == "reset_after_cold_entry")
       test_reset_after_cold_entry();
+    else if (test_name == "hard_reset_warm_inits")
+      test_hard_reset_warm_inits();
+    else if (test_name == "cold_answer")
+      test_cold_answer();
+    else if (test_name == "cold_answer_settled")
+      test_cold_answer_settled();
     else
       check(0, {"no test named ", test_name});
 
