@@ -311,11 +311,14 @@ INITs sent outside UP carry COLD while either flag is set. While ``my_cold``
 is set, the link goes from SEEN to UP only on an INIT with SEEN and COLD.
 
 ``far_settled`` is set by a warm entry to UP, with no COLD at either end, and
-while up by any ACK, NACK, FCT or frame received, which only an up far end
-sends. A cold entry clears it. An answer carries COLD while it is clear.
-While the link is up, the COLD of an INIT without SEEN is always kept. An
-INIT with SEEN and COLD and UP clear is kept, and takes the link from UP to
-SEEN, only while ``far_settled`` is set, because the far end must then have
+while up by an ACK, NACK or FCT, or a frame that the end accepted or took as a
+repeat (``frame_accept``, ``frame_repeat`` of the receiver), which only an up
+far end sends. A frame with a bad CRC-16 or cut short, one ahead of the
+expected number and one refused for lack of room leave it as it is. A cold
+entry clears it. An answer carries COLD while it is clear. While the link is
+up, the COLD of an INIT without SEEN is always kept. An INIT with SEEN and
+COLD and UP clear is kept, and takes the link from UP to SEEN, only while
+``far_settled`` is set, because the far end must then have
 been reset since. Otherwise it comes from a far end finishing the cold start
 that this end has already made, so it is answered and otherwise ignored. An
 answer with COLD never takes the link from UP. ``far_settled`` is retained

@@ -1085,11 +1085,12 @@ Port level, COLD confirmation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three tests of ``make -C tb/unit/port test`` play the rules of the Link layer
-specification, section Link initialization, that confirm a cold start: an end
-that reports COLD goes up only on an INIT with COLD, the far end sets COLD in
-its INITs while it keeps a COLD and in its answers while it entered up cold
-and has received only INITs since, and an answer never takes an up end to
-seen. ``cold_restart_up`` (section Port level, cold restart of the far end)
+specification, section Link initialization, that confirm a cold start. An
+end that reports COLD goes up only on an INIT with COLD. The far end sets COLD
+in its INITs while it keeps a COLD, and in its answers while it entered up
+cold and has received no ACK, NACK or FCT, and no frame that it accepted or
+took as a repeat, since. An answer never takes an up end to seen.
+``cold_restart_up`` (section Port level, cold restart of the far end)
 checks the COLD that the design sends while it keeps the partner's.
 
 ``hard_reset_warm_inits`` starts with 2,000 words on VC 3 as above and a warm

@@ -287,7 +287,8 @@ only as an answer.
    * - up, other cases
      - SEEN set, UP clear
      - answer with one INIT with SEEN and UP set, and COLD set if the end
-       entered up cold and has received only INITs since
+       entered up cold and has received no ACK, NACK or FCT, and no frame
+       that it accepted or took as a repeat, since
    * - up, other cases
      - SEEN and UP set
      - ignore
@@ -302,18 +303,23 @@ does not go up, because that INIT may have been sent before the end was reset.
 An end enters up cold when either end reports COLD at that entry, and warm
 otherwise. An INIT with SEEN and COLD, UP clear, that reaches an end which
 entered cold comes from a far end finishing the same cold start, so its COLD
-is ignored, unless the far end has sent an ACK, NACK, FCT or frame since that
-entry. Only an up end sends those. After a warm entry, or once the far end has
-been up since the entry, the far end can report COLD in such an INIT only if
-it has been reset since, so the end goes to seen and keeps the COLD, and both
-ends make the cold start. An answer (UP set) never takes an up end to seen.
+is ignored, unless the far end has sent an ACK, NACK or FCT, or a frame that
+the end accepted or took as a repeat, since that entry. Only an up end sends
+those. A frame with a bad CRC-16 or cut short, one ahead of the expected
+number and one refused for lack of room do not count: until one of the words
+named arrives, the end's sequence numbers and credit are still those of the
+cold start. After a warm entry, or once the far end has been up since the
+entry, the far end can report COLD in such an INIT only if it has been reset
+since, so the end goes to seen and keeps the COLD, and both ends make the cold
+start. An answer (UP set) never takes an up end to seen.
 
 An end that reports COLD goes up only on an INIT with COLD, which the far end
 sends only once it knows of the cold start: while it keeps the COLD, or in its
-answer while it has itself entered up cold and received only INITs since.
-Without this rule a reset end could go up on INITs that the far end sent
-before its COLD arrived there, and the far end would go up warm on the reset
-end's answer, with sequence numbers that the reset end no longer has.
+answer while it has itself entered up cold and has received no ACK, NACK or
+FCT, and no frame that it accepted or took as a repeat, since. Without this
+rule a reset end could go up on INITs that the far end sent before its COLD
+arrived there, and the far end would go up warm on the reset end's answer,
+with sequence numbers that the reset end no longer has.
 
 An expected number from the far end that lies outside the transmitter's window
 cannot occur while the retained state is intact. If it is received, whether in

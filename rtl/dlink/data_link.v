@@ -318,8 +318,9 @@ module data_link (
     wire fill        = fill_init | fill_answer | fill_reply | fill_fct;
 
     // COLD goes out while this end or the far end has reported it, and in an
-    // answer while the far end has sent nothing but INIT since a cold entry,
-    // so that an end up on a COLD is never taken up warm by the far end
+    // answer while no ACK, NACK or FCT and no frame accepted or taken as a
+    // repeat has arrived since a cold entry, so that an end up on a COLD is
+    // never taken up warm by the far end
     wire init_cold_flag = up ? ~far_settled : my_cold | far_cold;
 
     wire [23:0] fields = want_reply ? {8'd0, expected, reply == SEND_NACK ? CHAR_NACK : CHAR_ACK}

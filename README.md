@@ -116,7 +116,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 | Clock start-up sequence | implemented; its order and step lengths come from the Lattice high-speed I/O note as recalled, not read here |
 | Channel reset recovery | every die of a reset channel gets RESET; the top-level channel_reset_tprog no longer meets a cut erase setup, so the fix is shown by the file-engine unit test only |
 | Slow link recovery | the end that comes up first has its resends and FCTs discarded by the far end still in seen, so recovery waits for the acknowledgment time-out or FCT refresh (up to about 41 us) |
-| Cold start | the data link's COLD rules are safe in the message model only while a word reaches the far end before it has sent two periodic INITs, which the Link layer specification now requires (one-way delay below 64 word_clk cycles); with unbounded delay an echoed COLD can make a second cold start that drops a frame. Without the echo (INITs carry only the end's own COLD) the model passed every scope with no bound (60.3M states), so dropping the echo would remove the assumption; not made, because it needs another layout. In the model, rule 1 after a warm entry only and the window recovery have no fault variant that fails, so only the port tests show them needed. far_settled counts accepted and repeated frames only, while the chapter says any frame. On an INIT with an expected number outside the window the design is up for two word_clk cycles and then down; what that pulse does to the rest of the design is not checked. Several port tests need a partner receive latency of up to 160 us to make their order happen; `warm_then_reset` and `cold_restart_warm` failed order checks (no word wrong) in 6 of 13 partner clock offsets, because they depend on the phase of the INIT timer. Line coverage, `make model-deep` and `model-full` as targets were not run on the final rules |
+| Cold start | the data link's COLD rules are safe in the message model only while a word reaches the far end before it has sent two periodic INITs, which the Link layer specification now requires (one-way delay below 64 word_clk cycles); with unbounded delay an echoed COLD can make a second cold start that drops a frame. Without the echo (INITs carry only the end's own COLD) the model passed every scope with no bound (60.3M states), so dropping the echo would remove the assumption; not made, because it needs another layout. In the model, rule 1 after a warm entry only and the window recovery have no fault variant that fails, so only the port tests show them needed. On an INIT with an expected number outside the window the design is up for two word_clk cycles and then down; what that pulse does to the rest of the design is not checked. Several port tests need a partner receive latency of up to 160 us to make their order happen; `warm_then_reset` and `cold_restart_warm` failed order checks (no word wrong) in 6 of 13 partner clock offsets, because they depend on the phase of the INIT timer. Line coverage, `make model-deep` and `model-full` as targets were not run on the final rules |
 | File engine | scan of a whole device takes about 32 s with one access slot; a die out of replacements hangs an access or relocation already queued on it; no unit test covers reads during an erase ahead |
 | Scrub | remembers a block with an unknown-strength page for one walk only and uses a replacement block each later walk; its pace check allows 5 cycles of slack |
 | Time-out recovery tests | the top level times out an access read only; program, erase and suspend time-outs and reads of playback and scrub after a time-out are unit cases, and a suspend or resume that answers status 2 has no case of its own. The top-level bench polls the watched R/B# pin every 5 ns, because a process on the whole R/B# vector did not see its fall in Verilator 5.046 (cause not found) |
