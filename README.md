@@ -92,7 +92,7 @@ says otherwise.
 | Four-state run | met | 29 of 29 control pin groups never X or Z from 2 to 20 us on the RTL of run 13 (1d4cb19); the planted fault is caught | doc/verification.rst, "Release checks" |
 | Netlist smoke test | met | smoke passes on the synthesized netlist of run 13 (1d4cb19), 524 scoreboard checks; build 658 s, run 533 s | doc/verification.rst, runs/2026-12-23-pnr-13.md |
 | Line coverage | not run on the current RTL | 91.3% of 6,297 lines against 90% on 3332383 (28 short tests), before the data-link COLD rules; not run again | doc/verification.rst |
-| CI | passes | the clean-checkout `.ci/run` of 3ebd281 passed 19 of 19 checks in 10 min 48 s (top-level 30 of 30 in 494 s) | `.ci/run` |
+| CI | passes | the clean-checkout `.ci/run` of af05239 passed 19 of 19 checks in 12 min 5 s (top-level 30 of 30 in 553 s) | `.ci/run` |
 
 ## Known issues
 
